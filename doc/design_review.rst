@@ -1,0 +1,187 @@
+===========================
+inr_slice design review
+===========================
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no
+part in it. They worked concrete cases through it and reported only faults that they could show
+with a failing case. Each finding below was fixed in the plan, and the fix is part of the
+specification (the inr_slice interface and the inr_slice plan). A second reading of the plan
+found four more cases, S1 to S4, which were settled in the specification the same way.
+
+The last column names the testbench run (by its plusargs), the Murphi model or the flow run that
+covers each row. None of them has run yet, so every entry is marked as planned. The entries are
+changed to results as the runs are made.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A second update of a half-row five or six cycles after the first (back-to-back packets of
+       four BF16 rows) reads the buffer before the first sum is written and after that sum has
+       left the adder and the write register, so the first sum is lost.
+     - high
+     - Two history registers hold the last two written half-rows and join the row compare and the
+       forward mux. The macro model returns old data when a read and a write of one word meet on
+       one edge. Read data is registered at e2.
+     - test=forwarding (every distance 2 to 8 in both formats), model/pipeline.m (planned)
+   * - R2
+     - A BF16 beat with two lanes not kept leaves those lanes holding the previous row's
+       operands, and a conflicting beat then forwards that stale data into the sum and the undo
+       log, so both the sum and a later restore are wrong.
+     - high
+     - Every lane of a touched half-row loads its old value, and a lane that is not kept adds
+       -0.0, which returns the old value bit for bit. Operands are held still only in the
+       half-row that an FP32 beat does not touch.
+     - test=lanes_values (lanes partly kept and not kept, followed by a conflicting beat, with and
+       without a CRC error), test=crc_rollback (planned)
+   * - R3
+     - The first packet of the next reduction, right behind the packet that completed its
+       context, still finds the context open and is summed into the finished rows. The drain
+       sends one contribution too many and the next reduction never completes.
+     - high
+     - A context is complete from the good verdict of its last contribution. A packet for a
+       QUEUED or DRAINING context waits at the input until the drain has cleared its last row.
+     - test=contexts (next reduction right behind the completing packet while another drain holds
+       the queue), model/protocol.m (planned)
+   * - R4
+     - A header with a corrupted context field opens an idle context over rows that a drain is
+       sending and adds into them, and its CRC error then restores old values into rows that the
+       drain has already cleared.
+     - high
+     - A packet whose row range overlaps the range of a QUEUED or DRAINING context also waits, by
+       16 range compares on the header.
+     - test=contexts (corrupted header over a draining context), model/protocol.m (planned)
+   * - R5
+     - Under FP32 traffic neither bank is ever wholly free, so a drain that needs a free bank
+       takes about 65,000 cycles for 256 rows, and packets waiting for it cut the input to about
+       73 Gb/s.
+     - high
+     - Read and write ports are arbitrated separately, with receive first. Drain reads take any
+       free read port, and clears follow through a short queue when the write port is free,
+       which gives one row every two cycles.
+     - test=backpressure (drain time under sustained FP32 traffic against the bound of 2n + 16
+       cycles) (planned)
+   * - R6
+     - An FP32 packet that ends early after half 0 of its last row is restored by whole rows, so
+       half 1 of that row is overwritten with an older undo entry, or with unknown data after a
+       reset.
+     - high
+     - The restore copies back exactly the half-rows whose undo entries the failed packet wrote,
+       counted at e3, with the write mask limited to those halves.
+     - test=crc_rollback (early ``rx_tlast`` in each half of a row, a CRC error on the first
+       packet after reset), model/pipeline.m (planned)
+   * - R7
+     - Flops behind clock gates that stay closed during a core reset keep their power-up state.
+       A context that powers up as draining holds ``rx_tready`` low for ever, and a four-state
+       simulation misses it because it treats the X-to-1 gated clock as an edge.
+     - high
+     - The synchronized reset of a domain opens every clock gate in that domain, and the minimum
+       reset length covers the synchronizer and one gated edge.
+     - test=core_reset, test=reset_min, and the bench on the netlists from random starts at
+       sign-off (planned)
+   * - R8
+     - One-row BF16 packets back to back put payload beats two cycles apart on one row. The wait
+       is found only by the compare at e2, so ``rx_tready`` falls one beat late, and from the
+       third packet on every payload takes 9 cycles from acceptance to write.
+     - high
+     - ``rx_tready`` is decided one beat ahead from flops, and a beat that would wait more than one
+       cycle is not accepted. The one-cycle wait itself is taken at the input (see `Change after
+       the review`_).
+     - test=forwarding (back-to-back one-row packets) with the RTL assertion on accept-to-write
+       latency, test=workload, model/pipeline.m (planned)
+   * - R9
+     - The 1,428 macro inputs need about five hold buffers each at the fast corner, about 7,000
+       cells, so a netlist of 50,000 synthesized cells places at 57,000 to 60,000.
+     - medium
+     - LANES is set from the synthesized count plus that estimate, and checked at the first
+       placement with hold repair.
+     - trial synthesis and first placement, recorded in runs/ (planned)
+   * - R10
+     - With one M7 track in three reserved for the host bus, only a 0.032 um wire fits between
+       reserved tracks, so any wider M7 strap covers a host-bus track.
+     - medium
+     - M7 straps are single-track wires on the two tracks of each group of three that are not
+       reserved, and the floorplan check tests every M7 shape against the reserved tracks.
+     - floorplan check in CI, static IR drop at sign-off (planned)
+   * - S1
+     - A bit error in the first header of an idle context opens it with a wrong start row. The
+       packet fails its CRC and its rows are restored, but the context stays open with the wrong
+       range, so every later packet mismatches and the context never completes.
+     - high
+     - A context opens only at a good verdict. A failed first packet leaves it IDLE with nothing
+       recorded.
+     - test=contexts (corrupted first header with a CRC error, then the good packets),
+       model/protocol.m (planned)
+   * - S2
+     - A one-row context completes while the drain is idle. The drain reads the row before the
+       completing packet's write and sends the sum without that contribution, and its clear,
+       written before the late write, leaves the old sum in the row for the next reduction.
+     - high
+     - The drain waits 8 cycles after taking a context from the queue, so every write of the
+       completing packet is in the macros before the first read.
+     - test=contexts (one-row contexts completing with the drain idle), model/pipeline.m
+       (planned)
+   * - S3
+     - A window read waits in the core during the initialisation sweep, and a short cfg reset
+       clears the bridge. The next request finds the core's acknowledge still low and starts. The
+       core then finishes the old read and acknowledges it, so the new request returns the buffer
+       word, or a write is acknowledged and never performed.
+     - high
+     - The core cancels a pending access that it has not yet performed when the synchronized
+       request falls. The minimum cfg reset (20 ns) holds the request low long enough for the core
+       to see the fall.
+     - test=cfg_reset, test=reset_min (cfg reset in each cycle of a register transfer) (planned)
+   * - S4
+     - A minimum core reset of about three core cycles is shorter than one ``cfg_clk`` cycle. A
+       reset right after a read is acknowledged clears the acknowledge and the data before the
+       bridge has captured them, or lets the core repeat the access while the request is still
+       high, so the host gets wrong data or a write is performed twice.
+     - high
+     - The minimum core reset is 40 ns (8 ``cfg_clk`` cycles), which outlasts acknowledge
+       synchronization, data capture and the request's fall at the core. The core-side read data
+       register is not reset and is loaded only when an access is performed.
+     - test=reset_min (core reset in each cycle of a register transfer), test=core_reset
+       (planned)
+
+Two further cases were raised in the first review without a worked example: a core reset in the
+cycle in which the bridge captures read data, and a buffer-window read during the initialisation
+sweep. The first is settled by the S4 fix and the reset rules of the interface, and the second
+by holding window reads until the sweep ends. Both are covered by test=core_reset and
+test=reset_min (planned).
+
+Change after the review
+=======================
+
+One change was made to the reviewed plan when the units' shared decisions were fixed. It has had
+no independent review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Change and reason
+     - Severity
+     - Rule now
+     - Covered by
+   * - C1
+     - The plan let a beat at distance d = 2 wait one cycle at e2. That stall would reach the
+       stages from e0 to e2 and, through the forward select, every lane. The wait is now taken as
+       a one-cycle hold of the beat in the input register, before it reads the buffer, so the
+       pipeline from e1 on never stalls. The stall no longer fans out to the lanes, the
+       throughput is the same (one cycle per row conflict), and the bound of 8 cycles from
+       acceptance to write still holds (7 cycles of pipeline and one of hold).
+     - design change
+     - ``rx_tready`` is low for one cycle after the first payload beat of a packet whose half-row
+       the previous packet's last payload beat touched, and that beat stays in the input
+       register for the cycle. A held beat reads the buffer only when it moves on.
+     - test=forwarding, test=workload, model/pipeline.m (planned)

@@ -1,0 +1,623 @@
+================
+inr_slice plan
+================
+
+The inr_slice is the receive-side in-network reduction slice of a 400G NIC, and the NIC has four
+of them. It adds FP32 or BF16 vectors from a 128-bit receive stream into an accumulation buffer of
+256 rows of eight FP32 sums, rolls back any packet that fails its CRC or breaks a rule, and sends
+each finished reduction, rounded back to its packet format, on a 128-bit transmit stream. The
+block is hardened flat in ASAP7 at 850 MHz, with about 50,000 placed cells and ten SRAM macros.
+What is seen at the ports and registers is specified in the inr_slice interface, and this plan
+gives the structure, the floorplan and the clocking behind it.
+
+Design in brief
+===============
+
+A beat enters a boundary register at the west edge, is decoded into a row and a half-row, and
+reads its old value from the accumulation buffer. Eight FP32 lanes add the new elements to the old
+ones in three pipeline stages, and the sum is written back at most 8 cycles after the beat was
+accepted. Because a sum takes three cycles, an update that follows another of the same half-row
+within six cycles takes the earlier sum by forwarding instead of from the buffer. Before each
+update, the old half-row is copied into an undo log, and a failed packet is undone from it. A
+context table of 16 entries counts good packets per reduction and queues finished ones for the
+drain, which reads, rounds, sends and clears their rows through the buffer ports that receive
+leaves free. Software reaches the registers through a request and acknowledge bridge from
+``cfg_clk``.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Content
+   * - rx_ingress
+     - boundary register e0, ``rx_tready``, header decode and checks, beat to row and lane
+       mapping, BF16 widening, input flush to zero
+   * - context_table
+     - 16 contexts in flops, contribution counters, range compares for waiting, drain queue
+   * - hazard_ctrl
+     - row compare against the in-flight half-rows, forward select, lane enables
+   * - acc_buffer
+     - 8 two-port macros in 2 banks, port arbitration, bank and forward muxes, write and history
+       registers, initialisation sweep
+   * - fp32_lane (x LANES)
+     - FP32 adder in 3 stages, round to nearest even, flush to zero, canonical NaN
+   * - undo_log
+     - 2 single-port macros, log write, logged half-row count, restore sequencer
+   * - drain
+     - drain sequencer, row reader, FP32 to BF16 rounding, clear queue, header build
+   * - tx_egress
+     - 2-entry skid buffer and boundary registers
+   * - reg_bridge
+     - ``cfg_clk`` side of the register port, four-phase handshake
+   * - reg_file
+     - request synchronizer, registers, buffer window, acknowledge and read data registers
+
+The buffer macros, the undo macros, the clock gates and the synchronizers sit behind wrappers
+(``acc_macro``, ``undo_macro``, ``clock_gate``, ``sync_2ff``). The project writes the macros'
+behavioural models, because the kit's have other ports or none.
+
+Buffer organisation
+===================
+
+The accumulation buffer has two banks selected by row[0], and each bank has four
+``fakeregfile_128x64`` macros addressed by row[7:1]. Macro k of a bank holds elements 2k (bits
+31 to 0) and 2k+1 (bits 63 to 32), so half-row h lies in macros 2h and 2h+1. Each macro has its
+own read port and write port with a bit write mask. Lane e adds element e, so lane pair k works on
+macro k of both banks.
+
+The undo log has two ``fakeram_256x128`` macros. Undo macro h holds half-row h of every row at
+word = row, with element 4h+i in bits [32i+31:32i].
+
+Pipeline
+========
+
+The core pipeline is counted from the edge that accepts a beat (e0).
+
+.. list-table:: Receive pipeline
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - e0
+     - beat in the boundary register, where it can be held (see below)
+   * - e1
+     - decoded and widened, row address sampled by the bank macros
+   * - e2
+     - read data registered (macro clock-to-output 218 ps, 240 ps derated), row compare
+       registered, which drives the 256-bit forward select
+   * - e3
+     - bank mux and forward mux load the lanes' operand registers, and the old half-rows go to
+       the undo log
+   * - e4, e5
+     - adder stages 1 and 2
+   * - e6
+     - adder stage 3, the sum loaded into the write register and fed back through the forward mux
+   * - e7
+     - write address, data and mask sampled by the macro
+
+The pipeline from e1 on never stalls. The only place where a beat waits is the boundary register
+e0. A beat is held there, with ``rx_tready`` low, in three cases: for one cycle when it would
+follow an update of the same half-row at distance 2 (see below), while its packet waits for a
+drain, and during a restore or the initialisation sweep. A held beat has not yet read the buffer,
+so it reads when it moves on and no read is ever repeated. ``rx_tready`` is a flop and is decided
+one beat ahead. For the first payload beat of a packet it comes from the header then sitting in
+e0, and otherwise from the packet state. No beat ever waits inside the pipeline, and every beat
+is written at most 8 cycles after its acceptance (7 cycles of pipeline and at most one cycle of
+hold before its read).
+
+In a half-row that a beat touches, every lane loads its old value, and a lane whose element is not
+kept adds -0.0, which returns the old value bit for bit. Forwarding and the undo log then always
+see whole half-rows. The lanes of the half-row that an FP32 beat does not touch keep their
+operands, so their adders do not toggle.
+
+Row compare and forwarding
+--------------------------
+
+A packet touches each half-row once, and a header separates two packets, so two updates of one
+half-row are at least two accept edges apart. We call that distance d. An update at e3 must see
+every older update of its half-row, wherever that sum then is.
+
+.. list-table:: Operand source by distance
+   :header-rows: 1
+   :widths: 12 43 45
+
+   * - d
+     - Older update's sum at the later beat's e3
+     - Source
+   * - 2
+     - not yet computed
+     - later beat held one cycle in e0, so d becomes 3
+   * - 3
+     - leaving adder stage 3
+     - stage 3 output, before the write register
+   * - 4
+     - in the write register
+     - write register
+   * - 5
+     - written one edge ago, after the later beat's read
+     - history register 1
+   * - 6
+     - written on the edge of the later beat's read, which returns old data
+     - history register 2
+   * - 7 and more
+     - in the macro before the later beat's read
+     - macro read data
+
+The row compare runs between e1 and e2. It compares the beat's row and half-rows with those of
+the four older updates at distances 3 to 6, picks the youngest match for each half-row, and
+registers a one-hot select at e2. Each select bit then drives 128 mux bits, so the compare and
+select drive 256 bits in one cycle as the architecture fixes. The write register and the two
+history registers form a short shift register of the last three sums with their rows, and they
+are cleared when a restore starts, so nothing is forwarded across a restore.
+
+The distance-2 case arises only between the last payload beat of one packet and the first payload
+beat of the next. ``rx_tready`` for the cycle after that first payload beat is decided from the
+header in e0 and the half-rows of the beat at e1, so the hold costs one cycle per such packet
+pair and the lanes never see a stall.
+
+Bank port arbitration
+=====================
+
+Each bank's read port and write port are arbitrated separately, with receive first on both. The
+sweep and the restore run only when receive is idle.
+
+.. list-table:: Port users, highest priority first
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Users
+   * - bank read port
+     - receive (e1), drain row read, buffer window read
+   * - bank write port
+     - initialisation sweep (alone), receive (e7) or restore (never in one cycle), clear queue
+   * - undo macros
+     - log write at e3 during receive, restore read (never in one cycle)
+
+Under FP32 traffic every beat uses the read port of one bank and, six cycles later, the write port
+of that bank, so in every cycle the other bank's ports are free. Over any long stretch each bank's
+read port is free in at least a third of the cycles, the worst case being FP32 packets of one row,
+all on rows of one bank (header, half 0, half 1). The drain reads the banks alternately and needs
+each in a quarter of the cycles, so it keeps one row every two cycles, the rate of the two
+transmit beats of an FP32 row. The same holds for the clears on the write ports. The skid buffer
+and the slack of the drain bound absorb short runs in which one bank is busy. Under BF16 traffic
+one bank's read port is always free. Window reads take what receive and drain leave and have no
+bound under traffic.
+
+Drain and clear
+===============
+
+The drain pops the queue in completion order, one context at a time. It waits 8 cycles after the
+pop, which is at least one cycle after the completing packet's last beat was accepted, so every
+write of that packet is in the macros before the first drain read. It then builds the header beat
+and reads each row in order, both halves in one read, when a read port is free and the skid buffer
+has room. FP32 rows become two transmit beats and BF16 rows one, rounded to nearest even. Each row
+that has been read goes into a clear queue of four entries, which writes zero with a full mask
+when the bank's write port is free. The drain stops reading while the clear queue is full. The
+context becomes IDLE when the clear of its last row is written, and the next drain can then start.
+A restore pauses the drain sequencer, and the clear queue goes on in the write cycles that the
+restore leaves free.
+
+Undo log and restore
+====================
+
+At e3 every payload beat of a packet with a well-formed header writes the old values of the
+half-rows it touches into the undo macros at word = row (both macros for BF16, macro h for FP32)
+and counts the logged half-rows. A packet covers its half-rows in order, so the count fixes
+exactly which half-rows were logged. On a failed verdict the input is held, the drain pauses, and
+the restore waits until the failed packet's last write has been sampled by the macros. It then
+reads the undo macros one row per cycle and writes the bank with the write mask limited to the
+logged halves of that row. A restore of a packet covering n rows therefore takes about n + 10
+cycles from the failed packet's last beat. The undo log is read only by a restore, and only at
+entries that the same packet wrote, so it needs no initialisation.
+
+Contexts and registers
+======================
+
+The context states, the rules for waiting and the register map are specified in the inr_slice
+interface. In the design, each of the 16 context entries compares its range with the header's in
+the cycle after the header arrives (16 range compares), and the result joins the context's own
+state in the decision for ``rx_tready``. The drain queue is a 16-entry FIFO of context numbers.
+
+The register bridge is the only data crossing. The ``cfg_clk`` side registers the request fields
+and raises ``bridge_req``. The core synchronizes ``bridge_req`` in a ``sync_2ff``, performs the
+access in one cycle, loads its read data register, and raises ``core_ack``. The ``cfg_clk`` side
+synchronizes ``core_ack``, captures the read data, pulses ``reg_ack`` and drops ``bridge_req``,
+and takes the next request only after ``core_ack`` has fallen. The address, data and write enable
+are stable while ``bridge_req`` is high, and the read data while ``core_ack`` is high. Their paths
+are bounded to one period of the receiving clock, less than the two synchronizer stages that
+qualify them. A pending access that has not been performed (a window read during the sweep or
+under traffic) is cancelled when the synchronized request falls.
+
+Resets
+======
+
+Each reset pin enters a ``sync_2ff`` in its own domain, whose output is the synchronous reset of
+every flop in that domain that needs one. While a domain's synchronized reset is active, it also
+opens every clock gate in that domain, so that gated flops receive the reset. A reset takes hold
+two or three edges after the pin falls, depending on where the pin changes in the cycle, plus the
+edge that applies it.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Reset
+     - Minimum
+     - Why
+   * - ``core_rst_n``
+     - 40 ns
+     - Take hold within 4 core cycles (4.7 ns) and give one gated edge. Then let a register read
+       that the core acknowledged as the reset took hold finish on the ``cfg_clk`` side, so that
+       the core does not perform it again after the reset. The acknowledge needs 2 ``cfg_clk``
+       edges to pass the synchronizer and one more to capture the data and drop the request
+       (15 ns), and the fall of the request needs 3 core cycles (3.5 ns) to reach the core. That
+       is about 23 ns. 40 ns, or 8 ``cfg_clk`` cycles, leaves more than one ``cfg_clk`` cycle of
+       margin for each of the two pin edges being sampled late.
+   * - ``cfg_rst_n``
+     - 20 ns
+     - Take hold within 3 ``cfg_clk`` edges and keep ``bridge_req`` low for at least one more
+       ``cfg_clk`` cycle (5 ns), which the core sees within 3 core cycles (3.5 ns) and which
+       cancels a pending access. One gated edge is included. 20 ns is 4 ``cfg_clk`` cycles.
+
+Both minimum lengths assume both clocks running. The core-side read data register is not reset
+and is loaded only when an access is performed, so a read that completes across a core reset
+returns the data from before it. After a core reset, the sweep writes zero into every row of
+both banks at once (128 cycles, all eight macros, full mask) with ``rx_tready`` low.
+
+Clock gating
+============
+
+At least 90% of flops sit behind clock gates, which the RTL instantiates through ``clock_gate``, a
+wrapper around the kit's ``ICGx1_ASAP7_75t_R``. Gating is in two levels. The first level has one
+gate per lane pair and per unit, and the second has gates per register group (an operand half-row,
+an adder stage of a half-row, a context entry, a counter). Every gate's enable is its function
+enable OR the domain's synchronized reset, and its test enable is ``scan_en``. The flops left
+ungated are the synchronizers, ``rx_tready`` and a few control flops that change in most cycles.
+In idle, only the clock up to the gates, the control and the synchronizers toggle. Operand
+isolation follows from the lane rule above, because lanes of an untouched half-row do not load.
+
+Scan
+====
+
+Scan is full. After synthesis the project's own script swaps every flop for the kit's SDFH scan
+flop and stitches eight chains on ``core_clk`` and one on ``cfg_clk`` by location, with the
+``core_clk`` chains balanced to within one flop. In the RTL ``scan_in`` is unused and
+``scan_out`` is tied low, and the script connects them. In shift mode both clocks run at 10 ns
+with ``scan_en`` high, which also opens every clock gate. No chain ends on a synchronizer's first
+stage. The last flop of a chain drives a ``scan_out`` pin over a long wire, and on a first stage,
+which can go metastable in functional mode, that load would lengthen the settling time and carry
+an unsettled value out of the block.
+
+Protocol models
+===============
+
+The block's main job is ordered read-modify-write of the buffer with roll-back, so two Murphi
+models are checked before the buffer pipeline's RTL is written. ``make model`` runs them with
+Debian's rumur outside CI, compiling the generated C with -O2 -mcx16 and leaving idle fields
+undefined so that equal states merge. A model that runs for more than five minutes is cut down.
+Their planned scope follows, and the results, what each model leaves
+out, and every decision their writing forced are added here when they have run. Neither has run
+yet.
+
+``model/protocol.m`` is a model of messages. It has two contexts, three rows, packets of one or
+two rows in both formats, targets up to 2, headers that may name any context and any range (as a
+corrupted header can), verdicts good, CRC error and rule break, the drain queue, the drain with
+its clear queue, and a transmit port that may stall. The pipeline is a queue of pending updates
+there, and its cycle timing is left to the pipeline model. A message
+that a state does not expect is an error. It checks that no packet writes or restores a row that a
+QUEUED or DRAINING context covers, that each drain sends exactly the good contributions since the
+last clear, that drains leave in completion order, and that the system never deadlocks.
+
+``model/pipeline.m`` is a cycle model of the receive pipeline from e0 to e7 on two rows (one per
+bank, two half-rows each), with the row compare, stage 3, the write register, both history
+registers, the same-edge read and write rule of the macro, the undo log with its count, the
+restore, and the drain's read and clear after its wait of 8 cycles. It has only the hold and the
+forwarding that this plan states. Values are small counters, so each sum is checked against the
+number of good updates. It checks every sum and every restored half-row, the bound of 8 cycles from
+acceptance to write, and freedom from deadlock.
+
+Each counterexample becomes a directed case in one of the testbench's runs.
+
+Timing budgets
+==============
+
+The budgets are for the slow corner (SS, 0.63 V, 100 C) in functional mode. A ``core_clk`` cycle
+is 1.176 ns, less 35 ps of setup uncertainty. Sign-off applies a 5% OCV derate to cells and nets,
+and 10% to the macros, whose Liberty is typical only. We take 15 ps for the OCV on the clock tree
+below the last common buffer (about 150 ps of tree), to be replaced by the figure from the first
+clock tree.
+
+The flop figures come from the kit's Liberty at SS
+(``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib`` and the LVT one), read at a 40 ps clock and data slew
+and a 2.88 fF load. After scan insertion every flop is an SDFH, so its figures are used. The
+macro figures come from the macro's own Liberty (218 ps clock to output, 50 ps setup and hold),
+which has a typical view only, so every budget that includes a macro is an estimate.
+
+.. list-table:: Cell figures at SS
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - Clock to Q
+     - Setup
+     - Hold
+   * - SDFHx1 RVT
+     - 106 ps
+     - 33 ps
+     - 5 ps
+   * - SDFHx1 LVT
+     - 78 ps
+     - 25 ps
+     -
+   * - DFFHQNx1 RVT (before scan)
+     - 103 ps
+     - 17 ps
+     - 22 ps
+   * - fakeregfile_128x64, derated 10%
+     - 240 ps
+     - 55 ps
+     - 55 ps
+   * - BUFx2 RVT, one stage
+     - 52 ps
+     -
+     -
+
+With RVT flops, a path between two flops keeps (1176 - 35 - 15 - 33) / 1.05 - 106 = 935 ps for
+logic and wire, about 18 buffer stages. A path into a macro input keeps 914 ps, and a path from a
+macro output into a flop keeps (1176 - 35 - 15 - 33 - 240) / 1.05 = 812 ps.
+
+.. list-table:: Core stage budgets at SS
+   :header-rows: 1
+   :widths: 22 40 18 20
+
+   * - Stage
+     - Path
+     - Logic and wire
+     - Main content
+   * - e0 to e1
+     - boundary register to macro read address and e1 data
+     - 914 ps
+     - row counter, bank select, BF16 widening, flush
+   * - e1 to e2
+     - macro read data to e2 register
+     - 812 ps
+     - 256-bit wire from the macro rows
+   * - e1 to e2
+     - row compare to select register
+     - 935 ps
+     - four 9-bit compares, youngest match
+   * - e2 to e3
+     - select and read data to operand registers
+     - 935 ps
+     - select tree for 256 bits (4 stages, about 210 ps), bank and 5-way forward mux, wire
+   * - e3 to e4, e4 to e5
+     - adder stages 1 and 2
+     - 935 ps each
+     - align, add
+   * - e5 to e6, and to e3 of a later beat
+     - adder stage 3 into the write register, and through the forward mux at d = 3
+     - 935 ps
+     - normalize and round in about 735 ps, leaving about 200 ps for the forward mux and its
+       wire
+   * - e6 to e7
+     - write register to macro write pins
+     - 914 ps
+     - wire to the macro rows
+   * - e3 to undo
+     - operand registers to undo macro inputs
+     - 914 ps
+     - 256-bit wire to the east centre
+   * - drain read
+     - macro read data to drain register
+     - 812 ps
+     - BF16 rounding, beat select
+
+The port budgets count from the mean clock arrival at the port registers, and every data port is
+registered at the boundary.
+
+.. list-table:: Port budgets at SS
+   :header-rows: 1
+   :widths: 20 16 20 44
+
+   * - Ports
+     - Budget
+     - Left inside
+     - Derivation
+   * - ``rx_`` inputs
+     - 470 ps
+     - 593 ps
+     - (1141 - 470 - 15 - 33) / 1.05, pin to e0 register
+   * - ``rx_tready``
+     - 470 ps
+     - 519 ps
+     - (1141 - 470 - 15) / 1.05 - 106, flop to pin
+   * - ``tx_tready``
+     - 590 ps
+     - 479 ps
+     - (1141 - 590 - 15 - 33) / 1.05, pin to flop
+   * - ``tx_`` outputs
+     - 590 ps
+     - 404 ps
+     - (1141 - 590 - 15) / 1.05 - 106, flop to pin
+   * - ``reg_`` inputs
+     - 2.25 ns
+     - 2.54 ns
+     - (4965 - 2250 - 15 - 33) / 1.05 on ``cfg_clk``
+   * - ``reg_`` outputs
+     - 2.25 ns
+     - 2.47 ns
+     - (4965 - 2250 - 15) / 1.05 - 106 on ``cfg_clk``
+
+The receive registers abut the west edge and the transmit registers the east edge, so their wires
+are short, and the margin goes to buffering and to the port skew window at sign-off. The register
+port's wires run along the south edge with large margin.
+
+Hold is checked at FF. The macros' hold of 50 ps, 55 ps derated, plus 8 ps of uncertainty is
+larger than the 51 ps clock-to-Q of an SDFHx1 at FF less its derate (about 48 ps), and the macro
+clock pins can arrive later than the launching flops. Each HB1xp67 hold buffer adds about 23 ps at
+FF, so the review's estimate of about five buffers per macro input covers a lateness of about
+100 ps. The first placement with hold repair measures it.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The macro area comes from the LEF sizes, 8.36 x 33.6 um for ``fakeregfile_128x64`` and
+16.72 x 84.0 um for ``fakeram_256x128``, so it is 8 x 280.9 + 2 x 1404.5 = 5,056 um2. The
+standard-cell area is an estimate of about 6,500 um2, which the measured figure of the first
+synthesis replaces. At 52% utilization of cells and macros the core is
+(5,056 + 6,500) / 0.52 = 22,200 um2, which at 1.6:1 is 189 x 118 um. The outline is fixed at RTL
+freeze.
+
+.. list-table:: Measured figures
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Planned
+     - Measured
+   * - synthesized cells
+     - about 43,000
+     - not measured yet
+   * - placed cells after hold repair
+     - about 50,000
+     - not measured yet
+   * - LANES
+     - 8
+     - not set yet
+   * - standard-cell area
+     - 6,500 um2 (estimate)
+     - not measured yet
+   * - core outline at 52% and 1.6:1
+     - 189 x 118 um (estimate)
+     - not fixed yet
+
+Macro placement
+---------------
+
+The data flows from west to east. rx_ingress, hazard_ctrl and the context table sit at the west
+edge, centred on the middle of the height, so that the lane enables reach the north and south
+halves equally. Lanes 0 to 3 take the north half and lanes 4 to 7 the south half.
+
+All macro pins are on M4 at one vertical edge (the west edge in N orientation), so macros are
+placed in N or FN only. The two buffer macros of lane pair k (bank 0 and bank 1) stand side by
+side, the west one in FN and the east one in N, so that their pin edges face one shared channel.
+Pairs 0 and 1 stand along the north edge and pairs 2 and 3 along the south edge, and neighbouring
+pairs stand back to back, where no pins face. The lane pair's adders sit between its macros and
+the middle of the block. Each pair's macros carry 2 x 144 signal inputs, which need about 1,440
+hold buffers (84 um2) in the channel, so a channel 10 um wide fills to about 25% with them and
+leaves room for pin access. The buffer macros are flush with the north and south core edges.
+
+.. list-table:: First-cut macro positions (lower left, um)
+   :header-rows: 1
+   :widths: 30 15 15 15 25
+
+   * - Macros
+     - x
+     - y
+     - Orientation
+     - Note
+   * - pair 0, bank 0 and bank 1
+     - 60.0, 78.4
+     - 84.4
+     - FN, N
+     - north edge
+   * - pair 1, bank 0 and bank 1
+     - 86.7, 105.1
+     - 84.4
+     - FN, N
+     - north edge
+   * - pair 2, bank 0 and bank 1
+     - 60.0, 78.4
+     - 0.0
+     - FN, N
+     - south edge
+   * - pair 3, bank 0 and bank 1
+     - 86.7, 105.1
+     - 0.0
+     - FN, N
+     - south edge
+   * - undo 0 and undo 1
+     - 120.0, 146.7
+     - 17.0
+     - FN, N
+     - east centre, pins facing a 10 um channel
+
+The two undo macros stand face to face in the east centre, with a channel between them, and they
+take their write data from the operand registers of all lanes. drain and tx_egress sit between
+them and the east edge, so the transmit registers abut that edge. reg_bridge and reg_file sit in
+the south-west near the register pins. Macros get halos for pin access, and the channels are kept
+free of other standard cells where these would crowd the macro pins. The floorplan script finds
+the macros by query and places them from these figures, scaled to the measured outline, and the
+positions change when the first placement shows where the wires go.
+
+Pins
+----
+
+Receive pins are on the west edge, transmit pins on the east edge, and the register port, clocks,
+resets and scan pins on the south edge. The west and east pins are on M4 and the south pins on
+M5, and no pin uses M7.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ``rx_tvalid`` 1, ``rx_tready`` 1, ``rx_tdata`` 128, ``rx_tkeep`` 16, ``rx_tlast`` 1,
+       ``rx_crc_err`` 1
+     - 148
+   * - east
+     - ``tx_tvalid`` 1, ``tx_tready`` 1, ``tx_tdata`` 128, ``tx_tlast`` 1
+     - 131
+   * - south
+     - ``reg_req`` 1, ``reg_we`` 1, ``reg_addr`` 12, ``reg_wdata`` 32, ``reg_ack`` 1,
+       ``reg_rdata`` 32, ``core_clk`` 1, ``cfg_clk`` 1, ``core_rst_n`` 1, ``cfg_rst_n`` 1,
+       ``scan_en`` 1, ``scan_in`` 9, ``scan_out`` 9
+     - 102
+
+The clock pins sit near the middle of the south edge, and the register port pins in its western
+part next to reg_bridge.
+
+Power grid and layers
+---------------------
+
+Routing uses M1 to M7. One M7 track in three across the whole block is a host-bus track and
+carries no metal of the block, neither in the grid nor in routing. M7 runs vertically at a pitch
+of 64 nm, so the two free tracks of each group of three lie 64 nm apart and any wire wider than the
+minimum 0.032 um would cover a reserved track. The grid keeps the kit's M1 and M2 rails and its M5
+and M6 straps (0.12 um and 0.288 um wide at a pitch of 5.4 um), and ties the macros' M4 supply
+pins, which cross each macro every 0.768 um, from M5 straps over the macro. Over the buffer
+macros the M5 pitch is chosen so that at least two straps of each supply cross every macro. The M7
+straps are the block's supply pins. They are single-track 0.032 um wires, a VDD strap and a VSS
+strap on the two free tracks of one group, and the pairs repeat at the M6 pitch to start with.
+
+Static IR drop must stay within 2% per rail, 12.6 mV at 0.63 V. The macros draw 8 x 1.4 +
+2 x 1.1 = 13.4 mW, about 21 mA. The standard-cell current and the drop are measured at the first
+grid, and the M7 pair pitch is set from that run.
+
+Clock nets are routed on M5 and M6. In the kit's RC table their resistance is 19 and 12 ohm per
+micron, against 20 on M4 and 36 on M3, and M7, the only other low one at 13, loses a third of its
+tracks to the host bus. Each clock has one tree from its south-edge pin. The macros' clock pins are
+on the register tree of ``core_clk`` rather than a tree of their own, the clock gates are placed
+next to their registers, and the port registers are held within the sign-off port skew window of
+the mean arrival.
+
+LANES sizing
+============
+
+The requirement counts placed cells, and placement adds hold buffers on every macro input. From
+the LEF pins, a ``fakeregfile_128x64`` has 7 + 1 + 7 + 1 + 64 + 64 = 144 inputs (read address,
+read enable, write address, write enable, write data, write mask) and a ``fakeram_256x128`` has
+8 + 1 + 1 + 128 = 138 (address, chip enable, write enable, write data), clocks not counted. The
+block has 8 x 144 + 2 x 138 = 1,428 macro inputs, and at about five hold buffers each the
+placement adds about 7,100 cells. LANES is therefore set from the synthesized cell count plus
+7,100, to the legal value (4 or 8) that comes nearest 50,000 placed cells, and it is checked at
+the first placement with hold repair. The counts go into the table of measured figures above.
