@@ -1,0 +1,24 @@
+# unit bench of the FP32 lane and the BF16 rounding
+UNIT_BUILD := build/arith/unit
+UNIT_SOURCES := tests/unit/icg_model.sv rtl/clock_gate.sv rtl/fp32_lane.sv rtl/bf16_round.sv tests/unit/lane_tb.sv
+UNIT_VECTORS := tests/cases/fp32_lane.hex tests/cases/fp32_bf16.hex
+UNIT_JOBS ?= 2
+
+.PHONY: unit unit-vectors unit-vectors-check
+
+unit: unit-vectors-check $(UNIT_BUILD)/obj/Vlane_tb
+	$(UNIT_BUILD)/obj/Vlane_tb +verilator+rand+reset+2 +verilator+seed+7 +lane_vectors=tests/cases/fp32_lane.hex +round_vectors=tests/cases/fp32_bf16.hex
+
+# The committed vectors must be what the generator writes today
+unit-vectors-check:
+	python3 tests/cases/gen_fp32_vectors.py --out $(UNIT_BUILD)/cases
+	cmp $(UNIT_BUILD)/cases/fp32_lane.hex tests/cases/fp32_lane.hex
+	cmp $(UNIT_BUILD)/cases/fp32_bf16.hex tests/cases/fp32_bf16.hex
+
+# Rewrites the committed vectors
+unit-vectors:
+	python3 tests/cases/gen_fp32_vectors.py --out tests/cases
+
+$(UNIT_BUILD)/obj/Vlane_tb: $(UNIT_SOURCES)
+	verilator --binary --timing -j $(UNIT_JOBS) --x-assign unique --x-initial unique -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  --top-module lane_tb -Mdir $(UNIT_BUILD)/obj -o Vlane_tb $(UNIT_SOURCES)
