@@ -454,13 +454,18 @@ payload beat takes two cycles.
 
 A *row conflict* is the case of two back-to-back packets in which the first payload beat of the
 second touches a half-row that the last payload beat of the first touched, with only the header
-in between. The two updates would then be two cycles apart (d = 2), one cycle closer than the
-three-cycle add loop allows. The first payload beat of the second packet is then accepted and
-held for one cycle in the input register, with ``rx_tready`` low in the cycle after its
-acceptance. The decision is taken from the header, so when the header follows the last payload
-beat directly but the sender leaves a gap before the first payload beat, ``rx_tready`` can still
-be low for that one cycle. Updates of one half-row three or more cycles apart need no hold,
-because the sum is forwarded. The port shows no other effect of forwarding.
+in between. The two updates would then enter the pipeline two cycles apart (d = 2), one cycle
+closer than the three-cycle add loop allows. The first payload beat of the second packet is then
+accepted and held for one cycle in the input register, with ``rx_tready`` low in the cycle after
+its acceptance. The decision is taken from the header, so when the header follows the last
+payload beat directly but the sender leaves a gap before the first payload beat, ``rx_tready``
+can still be low for that one cycle.
+
+The distance counts the edges at which the beats leave the input register. A beat that was held
+enters one cycle late, so a first payload beat right behind it (header in between) touching the
+same half-row is again at d = 2 and is held too. One-row packets on one row back to back
+therefore take three cycles each (header, payload, hold). Updates of one half-row three or more
+cycles apart need no hold, because the sum is forwarded. The port shows no other effect of forwarding.
 
 ``rx_tready`` is low only for these causes:
 

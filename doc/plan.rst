@@ -116,8 +116,12 @@ Row compare and forwarding
 --------------------------
 
 A packet touches each half-row once, and a header separates two packets, so two updates of one
-half-row are at least two accept edges apart. We call that distance d. An update at e3 must see
-every older update of its half-row, wherever that sum then is.
+half-row enter the pipeline at least two edges apart. We call that distance d, counted between the
+edges at which the two beats leave e0. For beats that are not held it equals the distance between
+their accept edges. A held beat enters later, so a packet right behind a held one can again be at
+d = 2 and is held too. For example, one-row BF16 packets on one row back to back give one update
+of that row every three cycles (header, payload, hold). An update at e3 must see every older update
+of its half-row, wherever that sum then is.
 
 .. list-table:: Operand source by distance
    :header-rows: 1
