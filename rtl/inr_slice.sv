@@ -138,13 +138,14 @@ module inr_slice #(
   );
 
   // receive
-  logic [3:0]   header_context;
-  logic [7:0]   header_start;
-  logic [7:0]   header_count_minus1;
-  logic         header_format;
-  logic         header_context_ok;
-  logic [15:0]  header_block_mask;
-  logic [15:0]  busy_mask;
+  logic [3:0]   incoming_context;
+  logic [7:0]   incoming_start;
+  logic [7:0]   incoming_count_minus1;
+  logic         incoming_format;
+  logic         incoming_table_ok;
+  logic         incoming_blocked;
+  logic [15:0]  incoming_block_mask;
+  logic [15:0]  busy_next;
   logic [1:0]   e1_halves;
   logic [7:0]   e1_row;
   logic         issue_valid;
@@ -163,46 +164,47 @@ module inr_slice #(
   logic [9:0]   restore_last_beat;
 
   rx_ingress u_rx_ingress (
-    .clk                  (core_clk),
-    .reset                (core_reset),
-    .scan_en              (scan_en),
-    .rx_tvalid            (rx_tvalid),
-    .rx_tready            (rx_tready),
-    .rx_tdata             (rx_tdata),
-    .rx_tkeep             (rx_tkeep),
-    .rx_tlast             (rx_tlast),
-    .rx_crc_err           (rx_crc_err),
-    .header_context       (header_context),
-    .header_start         (header_start),
-    .header_count_minus1  (header_count_minus1),
-    .header_format        (header_format),
-    .header_context_ok    (header_context_ok),
-    .header_block_mask    (header_block_mask),
-    .busy_mask            (busy_mask),
-    .e1_halves            (e1_halves),
-    .e1_row               (e1_row),
-    .sweep_active         (sweep_active),
-    .sweep_finishing      (sweep_finishing),
-    .restore_busy         (restore_busy),
-    .restore_finishing    (restore_finishing),
-    .issue_valid          (issue_valid),
-    .issue_row            (issue_row),
-    .issue_halves         (issue_halves),
-    .e2_data              (e2_data),
-    .e2_keep              (e2_keep),
-    .e2_format            (e2_format),
-    .verdict_valid        (verdict_valid),
-    .verdict_good         (verdict_good),
-    .verdict_context      (verdict_context),
-    .verdict_start        (verdict_start),
-    .verdict_count_minus1 (verdict_count_minus1),
-    .verdict_format       (verdict_format),
-    .restore_start        (restore_start),
-    .restore_last_beat    (restore_last_beat),
-    .payload_waiting      (payload_waiting),
-    .event_good_packet    (event_good_packet),
-    .event_crc_error      (event_crc_error),
-    .event_rule_error     (event_rule_error)
+    .clk                   (core_clk),
+    .reset                 (core_reset),
+    .scan_en               (scan_en),
+    .rx_tvalid             (rx_tvalid),
+    .rx_tready             (rx_tready),
+    .rx_tdata              (rx_tdata),
+    .rx_tkeep              (rx_tkeep),
+    .rx_tlast              (rx_tlast),
+    .rx_crc_err            (rx_crc_err),
+    .incoming_context      (incoming_context),
+    .incoming_start        (incoming_start),
+    .incoming_count_minus1 (incoming_count_minus1),
+    .incoming_format       (incoming_format),
+    .incoming_table_ok     (incoming_table_ok),
+    .incoming_blocked      (incoming_blocked),
+    .incoming_block_mask   (incoming_block_mask),
+    .busy_next             (busy_next),
+    .e1_halves             (e1_halves),
+    .e1_row                (e1_row),
+    .sweep_active          (sweep_active),
+    .sweep_finishing       (sweep_finishing),
+    .restore_busy          (restore_busy),
+    .restore_finishing     (restore_finishing),
+    .issue_valid           (issue_valid),
+    .issue_row             (issue_row),
+    .issue_halves          (issue_halves),
+    .e2_data               (e2_data),
+    .e2_keep               (e2_keep),
+    .e2_format             (e2_format),
+    .verdict_valid         (verdict_valid),
+    .verdict_good          (verdict_good),
+    .verdict_context       (verdict_context),
+    .verdict_start         (verdict_start),
+    .verdict_count_minus1  (verdict_count_minus1),
+    .verdict_format        (verdict_format),
+    .restore_start         (restore_start),
+    .restore_last_beat     (restore_last_beat),
+    .payload_waiting       (payload_waiting),
+    .event_good_packet     (event_good_packet),
+    .event_crc_error       (event_crc_error),
+    .event_rule_error      (event_rule_error)
   );
 
   // contexts and drain queue
@@ -216,33 +218,34 @@ module inr_slice #(
   logic [7:0] queue_contributions;
 
   context_table u_context_table (
-    .clk                  (core_clk),
-    .reset                (core_reset),
-    .scan_en              (scan_en),
-    .header_context       (header_context),
-    .header_start         (header_start),
-    .header_count_minus1  (header_count_minus1),
-    .header_format        (header_format),
-    .header_context_ok    (header_context_ok),
-    .header_block_mask    (header_block_mask),
-    .busy_mask            (busy_mask),
-    .ctx_target           (ctx_target),
-    .verdict_good         (verdict_valid & verdict_good),
-    .verdict_context      (verdict_context),
-    .verdict_start        (verdict_start),
-    .verdict_count_minus1 (verdict_count_minus1),
-    .verdict_format       (verdict_format),
-    .drain_pop            (drain_pop),
-    .drain_done           (drain_done),
-    .drain_context        (drain_context),
-    .queue_valid          (queue_valid),
-    .queue_context        (queue_context),
-    .queue_start          (queue_start),
-    .queue_count_minus1   (queue_count_minus1),
-    .queue_format         (queue_format),
-    .queue_contributions  (queue_contributions),
-    .queue_depth          (queue_depth),
-    .ctx_status           (ctx_status)
+    .clk                   (core_clk),
+    .reset                 (core_reset),
+    .scan_en               (scan_en),
+    .incoming_context      (incoming_context),
+    .incoming_start        (incoming_start),
+    .incoming_count_minus1 (incoming_count_minus1),
+    .incoming_format       (incoming_format),
+    .incoming_table_ok     (incoming_table_ok),
+    .incoming_blocked      (incoming_blocked),
+    .incoming_block_mask   (incoming_block_mask),
+    .busy_next             (busy_next),
+    .ctx_target            (ctx_target),
+    .verdict_good          (verdict_valid & verdict_good),
+    .verdict_context       (verdict_context),
+    .verdict_start         (verdict_start),
+    .verdict_count_minus1  (verdict_count_minus1),
+    .verdict_format        (verdict_format),
+    .drain_pop             (drain_pop),
+    .drain_done            (drain_done),
+    .drain_context         (drain_context),
+    .queue_valid           (queue_valid),
+    .queue_context         (queue_context),
+    .queue_start           (queue_start),
+    .queue_count_minus1    (queue_count_minus1),
+    .queue_format          (queue_format),
+    .queue_contributions   (queue_contributions),
+    .queue_depth           (queue_depth),
+    .ctx_status            (ctx_status)
   );
 
   // row compare and forward select
@@ -430,6 +433,37 @@ module inr_slice #(
       event_drain_done <= 1'b0;
     else
       event_drain_done <= drain_done;
+  end
+
+  // A payload beat that writes is sampled by the macros 7 edges after its acceptance, or 8 after a d = 2 hold,
+  // and the row tags at e6 are the ones it left e0 with.
+  a_accept_to_write : assert property (
+    @(posedge core_clk) disable iff (core_reset)
+    $past(issue_valid, 6) |-> (e6_halves == $past(issue_halves, 6)) && (e6_row == $past(issue_row, 6))
+                              && ($past(rx_tvalid & rx_tready, 7) || $past(rx_tvalid & rx_tready, 8))
+  );
+
+  a_write_issued : assert property (
+    @(posedge core_clk) disable iff (core_reset)
+    (|e6_halves) |-> $past(issue_valid, 6)
+  );
+
+  // No payload beat writes for a queued or draining context or into its rows
+  for (genvar c = 0; c < 16; c++) begin : g_busy_check
+    logic       busy;
+    logic [7:0] busy_start;
+    logic [7:0] busy_count_minus1;
+    logic       row_inside;
+
+    assign busy = ctx_status[32*c + 1];
+    assign busy_start = ctx_status[32*c + 16 +: 8];
+    assign busy_count_minus1 = ctx_status[32*c + 24 +: 8];
+    assign row_inside = (issue_row >= busy_start) & (8'(issue_row - busy_start) <= busy_count_minus1);
+
+    a_no_write_into_busy : assert property (
+      @(posedge core_clk) disable iff (core_reset)
+      !(issue_valid & busy & ((verdict_context == 4'(c)) | row_inside))
+    );
   end
 
 endmodule

@@ -1,8 +1,9 @@
 // Receive side of the slice: the boundary register (e0), packet tracking and the e1 and e2 beat registers.
-// A beat can be held in e0, and rx_tready is a flop that is decided one beat ahead from that hold, so the
-// logic behind rx_tready reads only flops and rx_tvalid. The first payload beat of a packet is held one cycle
-// when the previous packet's last payload beat updated one of its half-rows two accept edges earlier, and as
-// long as its packet waits for a drain. The verdict is taken when the rx_tlast beat leaves e0.
+// A header is checked against the context table in the cycle it is accepted, so that rx_tready, a flop, is
+// already low for the first payload beat of a packet that must wait for a drain. That beat stays on the bus
+// until the wait is over. The only payload beat held in e0 is a first payload beat that would follow the
+// previous packet's update of one of its half-rows at d = 2, for one cycle. The verdict is taken when the
+// rx_tlast beat leaves e0.
 module rx_ingress (
   input  logic         clk,
   input  logic         reset,
@@ -15,13 +16,14 @@ module rx_ingress (
   input  logic         rx_tlast,
   input  logic         rx_crc_err,
 
-  output logic [3:0]   header_context,
-  output logic [7:0]   header_start,
-  output logic [7:0]   header_count_minus1,
-  output logic         header_format,
-  input  logic         header_context_ok,
-  input  logic [15:0]  header_block_mask,
-  input  logic [15:0]  busy_mask,
+  output logic [3:0]   incoming_context,
+  output logic [7:0]   incoming_start,
+  output logic [7:0]   incoming_count_minus1,
+  output logic         incoming_format,
+  input  logic         incoming_table_ok,
+  input  logic         incoming_blocked,
+  input  logic [15:0]  incoming_block_mask,
+  input  logic [15:0]  busy_next,
 
   input  logic [1:0]   e1_halves,
   input  logic [7:0]   e1_row,
@@ -58,13 +60,15 @@ module rx_ingress (
   logic         e0_valid;
   logic         e0_hold;
   logic         e0_header;
-  logic         e0_first;
   logic         e0_last;
   logic         e0_crc;
+  logic         e0_ok;
+  logic [15:0]  e0_block_mask;
   logic [127:0] e0_data;
   logic [15:0]  e0_keep;
   logic         expect_header;
   logic         first_pending;
+  logic         drain_wait;
   logic         e1_valid;
 
   logic accept;
@@ -89,35 +93,44 @@ module rx_ingress (
     .gated_clk   (unit_clk)
   );
 
-  // header checks in e0
-  logic [8:0] header_end;
-  logic       header_wrap;
-  logic       header_ok;
-  logic       first_overlap;
+  // header checks on the bus
+  logic incoming_ok;
+  logic incoming_waits;
+
+  assign incoming_context = rx_tdata[3:0];
+  assign incoming_start = rx_tdata[15:8];
+  assign incoming_format = rx_tdata[16];
+  assign incoming_count_minus1 = rx_tdata[31:24];
+  assign incoming_ok = !rx_tdata[17] & incoming_table_ok & !rx_tlast;
+  assign incoming_waits = incoming_ok & incoming_blocked;
+
+  // header in e0
+  logic [3:0] header_context;
+  logic [7:0] header_start;
+  logic [7:0] header_count_minus1;
+  logic       header_format;
   logic       header_waits;
+  logic       first_overlap;
 
   assign header_context = e0_data[3:0];
   assign header_start = e0_data[15:8];
   assign header_format = e0_data[16];
   assign header_count_minus1 = e0_data[31:24];
-  assign header_end = {1'b0, header_start} + {1'b0, header_count_minus1};
-  assign header_wrap = header_end > 9'd255;
-  assign header_ok = !e0_data[17] & !header_wrap & header_context_ok & !e0_last;
+  assign header_waits = e0_ok & (|(e0_block_mask & busy_next));
 
   // d = 2: the first payload beat would enter e1 two edges after the beat now in e1
   assign first_overlap = (e1_row == header_start) & (|(e1_halves & {header_format, 1'b1}));
-  assign header_waits = header_ok & ((|header_block_mask) | first_overlap);
 
   // packet registers
-  logic       packet_clk;
-  logic       packet_ok;
-  logic [3:0] packet_context;
-  logic [7:0] packet_start;
-  logic [7:0] packet_count_minus1;
-  logic       packet_format;
+  logic        packet_clk;
+  logic        packet_ok;
+  logic [3:0]  packet_context;
+  logic [7:0]  packet_start;
+  logic [7:0]  packet_count_minus1;
+  logic        packet_format;
   logic [15:0] packet_block_mask;
-  logic [9:0] packet_last_beat;
-  logic       packet_waits;
+  logic [9:0]  packet_last_beat;
+  logic        packet_waits;
 
   clock_gate u_packet_gate (
     .clk         (unit_clk),
@@ -127,19 +140,19 @@ module rx_ingress (
   );
 
   always_ff @(posedge packet_clk) begin
-    packet_ok <= header_ok;
+    packet_ok <= e0_ok;
     packet_context <= header_context;
     packet_start <= header_start;
     packet_count_minus1 <= header_count_minus1;
     packet_format <= header_format;
-    packet_block_mask <= header_block_mask;
+    packet_block_mask <= e0_block_mask;
     if (header_format)
       packet_last_beat <= {2'b00, header_count_minus1};
     else
       packet_last_beat <= {1'b0, header_count_minus1, 1'b1};
   end
 
-  assign packet_waits = packet_ok & (|(packet_block_mask & busy_mask));
+  assign packet_waits = packet_ok & (|(packet_block_mask & busy_next));
 
   // payload beat position
   logic       position_clk;
@@ -211,37 +224,44 @@ module rx_ingress (
   assign restore_start = verdict_valid & !e0_header & packet_ok & !verdict_good;
   assign restore_last_beat = past_end ? packet_last_beat : beat_index;
 
-  // input hold, decided one beat ahead
+  // input hold and drain wait, decided one beat ahead
   logic block_next;
-  logic e0_valid_next;
+  logic conflict_next;
   logic payload_hold_next;
-  logic accept_first;
+  logic wait_next;
 
   assign block_next = (sweep_active & !sweep_finishing) | restore_start | (restore_busy & !restore_finishing);
-  assign e0_valid_next = e0_stay | accept;
-  assign accept_first = accept & first_pending;
+  assign conflict_next = first_pending & e0_valid & e0_ok & first_overlap;
+  assign payload_hold_next = accept & conflict_next;
 
-  always_comb begin
-    if (e0_stay)
-      payload_hold_next = e0_first & packet_waits;
-    else if (accept_first & e0_valid)
-      payload_hold_next = header_waits;
-    else
-      payload_hold_next = accept_first & packet_waits;
-  end
+  // Until its first payload beat is taken, a packet waits on the header's check: the one on the bus in the
+  // cycle the header is accepted, then the one registered with the header in e0, then the packet's own.
+  // The bus check arrives late, so it meets only the last gates in front of the rx_tready flop.
+  logic wait_held;
+  logic ready_accept;
+  logic ready_idle;
+  logic ready_next;
+
+  assign wait_held = first_pending & ((e0_valid & e0_header) ? header_waits : packet_waits);
+  assign wait_next = accept ? (expect_header & incoming_waits) : wait_held;
+  assign ready_accept = !block_next & !conflict_next & !(expect_header & incoming_waits);
+  assign ready_idle = !block_next & !wait_held;
+  assign ready_next = accept ? ready_accept : ready_idle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rx_tready <= 1'b0;
       e0_valid <= 1'b0;
       e0_hold <= 1'b0;
+      drain_wait <= 1'b0;
       expect_header <= 1'b1;
       first_pending <= 1'b0;
       e1_valid <= 1'b0;
     end else begin
-      rx_tready <= !block_next & !(e0_valid_next & payload_hold_next);
-      e0_valid <= e0_valid_next;
+      rx_tready <= ready_next;
+      e0_valid <= e0_stay | accept;
       e0_hold <= block_next | payload_hold_next;
+      drain_wait <= wait_next;
       e1_valid <= issue_valid;
       if (accept) begin
         expect_header <= rx_tlast;
@@ -266,7 +286,21 @@ module rx_ingress (
     e0_last <= rx_tlast;
     e0_crc <= rx_crc_err;
     e0_header <= expect_header;
-    e0_first <= first_pending;
+  end
+
+  // header check results, loaded with headers only
+  logic e0_check_clk;
+
+  clock_gate u_e0_check_gate (
+    .clk         (unit_clk),
+    .enable      ((accept & expect_header) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (e0_check_clk)
+  );
+
+  always_ff @(posedge e0_check_clk) begin
+    e0_ok <= incoming_ok;
+    e0_block_mask <= incoming_block_mask;
   end
 
   // e1 and e2 beat registers
@@ -303,7 +337,7 @@ module rx_ingress (
   end
 
   // events and status
-  assign payload_waiting = e0_valid & !e0_header & e0_hold;
+  assign payload_waiting = (e0_valid & !e0_header & e0_hold) | drain_wait;
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
@@ -317,11 +351,17 @@ module rx_ingress (
     end
   end
 
-  // A payload beat is held in e0 for at most one cycle unless its packet waits for a drain, so with the
-  // seven edges from e0 to the write no beat that does not wait takes more than 8 cycles to its write.
+  // Every payload beat leaves e0 at most one cycle after the edge that accepted it, so with the seven edges
+  // from e0 to the write no beat takes more than 8 cycles to its write.
   a_payload_hold_short : assert property (
     @(posedge clk) disable iff (reset)
-    !(payload_waiting & $past(payload_waiting & !packet_waits))
+    payload_leave |-> $past(accept) || $past(accept, 2)
+  );
+
+  // the first payload beat of a waiting packet stays on the bus
+  a_wait_not_accepted : assert property (
+    @(posedge clk) disable iff (reset)
+    !(accept & wait_held)
   );
 
 endmodule

@@ -102,13 +102,20 @@ module tx_egress (
   );
 
   always_ff @(posedge out_clk) begin
-    if (skid_count != 2'd0) begin
+    if (skid_count != 2'd0)
       tx_tdata <= skid_data[skid_head];
-      tx_tlast <= skid_last[skid_head];
-    end else begin
+    else
       tx_tdata <= push_data;
+  end
+
+  // tx_tlast must read low during a core reset, like tx_tvalid
+  always_ff @(posedge out_clk) begin
+    if (reset)
+      tx_tlast <= 1'b0;
+    else if (skid_count != 2'd0)
+      tx_tlast <= skid_last[skid_head];
+    else
       tx_tlast <= push_last;
-    end
   end
 
   a_skid_no_overflow : assert property (@(posedge clk) disable iff (reset) !(skid_push & (skid_count == 2'd2)));
