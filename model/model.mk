@@ -22,4 +22,4 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
 
 # Each mutant breaks one rule and must fail; counterexamples go to tests/cases/murphi_*.txt
 model-mutants:
-	python3 model/mutants.py
+	MODEL_BUILD=$(MODEL_BUILD) python3 model/mutants.py

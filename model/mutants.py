@@ -5,13 +5,14 @@ Every mutant must fail with its message. Its counterexample is written to
 tests/cases/murphi_<name>.txt as a bench stimulus (pipeline) or an event list (protocol).
 """
 
+import os
 import pathlib
 import re
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "model" / "mutants"
+BUILD = ROOT / os.environ.get("MODEL_BUILD", "build/model") / "mutants"
 CASES = ROOT / "tests" / "cases"
 TIMEOUT = 300
 
@@ -71,15 +72,28 @@ MUTANTS = [
 
     ("pipeline_input_hold_as_written", "pipeline",
      "the first payload beat is taken and held in e0 while its packet waits for a drain",
-     [("  rx_tready := !(x_valid & x_held) & !y_blocked;", "  rx_tready := !(x_valid & x_held);")],
+     [("""  if e0_header then
+    return false;
+  end;
+  return meets""", """  if e0_header then
+    return false;
+  end;
+  if packet_index = 0 & must_wait(packet_context) then
+    return true;
+  end;
+  return meets"""),
+      ("      x_held := meets(stage[2], x_context, x_index);",
+       "      x_held := meets(stage[2], x_context, x_index) | (x_index = 0 & must_wait(x_context));"),
+      ("  rx_tready := !(x_valid & x_held) & !y_blocked;", "  rx_tready := !(x_valid & x_held);")],
      "payload beat accepted while its packet waits for a drain"),
     ("pipeline_refusal_misses_completion", "pipeline",
-     "the refusal after a header counts only contexts that were busy before this edge",
-     [("  restore_before: restore_state_t;\nbegin\n",
-       "  restore_before: restore_state_t;\n  busy_before: boolean;\nbegin\n"
-       "  busy_before := exists other: context_t do busy(other) end;\n"),
-      ("      y_blocked := exists other: context_t do busy(other) end;",
-       "      y_blocked := busy_before;")],
+     "the header check on the bus leaves out the context that the last beat in e0 completes",
+     [("""    if x_valid then
+      y_blocked := must_wait(x_context);""", """    if x_valid then
+      y_blocked := exists other: context_t do
+                     busy(other) & !(accept & completing & other = completed)
+                     & (other = x_context | overlaps(other, x_context))
+                   end;""")],
      "payload beat accepted while its packet waits for a drain"),
     ("pipeline_history_on_write", "pipeline",
      "history registers shift on writes only and are cleared by a restore, not by a clear",
@@ -107,8 +121,7 @@ MUTANTS = [
      "beat enters the pipeline less than three edges after an update of its half-row"),
     ("pipeline_no_d2_lookahead", "pipeline",
      "rx_tready does not foresee the d = 2 hold",
-     [("      x_held := meets(stage[2], x_context, x_index)\n              | (x_index = 0 & must_wait(x_context));",
-       "      x_held := x_index = 0 & must_wait(x_context);")],
+     [("      x_held := meets(stage[2], x_context, x_index);", "      x_held := false;")],
      "beat accepted into a full boundary register"),
     ("pipeline_no_stage3_forward", "pipeline",
      "no forward from adder stage 3 (d = 3)",

@@ -172,7 +172,7 @@ begin
   return forall i: 1..6 do !stage[i].valid end;
 end;
 
--- e0 hold at this edge (restore, drain wait of a first beat, d = 2)
+-- e0 hold at this edge (restore, d = 2); a packet that waits for a drain leaves its first beat on the bus
 function e0_hold(): boolean;
 begin
   if !e0_valid then
@@ -183,9 +183,6 @@ begin
   end;
   if e0_header then
     return false;
-  end;
-  if packet_index = 0 & must_wait(packet_context) then
-    return true;
   end;
   return meets(stage[2], packet_context, packet_index);
 end;
@@ -239,11 +236,12 @@ var
   drain_read_row: row_t;
   before: array [row_t] of array [half_t] of value_t;
   good: boolean;
+  completing: boolean;
+  completed: context_t;
   x_valid: boolean;
   x_header: boolean;
   x_context: context_t;
   x_index: index_t;
-  x_known: boolean;
   x_held: boolean;
   y_first: boolean;
   y_blocked: boolean;
@@ -251,6 +249,7 @@ var
   restore_before: restore_state_t;
 begin
   was_empty := pipeline_empty();
+  completing := false;
   restore_before := restore_state;
   hold := e0_hold();
   moves := e0_valid & !hold;
@@ -269,6 +268,9 @@ begin
   if e0_valid & !e0_header & packet_index = 0 & must_wait(packet_context) then
     error "payload beat accepted while its packet waits for a drain";
   end;
+  cover accept & host_in_packet & host_index = 0 & e0_valid & e0_header & !e0_held
+        & drain_active & !must_wait(e0_context)
+        "first payload beat taken right after its header during a drain";
   before := buffer;
 
   -- bank ports: receive first on both, then restore, then drain
@@ -490,6 +492,8 @@ begin
           undefine contributions[c];
           queue[queue_depth] := c;
           queue_depth := queue_depth + 1;
+          completing := true;
+          completed := c;
         end;
       else
         cover e0_crc_error "CRC failure";
@@ -589,7 +593,7 @@ begin
       undefine e0_context;
     end;
   elsif e0_valid & hold then
-    e0_held := !e0_header;
+    e0_held := true;
   else
     e0_valid := false;
     undefine e0_header;
@@ -615,34 +619,31 @@ begin
     end;
   end;
 
-  -- rx_tready for the next cycle, from flops and rx_tvalid only.
-  -- x is the beat in e0 after this edge; a header just taken from the bus is not known yet.
+  -- rx_tready for the next cycle; x is the beat in e0 after this edge
   x_valid := e0_valid;
-  x_known := !accept;
   x_held := false;
   if x_valid then
     x_header := e0_header;
-    if x_header & x_known then
+    if x_header then
       x_context := e0_context;
-    elsif !x_header then
+    else
       x_context := packet_context;
       x_index := packet_index;
     end;
     if restore_state != RESTORE_IDLE then
       x_held := true;
     elsif !x_header then
-      x_held := meets(stage[2], x_context, x_index)
-              | (x_index = 0 & must_wait(x_context));
+      x_held := meets(stage[2], x_context, x_index);
     end;
   end;
 
-  -- y is the beat that the next edge can take; a first payload beat must not be taken if it will wait
+  -- y is the beat that the next edge can take; the first payload beat of a waiting packet stays on the bus.
+  -- A header taken on this edge is checked on the bus against the table as this edge leaves it, so a
+  -- context that the last beat leaving e0 completes counts as queued.
   y_first := (x_valid & x_header) | (!x_valid & packet_active & packet_index = 0);
   y_blocked := false;
   if y_first then
-    if x_valid & !x_known then
-      y_blocked := exists other: context_t do busy(other) end;
-    elsif x_valid then
+    if x_valid then
       y_blocked := must_wait(x_context);
     else
       y_blocked := must_wait(packet_context);
@@ -652,8 +653,10 @@ begin
     assert reads[b] <= 1 & writes[b] <= 1 "two accesses on one bank port";
   end;
 
-  cover y_blocked & x_valid & !x_known "first payload beat refused after an unknown header";
-  cover y_blocked & !(x_valid & !x_known) "first payload beat refused for a drain";
+  cover y_blocked & accept & x_header "first payload beat refused by the header check on the bus";
+  cover y_blocked & accept & x_header & completing & (completed = x_context | overlaps(completed, x_context))
+        "first payload beat refused for a context completed on the header's edge";
+  cover y_blocked & !(accept & x_valid & x_header) "first payload beat still refused for a drain";
   rx_tready := !(x_valid & x_held) & !y_blocked;
 end;
 end;
