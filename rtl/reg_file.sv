@@ -144,7 +144,7 @@ module reg_file #(
       core_ack <= 1'b0;
     end else begin
       decode_active <= start;
-      perform_active <= decode_active & request & !window_read;
+      perform_active <= decode_active & !window_read;
       window_pending <= request & ((decode_active & window_read) | (window_pending & !window_done));
       core_ack <= perform | (core_ack & request);
     end
