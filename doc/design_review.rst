@@ -9,8 +9,11 @@ specification (the inr_slice interface and the inr_slice plan). A second reading
 found four more cases, S1 to S4, which were settled in the specification the same way.
 
 The last column names the testbench run (by its plusargs), the Murphi model or the flow run that
-covers each row. None of them has run yet, so every entry is marked as planned. The entries are
-changed to results as the runs are made.
+covers each row. The testbench's twelve runs pass on the RTL, apart from one case of
+test=backpressure (R5), and the RTL assertions are checked in every run. Both Murphi models pass
+(``make model``). Runs on the
+netlists, coverage, the sign-off mutants and the flow runs have not been judged yet, and their
+entries are marked as planned.
 
 Findings
 ========
@@ -30,9 +33,9 @@ Findings
        left the adder and the write register, so the first sum is lost.
      - high
      - Two history registers hold the last two written half-rows and join the row compare and the
-       forward mux. The macro model returns old data when a read and a write of one word meet on
-       one edge. Read data is registered at e2.
-     - test=forwarding (every distance 2 to 8 in both formats), model/pipeline.m (planned)
+       forward mux, for the two edges after each write (M3). The macro model returns old data
+       when a read and a write of one word meet on one edge. Read data is registered at e2.
+     - test=forwarding (every distance 2 to 8 in both formats) passes, pipeline model passes
    * - R2
      - A BF16 beat with two lanes not kept leaves those lanes holding the previous row's
        operands, and a conflicting beat then forwards that stale data into the sum and the undo
@@ -42,7 +45,7 @@ Findings
        -0.0, which returns the old value bit for bit. Operands are held still only in the
        half-row that an FP32 beat does not touch.
      - test=lanes_values (lanes partly kept and not kept, followed by a conflicting beat, with and
-       without a CRC error), test=crc_rollback (planned)
+       without a CRC error) and test=crc_rollback pass
    * - R3
      - The first packet of the next reduction, right behind the packet that completed its
        context, still finds the context open and is summed into the finished rows. The drain
@@ -51,53 +54,59 @@ Findings
      - A context is complete from the good verdict of its last contribution. A packet for a
        QUEUED or DRAINING context waits at the input until the drain has cleared its last row.
      - test=contexts (next reduction right behind the completing packet while another drain holds
-       the queue), model/protocol.m (planned)
+       the queue) passes, protocol model passes
    * - R4
      - A header with a corrupted context field opens an idle context over rows that a drain is
        sending and adds into them, and its CRC error then restores old values into rows that the
        drain has already cleared.
      - high
      - A packet whose row range overlaps the range of a QUEUED or DRAINING context also waits, by
-       16 range compares on the header.
-     - test=contexts (corrupted header over a draining context), model/protocol.m (planned)
+       17 range compares on the header as it is accepted (the 16 contexts and the verdict that
+       completes a context on that edge).
+     - test=contexts (corrupted header over a draining context) passes, protocol model passes
    * - R5
      - Under FP32 traffic neither bank is ever wholly free, so a drain that needs a free bank
        takes about 65,000 cycles for 256 rows, and packets waiting for it cut the input to about
        73 Gb/s.
      - high
-     - Read and write ports are arbitrated separately, with receive first. Drain reads take any
-       free read port, and clears follow through a short queue when the write port is free,
-       which gives one row every two cycles.
+     - Read and write ports are arbitrated separately per half-bank (the two macros of one
+       half-row in one bank), with receive first. Drain reads take any free read port, and
+       clears follow through a short queue when the write port is free, which gives one FP32
+       row every two cycles.
      - test=backpressure (drain time under sustained FP32 traffic against the bound of 2n + 16
-       cycles) (planned)
+       cycles). Open: under one-row FP32 packets whose rows alternate between the banks, a drain
+       of 32 rows takes 93 cycles against 80, because the drain reads in row order and receive
+       keeps taking the half-bank that it needs next.
    * - R6
      - An FP32 packet that ends early after half 0 of its last row is restored by whole rows, so
        half 1 of that row is overwritten with an older undo entry, or with unknown data after a
        reset.
      - high
      - The restore copies back exactly the half-rows whose undo entries the failed packet wrote,
-       counted at e3, with the write mask limited to those halves.
+       known from the count of its written beats, and enables only the macros of those halves.
      - test=crc_rollback (early ``rx_tlast`` in each half of a row, a CRC error on the first
-       packet after reset), model/pipeline.m (planned)
+       packet after reset) passes, pipeline model passes
    * - R7
      - Flops behind clock gates that stay closed during a core reset keep their power-up state.
        A context that powers up as draining holds ``rx_tready`` low for ever, and a four-state
        simulation misses it because it treats the X-to-1 gated clock as an edge.
      - high
-     - The synchronized reset of a domain opens every clock gate in that domain, and the minimum
-       reset length covers the synchronizer and one gated edge.
-     - test=core_reset, test=reset_min, and the bench on the netlists from random starts at
-       sign-off (planned)
+     - The synchronized reset of a domain opens every clock gate in that domain except those of
+       the register port's data registers, which have no reset, and the minimum reset length
+       covers the synchronizer and one gated edge.
+     - test=core_reset and test=reset_min pass. The bench on the netlists from random starts
+       at sign-off is planned.
    * - R8
      - One-row BF16 packets back to back put payload beats two cycles apart on one row. The wait
        is found only by the compare at e2, so ``rx_tready`` falls one beat late, and from the
        third packet on every payload takes 9 cycles from acceptance to write.
      - high
-     - ``rx_tready`` is decided one beat ahead from flops, and a beat that would wait more than one
-       cycle is not accepted. The one-cycle wait itself is taken at the input (see `Change after
-       the review`_).
-     - test=forwarding (back-to-back one-row packets) with the RTL assertion on accept-to-write
-       latency, test=workload, model/pipeline.m (planned)
+     - ``rx_tready`` is a flop, decided one beat ahead from flops and from the header on the bus,
+       and a beat that would wait more than one cycle is not accepted. The one-cycle wait itself
+       is taken at the input (see `Changes after the review`_).
+     - test=forwarding (back-to-back one-row packets) and test=workload pass, with the RTL
+       assertions a_payload_hold_short, a_accept_to_write, a_wait_not_accepted and
+       a_no_write_into_busy on in every run. Pipeline model passes.
    * - R9
      - The 1,428 macro inputs need about five hold buffers each at the fast corner, about 7,000
        cells, so a netlist of 50,000 synthesized cells places at 57,000 to 60,000.
@@ -119,8 +128,8 @@ Findings
      - high
      - A context opens only at a good verdict. A failed first packet leaves it IDLE with nothing
        recorded.
-     - test=contexts (corrupted first header with a CRC error, then the good packets),
-       model/protocol.m (planned)
+     - test=contexts (corrupted first header with a CRC error, then the good packets) passes,
+       protocol model passes
    * - S2
      - A one-row context completes while the drain is idle. The drain reads the row before the
        completing packet's write and sends the sum without that contribution, and its clear,
@@ -128,8 +137,8 @@ Findings
      - high
      - The drain waits 8 cycles after taking a context from the queue, so every write of the
        completing packet is in the macros before the first read.
-     - test=contexts (one-row contexts completing with the drain idle), model/pipeline.m
-       (planned)
+     - test=contexts (one-row contexts completing with the drain idle) passes, pipeline model
+       passes
    * - S3
      - A window read waits in the core during the initialisation sweep, and a short cfg reset
        clears the bridge. The next request finds the core's acknowledge still low and starts. The
@@ -139,7 +148,7 @@ Findings
      - The core cancels a pending access that it has not yet performed when the synchronized
        request falls. The minimum cfg reset (20 ns) holds the request low long enough for the core
        to see the fall.
-     - test=cfg_reset, test=reset_min (cfg reset in each cycle of a register transfer) (planned)
+     - test=cfg_reset and test=reset_min (cfg reset in each cycle of a register transfer) pass
    * - S4
      - A minimum core reset of about three core cycles is shorter than one ``cfg_clk`` cycle. A
        reset right after a read is acknowledged clears the acknowledge and the data before the
@@ -149,20 +158,21 @@ Findings
      - The minimum core reset is 40 ns (8 ``cfg_clk`` cycles), which outlasts acknowledge
        synchronization, data capture and the request's fall at the core. The core-side read data
        register is not reset and is loaded only when an access is performed.
-     - test=reset_min (core reset in each cycle of a register transfer), test=core_reset
-       (planned)
+     - test=reset_min (core reset in each cycle of a register transfer) and test=core_reset
+       pass
 
 Two further cases were raised in the first review without a worked example: a core reset in the
 cycle in which the bridge captures read data, and a buffer-window read during the initialisation
 sweep. The first is settled by the S4 fix and the reset rules of the interface, and the second
 by holding window reads until the sweep ends. Both are covered by test=core_reset and
-test=reset_min (planned).
+test=reset_min, which pass.
 
-Change after the review
-=======================
+Changes after the review
+========================
 
-One change was made to the reviewed plan when the units' shared decisions were fixed. It has had
-no independent review.
+One change was made to the reviewed plan, in two steps: when the units' shared decisions were
+fixed, and when the pipeline model showed a fault in its first form (M1 below). It has had no
+independent review.
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +185,62 @@ no independent review.
      - Covered by
    * - C1
      - The plan let a beat at distance d = 2 wait one cycle at e2. That stall would reach the
-       stages from e0 to e2 and, through the forward select, every lane. The wait is now taken as
-       a one-cycle hold of the beat in the input register, before it reads the buffer, so the
-       pipeline from e1 on never stalls. The stall no longer fans out to the lanes, the
-       throughput is the same (one cycle per row conflict), and the bound of 8 cycles from
-       acceptance to write still holds (7 cycles of pipeline and one of hold).
+       stages from e0 to e2 and, through the forward select, every lane. The change is two-fold.
+       The d = 2 wait is taken as a one-cycle hold of the beat in the input register, before it
+       reads the buffer, so the pipeline from e1 on never stalls and the stall no longer fans out
+       to the lanes. The wait for a drain is decided from the header on the bus, so no accepted
+       beat waits for a drain. Its first form, which accepted the first payload beat and held it
+       in the input register, broke the bound of 8 cycles from acceptance to write (M1). The
+       throughput is the same, one cycle per row conflict.
      - design change
-     - ``rx_tready`` is low for one cycle after the first payload beat of a packet whose half-row
-       the previous packet's last payload beat touched, and that beat stays in the input
-       register for the cycle. A held beat reads the buffer only when it moves on.
-     - test=forwarding, test=workload, model/pipeline.m (planned)
+     - ``rx_tready`` is low for one cycle after the first payload beat of a packet whose
+       half-row the previous packet's last payload beat touched at d = 2, and that beat stays in
+       the input register for the cycle. For a packet that waits for a drain, ``rx_tready`` is
+       low from the cycle after its header and the first payload beat stays on the bus.
+     - test=forwarding, test=workload and test=contexts pass with the RTL assertions of R8,
+       pipeline model passes
+
+Found by the Murphi models
+==========================
+
+The Murphi models found three more faults in the plan as it stood. Each is fixed in the RTL and
+the specification, and each has a planted fault (mutant) in its model that reproduces it and
+keeps the counterexample with the test cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A BF16 packet completes a context, and the next packet on the same row follows it. Its
+       first payload beat is accepted and then held in the input register while the drain runs,
+       which can take hundreds of cycles, so that beat is written long after the 8 cycles.
+     - high
+     - The wait for a drain is decided from the header on the bus, and the first payload beat of
+       a waiting packet is not accepted (C1).
+     - mutant pipeline_input_hold_as_written, test=contexts (the next packet right behind the
+       completing one) passes
+   * - M2
+     - A BF16 packet on row 0 completes context 1 on the edge at which the header of a context 0
+       packet for row 0 is accepted. A check that sees only the committed context state finds
+       nothing busy, and the first payload beat is accepted although the packet must wait.
+     - high
+     - The check on the bus counts the good verdict that leaves the input register on the
+       header's edge. A context that it completes blocks with its context and its range, which
+       is the 17th range compare.
+     - mutant pipeline_refusal_misses_completion, test=contexts (completion on the header's
+       edge, for the same context and for an overlapping one) passes
+   * - M3
+     - History registers that keep the last two write operations, whatever their age, forward a
+       stale sum. After a drain, the next packet on the drained row adds to the sum from before
+       the clear, and after a restore to the rolled-back sum.
+     - high
+     - The history registers are positional. A sum is forwarded from them only at d = 5 or 6,
+       on the two edges after its write.
+     - mutant pipeline_history_on_write, test=contexts (the next reduction on a drained row) and
+       test=crc_rollback (good packets right behind failures) pass

@@ -109,13 +109,13 @@ small amount of logic that decides ``rx_tready`` (see `Receive flow control`_).
      - 12
      - cfg_clk
      - south
-     - byte address, bits [1:0] ignored
+     - byte address, bits [1:0] not used by any register
    * - ``reg_wdata``
      - in
      - 32
      - cfg_clk
      - south
-     - write data
+     - write data, bits [31:8] not used by any register
    * - ``reg_ack``
      - out
      - 1
@@ -340,7 +340,8 @@ Packet rules and verdict
 The verdict of a packet is taken on its ``rx_tlast`` beat. A packet is good when it breaks no
 rule and ``rx_crc_err`` is 0 on that beat. Otherwise it fails. A failed packet counts once, in
 CRC_ERRS when ``rx_crc_err`` is 1 on its last beat and in RULE_ERRS otherwise. A good packet counts
-in GOOD_PKTS.
+in GOOD_PKTS. The last beat is the ``rx_tlast`` beat, also when that is the header beat itself or a
+dropped beat of a long packet.
 
 .. list-table:: Rules
    :header-rows: 1
@@ -356,7 +357,7 @@ in GOOD_PKTS.
      - start + count > 256 (a wrap)
      - accepted and dropped
    * - header
-     - CTX_TARGET of the context is 0 when the header is checked
+     - CTX_TARGET of the context is 0 in the cycle the header is accepted
      - accepted and dropped
    * - header
      - the context is OPEN with a different start row, count or format
@@ -369,7 +370,7 @@ in GOOD_PKTS.
      - written, with -0.0 in that lane, then rolled back
    * - payload
      - ``rx_tlast`` comes before the last expected beat (short)
-     - written, then rolled back
+     - written up to and including the ``rx_tlast`` beat, then rolled back
    * - payload
      - no ``rx_tlast`` on the last expected beat (long)
      - written up to the last expected beat, later beats up to and including the ``rx_tlast``
@@ -378,8 +379,9 @@ in GOOD_PKTS.
 A packet that breaks a header rule writes nothing, so it needs no roll-back, and it never waits.
 A packet with a well-formed header that fails for any reason is rolled back. The roll-back
 (restore) returns every half-row that the packet wrote to its value from before the packet, bit
-for bit, and touches no other half-row. Header checks see the context state as left by the
-verdicts of all earlier packets.
+for bit, and touches no other half-row. A header is checked in the cycle in which it is accepted,
+against CTX_TARGET in that cycle and the contexts as left by the verdicts of all earlier packets
+and by every drain that has ended (last row cleared) by the end of that cycle.
 
 Contexts
 ========
@@ -427,12 +429,13 @@ Rules for waiting
 -----------------
 
 A packet with a well-formed header *waits* while its context is QUEUED or DRAINING, or while its
-row range overlaps the range of any QUEUED or DRAINING context. Its header is accepted, its first
-payload beat is accepted and then held at the input with ``rx_tready`` low, and it goes on in the
-cycle after no such condition holds. The conditions are evaluated against the state after the
-previous packet's verdict, so a packet right behind the packet that completed its context always
-waits. A header that breaks a rule never waits, whatever its context or rows, because its payload
-is dropped.
+row range overlaps the range of any QUEUED or DRAINING context. Its header is accepted and checked
+as above, but its first payload beat is not: ``rx_tready`` is low from the cycle after the header
+until the wait ends, and the first payload beat can be accepted from the first cycle in which no
+such context is left. Because the check counts the previous packet's verdict, a packet right
+behind the packet that completed its context always waits. A drain whose last row is cleared in
+the cycle the header is accepted no longer makes it wait. A header that breaks a rule never waits,
+whatever its context or rows, because its payload is dropped.
 
 The wait protects two things. A finished context never takes a contribution of the next
 reduction, and a packet whose header names the wrong context or rows (it will fail its CRC) can
@@ -446,26 +449,27 @@ wait during that drain, as above, and afterwards continue from zero in the share
 Receive flow control
 ====================
 
-``rx_tready`` comes from a flop and is decided one beat ahead. A beat that must wait is held in
-the input register, before it reads the buffer, and never inside the pipeline. Without row
-conflicts, waits for a drain and failed packets, the port accepts one 128-bit beat in every cycle,
-headers included. At 850 MHz that is 128 bits x 850 MHz = 108.8 Gb/s. With ``LANES`` = 4 a BF16
-payload beat takes two cycles.
+``rx_tready`` comes from a flop and is decided one beat ahead. Without row conflicts, waits for a
+drain and failed packets, the port accepts one 128-bit beat in every cycle, headers included. At
+850 MHz that is 128 bits x 850 MHz = 108.8 Gb/s. With ``LANES`` = 4 a BF16 payload beat takes two
+cycles.
 
 A *row conflict* is the case of two back-to-back packets in which the first payload beat of the
 second touches a half-row that the last payload beat of the first touched, with only the header
 in between. The two updates would then enter the pipeline two cycles apart (d = 2), one cycle
 closer than the three-cycle add loop allows. The first payload beat of the second packet is then
 accepted and held for one cycle in the input register, with ``rx_tready`` low in the cycle after
-its acceptance. The decision is taken from the header, so when the header follows the last
-payload beat directly but the sender leaves a gap before the first payload beat, ``rx_tready``
-can still be low for that one cycle.
+its acceptance. This happens only when the last payload beat, the header and the first payload
+beat are accepted in consecutive cycles (not counting the hold cycle of a last payload beat that
+was itself held). A gap of a cycle anywhere in between gives d = 3 and no hold.
 
-The distance counts the edges at which the beats leave the input register. A beat that was held
-enters one cycle late, so a first payload beat right behind it (header in between) touching the
-same half-row is again at d = 2 and is held too. One-row packets on one row back to back
-therefore take three cycles each (header, payload, hold). Updates of one half-row three or more
-cycles apart need no hold, because the sum is forwarded. The port shows no other effect of forwarding.
+The distance counts the edges at which the beats leave the input register. A payload beat leaves it
+one cycle after its acceptance, or two after a row conflict hold. A first payload beat that was held
+thus leaves one cycle late, so when it is also its packet's last payload beat, the first payload
+beat of the next packet on the same half-row is again at d = 2 and is held too. One-row packets on
+one row back to back therefore take three cycles each (header, payload, hold). Updates of one
+half-row three or more cycles apart need no hold, because the sum is forwarded. The port shows no
+other effect of forwarding.
 
 ``rx_tready`` is low only for these causes:
 
@@ -478,13 +482,14 @@ cycles apart need no hold, because the sum is forwarded. The port shows no other
   ``core_rst_n`` rises.
 * Every other cycle of a BF16 payload with ``LANES`` = 4.
 
-When a packet fails on its last beat, the beat after it (normally the next header) can already be
-accepted in the next cycle. It then waits in the input register until the restore is done.
+The header after a failed packet can be accepted in the cycle after the failed last beat. It then
+waits in the input register until the restore is done. Apart from this header and the row
+conflict hold, no beat is ever held after its acceptance.
 
-Every accepted payload beat is written into the buffer at most 8 cycles after its acceptance. That
-is 7 cycles of pipeline and at most the one cycle of the row-conflict hold, which happens before
-the beat reads the buffer. This bound cannot be seen at the ports, so it must be checked by an
-assertion in the RTL and by the pipeline model.
+Every accepted payload beat is written into the buffer at most 8 cycles after its acceptance.
+This bound cannot be seen at the ports. The RTL assertions ``a_payload_hold_short``,
+``a_accept_to_write``, ``a_wait_not_accepted`` and ``a_no_write_into_busy`` check it and the
+rules for waiting in every testbench run, and the pipeline model checks them as well.
 
 Drain
 =====
@@ -592,9 +597,9 @@ port stops the drain where it is, and the context stays DRAINING.
 Registers
 =========
 
-The registers are 32 bits wide at byte addresses, and ``reg_addr[1:0]`` is ignored. Reads of
-unmapped addresses return 0, and writes to them or to read-only registers are ignored. Bits not
-listed read as 0. Reads have no side effects.
+The registers are 32 bits wide at byte addresses. Reads of unmapped addresses return 0, and writes
+to them or to read-only registers are ignored. Bits not listed read as 0. Reads have no side
+effects.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -644,7 +649,8 @@ listed read as 0. Reads have no side effects.
      - WAIT_CYCLES
      - RW
      - 0
-     - cycles in which a payload beat is held in the input register, any write sets 0
+     - cycles with a payload beat held for a row conflict or a packet waiting for a drain, any
+       write sets 0
    * - 0x030
      - WIN_PAGE
      - RW
@@ -658,7 +664,7 @@ listed read as 0. Reads have no side effects.
    * - 0x140 + 4c
      - CTX_STATUS[c]
      - RO
-     - IDLE
+     - 0
      - see below
    * - 0x800 + 4(8r + e)
      - WINDOW
@@ -682,9 +688,9 @@ reads 0x0000_0001 during the initialisation sweep and 0 once it has ended with n
    * - [2]
      - a context is DRAINING
    * - [3]
-     - a payload beat is held in the input register this cycle (any cause)
+     - a payload beat is held for a row conflict, or a packet waits for a drain
    * - [8:4]
-     - number of contexts in the QUEUED state
+     - number of contexts in the QUEUED state, not counting the one DRAINING
 
 .. list-table:: CTX_STATUS[c] (0x140 + 4c)
    :header-rows: 1
@@ -703,21 +709,25 @@ reads 0x0000_0001 during the initialisation sweep and 0 once it has ended with n
    * - [31:24]
      - count - 1
 
-Bits [31:2] of CTX_STATUS are meaningful only when the state is not IDLE, and the testbench must
-not check them for an IDLE context.
+A context that returns to IDLE after its drain keeps its format, contributions, start row and
+count - 1 until a good packet opens it again or a core reset sets them to 0. A failed first packet
+changes none of them.
 
 The window returns the FP32 bits of one buffer element as they are in the buffer at the cycle it
 is read. Writes still in the pipeline are not forwarded. For example, with WIN_PAGE = 1 a read of
 0x854 (r = 2, e = 5) returns element 5 of row 66. A window read waits for the end of the
-initialisation sweep and for a cycle in which neither receive nor drain uses the bank's read port.
+initialisation sweep and for a cycle in which neither receive nor drain reads the macros that hold
+the element. It can be served during a restore.
 
 Register port
 =============
 
 The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all four
 unchanged until ``reg_ack``. ``reg_ack`` is high for exactly one ``cfg_clk`` cycle, and for a read
-``reg_rdata`` is valid in that cycle only. The host may lower ``reg_req`` after ``reg_ack``, or
-keep it high and present the next access's fields from the cycle after ``reg_ack``.
+``reg_rdata`` is valid in that cycle only. Only reads give ``reg_rdata`` a meaning. After a write it
+holds the written register's value from before the write, or 0 for an unmapped or window address.
+The host may lower ``reg_req`` after ``reg_ack``, or keep it high and present the next access's
+fields from the cycle after ``reg_ack``.
 
 Inside, the access crosses to ``core_clk`` by a four-phase handshake. The bridge takes one
 request at a time, and it takes the next one only after the core has seen the previous one end.
@@ -827,8 +837,8 @@ port. Where it says that the order is free, the testbench must accept either ord
      - Both add in arrival order. The first to complete sends and clears the shared rows, and the
        other continues from zero there.
    * - Failed packet and the next beat
-     - The next beat is held in the input register until the restore is done, and then sees the
-       restored buffer.
+     - The next beat, a header, is held in the input register until the restore is done. Its
+       packet then sees the restored buffer.
    * - Failed packet and an active drain
      - The drain pauses during the restore and then continues. Its rows and the restored rows are
        disjoint, so its output is unchanged.
@@ -850,8 +860,9 @@ port. Where it says that the order is free, the testbench must accept either ord
    * - CTX_TARGET lowered to the contributions or below while OPEN
      - The context completes at its next good packet, not at the write.
    * - CTX_TARGET set to 0 while OPEN
-     - Later packets for it break the target rule, and it stays OPEN until its target is set
-       again or a core reset.
+     - Every packet whose header is accepted after the write breaks the target rule, and the
+       context stays OPEN until a non-zero target is written or a core reset. A packet whose
+       header was accepted before the write completes the context at its good verdict.
    * - CTX_TARGET written while QUEUED or DRAINING
      - No effect on that drain. The value applies to the next reduction.
    * - Register read of a counter or status that is changing

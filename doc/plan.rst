@@ -31,23 +31,28 @@ leaves free. Software reaches the registers through a request and acknowledge br
    * - Unit
      - Content
    * - rx_ingress
-     - boundary register e0, ``rx_tready``, header decode and checks, beat to row and lane
-       mapping, BF16 widening, input flush to zero
+     - boundary register e0, ``rx_tready``, packet tracking and verdict, beat to row mapping, e1
+       and e2 beat registers
    * - context_table
-     - 16 contexts in flops, contribution counters, range compares for waiting, drain queue
+     - 16 contexts in flops, header checks on the bus (17 range compares), drain queue
    * - hazard_ctrl
-     - row compare against the in-flight half-rows, forward select, lane enables
+     - row tags of e1 to e6, row compare against older updates and the history tags, forward
+       select
    * - acc_buffer
-     - 8 two-port macros in 2 banks, port arbitration, bank and forward muxes, write and history
-       registers, initialisation sweep
-   * - fp32_lane (x LANES)
-     - FP32 adder in 3 stages, round to nearest even, flush to zero, canonical NaN
+     - 8 two-port macros in 2 banks, port arbitration per half-bank, e2 read registers, window
+       reads, initialisation sweep
+   * - lane_pair (x LANES/2)
+     - two lanes with their share of the forward mux, history registers, BF16 widening and the
+       -0.0 of lanes not kept, load enable and forward select registered at e2
+   * - fp32_lane
+     - FP32 adder in 3 stages with its operand and write registers, flush to zero, round to
+       nearest even, canonical NaN
    * - undo_log
-     - 2 single-port macros, log write, logged half-row count, restore sequencer
+     - 2 single-port macros, log write, restore sequencer
    * - drain
-     - drain sequencer, row reader, FP32 to BF16 rounding, clear queue, header build
+     - drain sequencer, row reads, FP32 to BF16 rounding, 4-entry clear queue, header build
    * - tx_egress
-     - 2-entry skid buffer and boundary registers
+     - output register and 2-entry skid buffer, three slots that the drain reserves
    * - reg_bridge
      - ``cfg_clk`` side of the register port, four-phase handshake
    * - reg_file
@@ -63,8 +68,9 @@ Buffer organisation
 The accumulation buffer has two banks selected by row[0], and each bank has four
 ``fakeregfile_128x64`` macros addressed by row[7:1]. Macro k of a bank holds elements 2k (bits
 31 to 0) and 2k+1 (bits 63 to 32), so half-row h lies in macros 2h and 2h+1. Each macro has its
-own read port and write port with a bit write mask. Lane e adds element e, so lane pair k works on
-macro k of both banks.
+own read port and write port. Its bit write mask is tied to all ones, and a write of one half-row
+enables only the two macros that hold it. Lane e adds element e, so lane pair k works on macro k of
+both banks. We call the two macros of one half-row in one bank a half-bank.
 
 The undo log has two ``fakeram_256x128`` macros. Undo macro h holds half-row h of every row at
 word = row, with element 4h+i in bits [32i+31:32i].
@@ -83,29 +89,31 @@ The core pipeline is counted from the edge that accepts a beat (e0).
    * - e0
      - beat in the boundary register, where it can be held (see below)
    * - e1
-     - decoded and widened, row address sampled by the bank macros
+     - row address and read enables sampled by the bank macros, beat data and row tags registered
    * - e2
      - read data registered (macro clock-to-output 218 ps, 240 ps derated), row compare
-       registered, which drives the 256-bit forward select
+       registered next to the lanes, which drives the 256-bit forward select
    * - e3
-     - bank mux and forward mux load the lanes' operand registers, and the old half-rows go to
-       the undo log
+     - bank mux and forward mux load the lanes' operand registers
    * - e4, e5
-     - adder stages 1 and 2
+     - adder stages 1 and 2, and at e4 the old half-rows written from the operand registers into
+       the undo macros
    * - e6
      - adder stage 3, the sum loaded into the write register and fed back through the forward mux
    * - e7
-     - write address, data and mask sampled by the macro
+     - write address, data and enables sampled by the macro
 
-The pipeline from e1 on never stalls. The only place where a beat waits is the boundary register
-e0. A beat is held there, with ``rx_tready`` low, in three cases: for one cycle when it would
-follow an update of the same half-row at distance 2 (see below), while its packet waits for a
-drain, and during a restore or the initialisation sweep. A held beat has not yet read the buffer,
-so it reads when it moves on and no read is ever repeated. ``rx_tready`` is a flop and is decided
-one beat ahead. For the first payload beat of a packet it comes from the header then sitting in
-e0, and otherwise from the packet state. No beat ever waits inside the pipeline, and every beat
-is written at most 8 cycles after its acceptance (7 cycles of pipeline and at most one cycle of
-hold before its read).
+The pipeline from e1 on never stalls. The only place where an accepted beat can wait is the
+boundary register e0, and only two beats are ever held there: a first payload beat, for one cycle,
+when it would follow an update of the same half-row at distance 2 (see below), and the header
+after a failed packet, until the restore is done. A packet that waits for a drain is refused
+before its first payload beat, which stays on the bus (see `Contexts and registers`_). A held beat
+has not yet read the buffer, so it reads when it moves on and no read is ever repeated. A payload
+beat is therefore written 7 edges after it leaves e0, and at most 8 after its acceptance.
+
+``rx_tready`` is a flop, decided one beat ahead. At the acceptance of a header the checks of that
+header on the bus go into it, at the acceptance of a first payload beat the distance-2 check of the
+header in e0 against the beat in e1, and otherwise the packet state and the restore and sweep.
 
 In a half-row that a beat touches, every lane loads its old value, and a lane whose element is not
 kept adds -0.0, which returns the old value bit for bit. Forwarding and the undo log then always
@@ -144,28 +152,34 @@ of its half-row, wherever that sum then is.
      - history register 1
    * - 6
      - written on the edge of the later beat's read, which returns old data
-     - history register 2
+     - history register 2, or 1 when that half-row's lanes wrote no other sum in between
    * - 7 and more
      - in the macro before the later beat's read
      - macro read data
 
-The row compare runs between e1 and e2. It compares the beat's row and half-rows with those of
-the four older updates at distances 3 to 6, picks the youngest match for each half-row, and
-registers a one-hot select at e2. Each select bit then drives 128 mux bits, so the compare and
-select drive 256 bits in one cycle as the architecture fixes. The write register and the two
-history registers form a short shift register of the last three sums with their rows, and they
-are cleared when a restore starts, so nothing is forwarded across a restore.
+The row compare runs between e1 and e2. It compares the beat's row and half-rows with the row
+tags of the older updates at distances 3 to 6, picks the youngest match for each half-row, and the
+lane pairs register the one-hot select at e2. Each select bit then drives 128 mux bits, so the
+compare and select drive 256 bits in one cycle as the architecture fixes.
+
+The history registers are positional. Each lane pair keeps the last two sums that it wrote, but a
+sum is forwarded from them only to a beat at d = 5 or 6, on the two edges after its write, and
+never later. From then on the macro holds it, so a drain's clear or a restore that writes the row
+later can never be overtaken by a stale forward, and the history needs no clearing. The pipeline
+model found the fault of the other choice: history registers that keep the last two write
+operations, whatever their age, forward the sum from before a clear to the next packet on the
+drained row, and clearing them at a restore does not help there.
 
 The distance-2 case arises only between the last payload beat of one packet and the first payload
-beat of the next. ``rx_tready`` for the cycle after that first payload beat is decided from the
-header in e0 and the half-rows of the beat at e1, so the hold costs one cycle per such packet
-pair and the lanes never see a stall.
+beat of the next, and the pipeline model checks that no other beat meets it. ``rx_tready`` for the
+cycle after that first payload beat is decided from the header in e0 and the half-rows of the beat
+at e1, so the hold costs one cycle per such packet pair and the lanes never see a stall.
 
 Bank port arbitration
 =====================
 
-Each bank's read port and write port are arbitrated separately, with receive first on both. The
-sweep and the restore run only when receive is idle.
+Ports are arbitrated per half-bank, read and write ports separately, with receive first on both.
+The sweep and the restore run only when receive is idle.
 
 .. list-table:: Port users, highest priority first
    :header-rows: 1
@@ -173,57 +187,94 @@ sweep and the restore run only when receive is idle.
 
    * - Port
      - Users
-   * - bank read port
+   * - half-bank read port
      - receive (e1), drain row read, buffer window read
-   * - bank write port
-     - initialisation sweep (alone), receive (e7) or restore (never in one cycle), clear queue
+   * - half-bank write port
+     - initialisation sweep (alone, all eight macros), receive (e7) or restore (never in one
+       cycle), clear queue (not during a restore or the sweep)
    * - undo macros
-     - log write at e3 during receive, restore read (never in one cycle)
+     - log write at e4 during receive, restore read (never in one cycle)
 
-Under FP32 traffic every beat uses the read port of one bank and, six cycles later, the write port
-of that bank, so in every cycle the other bank's ports are free. Over any long stretch each bank's
-read port is free in at least a third of the cycles, the worst case being FP32 packets of one row,
-all on rows of one bank (header, half 0, half 1). The drain reads the banks alternately and needs
-each in a quarter of the cycles, so it keeps one row every two cycles, the rate of the two
-transmit beats of an FP32 row. The same holds for the clears on the write ports. The skid buffer
-and the slack of the drain bound absorb short runs in which one bank is busy. Under BF16 traffic
-one bank's read port is always free. Window reads take what receive and drain leave and have no
-bound under traffic.
+Under FP32 traffic every beat uses the read port of one half-bank and, six edges later, its write
+port, so three of the four half-banks are free in every cycle. Over any long stretch each
+half-bank's read port is free in at least two thirds of the cycles, the worst case being FP32
+packets of one row, all on rows of one bank (header, half 0, half 1). The drain reads an FP32 row
+as two reads, one in each half-bank of the row's bank, and the rows alternate banks, so at one
+transmit beat per cycle it needs each half-bank in a quarter of the cycles. The clears need the
+write ports at the same rate. A BF16 beat takes both half-banks of one bank, and the other bank is
+free.
+
+The rates alone do not bound the drain, because it reads in row order and waits at a busy
+half-bank, so receive traffic in step with that order delays it far more than its share of the
+ports. Under one-row FP32 packets whose rows alternate between the banks, a drain of 32 FP32 rows
+takes 93 cycles from its header to its ``tx_tlast`` beat, over the interface's bound of
+2n + 16 = 80. That case is open. The other sustained FP32 traffic of test=backpressure, one-row
+packets on rows of one bank included, stays within the bound (66 to 72 cycles).
+
+Window reads take what receive and drain leave and have no bound under traffic. They can be
+granted during a restore, which reads no bank. After each completion the core waits for
+``window_req`` to fall before it grants another read, so one access never gets two completions.
 
 Drain and clear
 ===============
 
-The drain pops the queue in completion order, one context at a time. It waits 8 cycles after the
-pop, which is at least one cycle after the completing packet's last beat was accepted, so every
-write of that packet is in the macros before the first drain read. It then builds the header beat
-and reads each row in order, both halves in one read, when a read port is free and the skid buffer
-has room. FP32 rows become two transmit beats and BF16 rows one, rounded to nearest even. Each row
-that has been read goes into a clear queue of four entries, which writes zero with a full mask
-when the bank's write port is free. The drain stops reading while the clear queue is full. The
-context becomes IDLE when the clear of its last row is written, and the next drain can then start.
-A restore pauses the drain sequencer, and the clear queue goes on in the write cycles that the
-restore leaves free.
+The drain pops the queue in completion order when it is idle and no restore runs, so the next
+drain pops only when the previous context is IDLE, after its last clear. It then waits 8 cycles.
+The completing packet's verdict is taken on the edge at which its last beat leaves e0, and that
+beat's write is sampled 6 edges later. The pop comes at least one edge after the verdict and the
+first row read at least 10 edges after the pop, so every write of that packet is in the macros
+before the drain reads. The pipeline model, whose drain may start on the verdict edge and reads on
+the eighth edge after its start, passes with a wait of 7 and fails with 6, where the read meets
+the last write on one edge. The wait thus keeps at least one cycle of margin.
+
+After the wait the drain sends the header beat and reads each beat's half-rows, an FP32 row as two
+reads (half 0, then half 1) and a BF16 row as one, whenever receive leaves the half-bank's read
+port free. tx_egress has three slots, its output register and a 2-entry skid buffer. The drain
+reserves a slot with each read and with the header, so the macro output, rounded for BF16, goes
+straight into that slot on the next edge without a register of the drain's own. Each read queues
+a clear of what it read in a 4-entry queue, which writes zero when receive leaves the half-bank's
+write port free, and the drain stops reading while the queue is full. The context becomes IDLE on
+the edge at which its last clear is written, which can come before its ``tx_tlast`` beat is
+taken. A restore pauses the pop, the header, the reads and the clears.
 
 Undo log and restore
 ====================
 
-At e3 every payload beat of a packet with a well-formed header writes the old values of the
-half-rows it touches into the undo macros at word = row (both macros for BF16, macro h for FP32)
-and counts the logged half-rows. A packet covers its half-rows in order, so the count fixes
+Every payload beat of a packet with a well-formed header writes the old values of the half-rows it
+touches into the undo macros at word = row (both macros for BF16, macro h for FP32). The write is
+made at e4, one edge after the operands load, from the lanes' operand registers, so the forward
+loop at e3 does not drive the undo macros. rx_ingress counts the written beats of each packet from
+its header on, and a packet covers its half-rows in order, so the count at the verdict fixes
 exactly which half-rows were logged. On a failed verdict the input is held, the drain pauses, and
-the restore waits until the failed packet's last write has been sampled by the macros. It then
-reads the undo macros one row per cycle and writes the bank with the write mask limited to the
-logged halves of that row. A restore of a packet covering n rows therefore takes about n + 10
-cycles from the failed packet's last beat. The undo log is read only by a restore, and only at
-entries that the same packet wrote, so it needs no initialisation.
+the restore waits until e1 to e6 are empty, so that the failed packet's last write has been
+sampled by the macros. It then reads the undo macros one row per cycle and writes the bank on the
+next edge, enabling only the macros of the logged halves of that row. A restore of a packet
+covering n rows therefore takes about n + 10 cycles from the failed packet's last beat. The undo
+log is read only by a restore, and only at entries that the same packet wrote, so it needs no
+initialisation.
 
 Contexts and registers
 ======================
 
 The context states, the rules for waiting and the register map are specified in the inr_slice
-interface. In the design, each of the 16 context entries compares its range with the header's in
-the cycle after the header arrives (16 range compares), and the result joins the context's own
-state in the decision for ``rx_tready``. The drain queue is a 16-entry FIFO of context numbers.
+interface. A header is checked on the bus in the cycle it is accepted, against the context table
+as that cycle's edge leaves it. The verdict of the packet before is taken when its ``rx_tlast``
+beat leaves e0, which can be the same edge, so the check counts that verdict: a good last beat
+that completes its context counts as QUEUED with its context and range, and one that opens a
+context is checked for a mismatch. A drain whose last clear is written on that edge no longer
+blocks. The wait takes 17 range compares (the 16 contexts and the completing verdict), written as
+carry trees. Their result goes straight into the ``rx_tready`` flop and is kept with the header in
+e0 as a mask of the contexts that blocked it. From then on the packet watches only those
+contexts. That is enough because no verdict can come between a header and its first payload beat,
+so no other context can become busy meanwhile, an argument made by hand that the models do not
+check.
+
+The pipeline model found both halves of this rule. A first payload beat that is accepted and then
+held in e0 while its packet waits for a drain breaks the 8-cycle bound, and a check that misses
+the context completing on the header's edge accepts a beat that must wait.
+
+The counters take their event pulses one cycle after the verdict. The drain queue is a 16-entry
+FIFO of context numbers.
 
 The register bridge is the only data crossing. The ``cfg_clk`` side registers the request fields
 and raises ``bridge_req``. The core synchronizes ``bridge_req`` in a ``sync_2ff``, performs the
@@ -240,7 +291,8 @@ Resets
 
 Each reset pin enters a ``sync_2ff`` in its own domain, whose output is the synchronous reset of
 every flop in that domain that needs one. While a domain's synchronized reset is active, it also
-opens every clock gate in that domain, so that gated flops receive the reset. A reset takes hold
+opens the clock gates in that domain, so that gated flops receive the reset. The one exception,
+the register port's data registers, is given under `Clock gating`_. A reset takes hold
 two or three edges after the pin falls, depending on where the pin changes in the cycle, plus the
 edge that applies it.
 
@@ -266,10 +318,8 @@ edge that applies it.
        ``cfg_clk`` cycle (5 ns), which the core sees within 3 core cycles (3.5 ns) and which
        cancels a pending access. One gated edge is included. 20 ns is 4 ``cfg_clk`` cycles.
 
-Both minimum lengths assume both clocks running. The core-side read data register is not reset
-and is loaded only when an access is performed, so a read that completes across a core reset
-returns the data from before it. After a core reset, the sweep writes zero into every row of
-both banks at once (128 cycles, all eight macros, full mask) with ``rx_tready`` low.
+Both minimum lengths assume both clocks running. After a core reset, the sweep writes zero into
+every row of both banks at once (128 cycles, all eight macros enabled) with ``rx_tready`` low.
 
 Clock gating
 ============
@@ -277,11 +327,20 @@ Clock gating
 At least 90% of flops sit behind clock gates, which the RTL instantiates through ``clock_gate``, a
 wrapper around the kit's ``ICGx1_ASAP7_75t_R``. Gating is in two levels. The first level has one
 gate per lane pair and per unit, and the second has gates per register group (an operand half-row,
-an adder stage of a half-row, a context entry, a counter). Every gate's enable is its function
-enable OR the domain's synchronized reset, and its test enable is ``scan_en``. The flops left
-ungated are the synchronizers, ``rx_tready`` and a few control flops that change in most cycles.
-In idle, only the clock up to the gates, the control and the synchronizers toggle. Operand
-isolation follows from the lane rule above, because lanes of an untouched half-row do not load.
+an adder stage of a half-row, a context entry, a counter). Every gate's test enable is ``scan_en``,
+and its enable is its function enable OR the domain's synchronized reset, with the one exception
+below. The flops left ungated are the synchronizers, ``rx_tready`` and a few control flops that
+change in most cycles. In idle, only the clock up to the gates, the control and the synchronizers
+toggle. Operand isolation follows from the lane rule above, because lanes of an untouched half-row
+do not load.
+
+The register port's command, decode and read data registers on the core side have no reset, and
+their gates open only when an access starts, is decoded and is performed, never for a reset. The
+read data register must keep its value through a core reset, because the bridge may still be
+capturing it (case S4 of the inr_slice design review), so a read that completes across a core reset
+returns the data from before it. The command registers sample the bridge's fields only while the
+synchronized request qualifies them. On the ``cfg_clk`` side the bridge's request field registers
+and ``reg_rdata`` are loaded the same way, without reset.
 
 Scan
 ====
@@ -298,32 +357,44 @@ an unsettled value out of the block.
 Protocol models
 ===============
 
-The block's main job is ordered read-modify-write of the buffer with roll-back, so two Murphi
-models are checked before the buffer pipeline's RTL is written. ``make model`` runs them with
+The block's main job is ordered read-modify-write of the buffer with roll-back, so two small Murphi
+models check it at the smallest size at which requests collide. ``make model`` runs them with
 Debian's rumur outside CI, compiling the generated C with -O2 -mcx16 and leaving idle fields
-undefined so that equal states merge. A model that runs for more than five minutes is cut down.
-Their planned scope follows, and the results, what each model leaves
-out, and every decision their writing forced are added here when they have run. Neither has run
-yet.
+undefined so that equal states merge. A run past five minutes fails, and so does a cover that is
+never hit. Both models pass.
 
-``model/protocol.m`` is a model of messages. It has two contexts, three rows, packets of one or
-two rows in both formats, targets up to 2, headers that may name any context and any range (as a
-corrupted header can), verdicts good, CRC error and rule break, the drain queue, the drain with
-its clear queue, and a transmit port that may stall. The pipeline is a queue of pending updates
-there, and its cycle timing is left to the pipeline model. A message
-that a state does not expect is an error. It checks that no packet writes or restores a row that a
-QUEUED or DRAINING context covers, that each drain sends exactly the good contributions since the
-last clear, that drains leave in completion order, and that the system never deadlocks.
+.. list-table:: Murphi models
+   :header-rows: 1
+   :widths: 14 36 14 36
 
-``model/pipeline.m`` is a cycle model of the receive pipeline from e0 to e7 on two rows (one per
-bank, two half-rows each), with the row compare, stage 3, the write register, both history
-registers, the same-edge read and write rule of the macro, the undo log with its count, the
-restore, and the drain's read and clear after its wait of 8 cycles. It has only the hold and the
-forwarding that this plan states. Values are small counters, so each sum is checked against the
-number of good updates. It checks every sum and every restored half-row, the bound of 8 cycles from
-acceptance to write, and freedom from deadlock.
+   * - Model
+     - Scope
+     - States
+     - Checks
+   * - ``protocol.m``
+     - packets, contexts, drain queue, drain and restore as messages, with two contexts, three
+       rows and three packets
+     - 7,185,928
+     - every drained row and restored half-row, completion order, no beat into a completed
+       context, opening only at a good verdict, deadlock and progress
+   * - ``pipeline.m``
+     - e0 to e7 cycle by cycle with the row compare, history registers, undo log, restore and the
+       drain's reads and clears, with two contexts, three rows in two banks and four packets
+     - 650,314
+     - every operand, sum, restored half-row and drained row, the 8-cycle bound, the refusal of
+       a waiting packet's first payload beat, bank port conflicts, deadlock and progress
 
-Each counterexample becomes a directed case in one of the testbench's runs.
+On one thread the protocol model takes 134 s and the pipeline model 49 s. The protocol model was cut
+from four packets to three, because four took 386 s on four threads. Among what the models leave out
+are cycle timing, resets, register writes and window reads in the protocol model, and header rule
+breaks, long packets, transmit back-pressure, window reads and resets in the pipeline model. The
+model notes (Murphi models, sections Protocol model and Pipeline model) list every omission and the
+planted faults whose counterexamples are kept with the test cases. The testbench does not replay
+those traces, and the design review names the bench runs that cover the faults the models found.
+
+The models settled three points of this plan: the wait for a drain decided from the header on the
+bus with the completing verdict counted (`Contexts and registers`_), positional history registers
+(`Row compare and forwarding`_) and the margin of the drain's wait (`Drain and clear`_).
 
 Timing budgets
 ==============
@@ -433,7 +504,7 @@ registered at the boundary.
    * - ``rx_`` inputs
      - 470 ps
      - 593 ps
-     - (1141 - 470 - 15 - 33) / 1.05, pin to e0 register
+     - (1141 - 470 - 15 - 33) / 1.05, pin to e0 register or ``rx_tready`` flop
    * - ``rx_tready``
      - 470 ps
      - 519 ps
@@ -455,8 +526,13 @@ registered at the boundary.
      - 2.47 ns
      - (4965 - 2250 - 15) / 1.05 - 106 on ``cfg_clk``
 
-The receive registers abut the west edge and the transmit registers the east edge, so their wires
-are short, and the margin goes to buffering and to the port skew window at sign-off. The register
+Every receive input bit goes straight into an e0 flop, and apart from the few gates of the accept
+there is one logic path from the receive inputs: the header check, from the header fields of
+``rx_tdata`` through the target, mismatch and 17 range compares into the ``rx_tready`` flop. It is
+estimated at about 16 cell levels at SS and must fit in the 593 ps, which is why the compares are
+built as carry trees rather than adders. The receive registers abut the west edge and the transmit
+registers the east edge, so their wires are short, and the margin goes to buffering and to the
+port skew window at sign-off. The register
 port's wires run along the south edge with large margin.
 
 Hold is checked at FF. The macros' hold of 50 ps, 55 ps derated, plus 8 ps of uncertainty is
