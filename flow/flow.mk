@@ -1,0 +1,112 @@
+# Physical flow: ORFS synthesis, then the project's own OpenROAD stages, each in build/flow/STAGE
+
+FLOW_BUILD := build/flow
+FLOW_THREADS := 8
+
+# The platform overwrites DONT_USE_CELLS, so the whole list goes on make's command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_SYNTH_DIR := $(CURDIR)/$(FLOW_BUILD)/synth
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_SYNTH_DIR) \
+  RESULTS_DIR=$(FLOW_SYNTH_DIR) LOG_DIR=$(FLOW_SYNTH_DIR)/logs \
+  REPORTS_DIR=$(FLOW_SYNTH_DIR)/reports OBJECTS_DIR=$(FLOW_SYNTH_DIR)/objects \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(FLOW_THREADS)
+
+# Settings that the stages read from the platform, written once per synthesis
+FLOW_SETTINGS := TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES CORNERS PLATFORM_DIR \
+  TAP_CELL_NAME HOLD_BUF_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER DESIGN_NAME
+
+# Host-bus tracks: M7 tracks 0, 3, 6 and so on from the die's origin
+export HOST_BUS_FIRST := 0
+export HOST_BUS_EVERY := 3
+
+FLOW_RTL := $(or $(INR_RTL),$(sort $(wildcard rtl/*.sv)))
+FLOW_STAGE = flow/run_stage.sh $(FLOW_THREADS)
+
+.PHONY: synth floorplan place ci-flow check-floorplan-faults flow-clean
+
+# Synthesis
+synth: $(FLOW_BUILD)/synth_report/metrics.txt
+
+$(FLOW_BUILD)/synth/1_synth.odb: $(FLOW_RTL) flow/config.mk constraints/func.sdc
+	rm -rf $(FLOW_BUILD)/synth
+	mkdir -p $(FLOW_BUILD)/synth
+	start=$$(date +%s); \
+	$(ORFS_MAKE) synth && \
+	$(ORFS_MAKE) $(addprefix print-,$(FLOW_SETTINGS)) \
+	  | sed -E 's/^([A-Z_0-9]+): *(.*)$$/set ::env(\1) {\2}/' > $(FLOW_BUILD)/synth/settings.tcl && \
+	echo $$(( $$(date +%s) - start )) > $(FLOW_BUILD)/synth/seconds
+
+$(FLOW_BUILD)/synth_report/metrics.txt: $(FLOW_BUILD)/synth/1_synth.odb flow/synth_report.tcl
+	$(FLOW_STAGE) synth_report flow/synth_report.tcl
+
+# Scan flops
+$(FLOW_BUILD)/scan/scan.odb: $(FLOW_BUILD)/synth/1_synth.odb $(FLOW_BUILD)/synth_report/metrics.txt flow/scan_swap.tcl \
+  flow/common.tcl
+	$(FLOW_STAGE) scan flow/scan_swap.tcl
+
+# Floorplan, pins, host-bus tracks, taps and grid
+floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
+
+$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/scan/scan.odb flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
+	$(FLOW_STAGE) floorplan flow/floorplan.tcl
+
+# Global placement and scan stitching
+$(FLOW_BUILD)/gplace/gplace.odb: $(FLOW_BUILD)/floorplan/floorplan.odb flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl constraints/func.sdc
+	$(FLOW_STAGE) gplace flow/global_place.tcl
+
+# Repair at both corners
+$(FLOW_BUILD)/resize/resize.odb: $(FLOW_BUILD)/gplace/gplace.odb flow/resize.tcl constraints/func.sdc
+	$(FLOW_STAGE) resize flow/resize.tcl
+
+# Detailed placement, timing report and picture
+place: $(FLOW_BUILD)/place/place.odb
+
+$(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/resize/resize.odb flow/detail_place.tcl flow/report_timing.tcl \
+  flow/layout_boxes.tcl flow/layout_image.py
+	$(FLOW_STAGE) place flow/detail_place.tcl
+
+# CI: synthesis through global placement, the flow's own checks, early sign-off and the floorplan check.
+# Every check runs, and the target fails at the end if any of them failed.
+ci-flow: $(FLOW_BUILD)/gplace/gplace.odb
+	@failed=""; \
+	FLOW_MODE=func $(FLOW_STAGE) ci_checks_func flow/ci_checks.tcl > /dev/null || failed="$$failed ci_checks_func"; \
+	FLOW_MODE=shift $(FLOW_STAGE) ci_checks_shift flow/ci_checks.tcl > /dev/null || failed="$$failed ci_checks_shift"; \
+	grep -hE 'ci checks in|untimed in' $(FLOW_BUILD)/ci_checks_*/*.log; \
+	if grep -E 'STA-0[0-9]+\] .*(not found|no valid objects)' $(FLOW_BUILD)/ci_checks_*/*.log; then \
+	  failed="$$failed sdc_names"; fi; \
+	sort $(FLOW_BUILD)/ci_checks_func/func.unconstrained.txt > $(FLOW_BUILD)/ci_checks_func/sorted.txt; \
+	sort $(FLOW_BUILD)/ci_checks_shift/shift.unconstrained.txt > $(FLOW_BUILD)/ci_checks_shift/sorted.txt; \
+	comm -12 $(FLOW_BUILD)/ci_checks_func/sorted.txt $(FLOW_BUILD)/ci_checks_shift/sorted.txt \
+	  > $(FLOW_BUILD)/untimed_in_both_modes.txt; \
+	echo "endpoints untimed in both modes: $$(wc -l < $(FLOW_BUILD)/untimed_in_both_modes.txt)"; \
+	test -s $(FLOW_BUILD)/untimed_in_both_modes.txt && failed="$$failed unconstrained"; \
+	mkdir -p $(FLOW_BUILD)/signoff_early; start=$$(date +%s); \
+	signoff run signoff/inr_slice.toml --early $(FLOW_BUILD)/gplace/gplace.odb --out $(FLOW_BUILD)/signoff-early \
+	  || failed="$$failed signoff_early"; \
+	echo $$(( $$(date +%s) - start )) > $(FLOW_BUILD)/signoff_early/seconds; \
+	FLOW_CHECK_DB=$(FLOW_BUILD)/gplace/gplace.odb $(FLOW_STAGE) check_floorplan scripts/check_floorplan.tcl \
+	  > /dev/null || failed="$$failed check_floorplan"; \
+	grep -E '^(FAIL|PASSED|FAILED)' $(FLOW_BUILD)/check_floorplan/check_floorplan.log; \
+	for stage in synth synth_report scan floorplan gplace ci_checks_func ci_checks_shift signoff_early check_floorplan; do \
+	  printf '%-16s %6s s\n' $$stage $$(cat $(FLOW_BUILD)/$$stage/seconds); done; \
+	if [ -n "$$failed" ]; then echo "ci-flow failed:$$failed"; exit 1; fi
+
+# The floorplan check must fail on each bad copy of the placed database, at the item named
+check-floorplan-faults: $(FLOW_BUILD)/gplace/gplace.odb flow/floorplan_faults.tcl scripts/check_floorplan.tcl
+	mkdir -p $(FLOW_BUILD)/check_faults
+	@for case in macro_s:macro host_bus_wire:host_bus_clear broken_chain:chains_complete; do \
+	  fault=$${case%%:*}; item=$${case##*:}; \
+	  FLOW_FAULT=$$fault openroad -no_init -no_splash -exit flow/floorplan_faults.tcl \
+	    > $(FLOW_BUILD)/check_faults/$$fault.make.log 2>&1 || exit 1; \
+	  if FLOW_CHECK_DB=$(FLOW_BUILD)/check_faults/$$fault.odb $(FLOW_STAGE) check_faults/$$fault scripts/check_floorplan.tcl \
+	       > /dev/null 2>&1; then \
+	    echo "$$fault: the check passed a bad database"; exit 1; fi; \
+	  grep "^FAIL $$item " $(FLOW_BUILD)/check_faults/$$fault/$$fault.log || \
+	    { echo "$$fault: no failure at $$item"; exit 1; }; \
+	done
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,14 @@
+# Electrical repair and setup repair at both corners
+source flow/common.tcl
+read_stage gplace
+read_sdc constraints/func.sdc
+set_placement_parasitics
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -repair_tns 100
+
+global_connect
+report_worst_slack -max
+report_tns
+write_stage
