@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is a run that decided something. Setup figures are at the slow corner (SS, 0.63 V,
+100 C) in the functional mode, with scan flops, clock gates, 5% derates, 10% on the macros and
+35 ps of uncertainty. Hold is at the fast corner. Before the clock tree, clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 12 10 10 10 10 10 12
+
+   * - Run
+     - Stage reached
+     - RTL
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `r01 <r01_trial_synthesis.rst>`_
+     - synthesis
+     - bdc12a0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,311.7 cells
+   * - `r02 <r02_first_placement.rst>`_
+     - detailed placement
+     - ba30e84 (working tree)
+     - -3.7
+     - -3.7
+     - about -9 (ideal clocks, no hold repair)
+     - not routed
+     - not routed
+     - 4,542.3 cells, 18,756 core
