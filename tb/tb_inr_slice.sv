@@ -715,7 +715,8 @@ module tb_inr_slice;
 
   // A register access cut by a reset at a given cycle of its transfer, then an access in the first
   // cycle after the reset. Kinds: 1 cfg reset, 2 core reset, 3 both, 4 a core reset followed by a window
-  // read that waits for the sweep and is cut by a cfg reset.
+  // read that waits for the sweep and is cut by a cfg reset, 5 an access raised during a core reset that lasts
+  // offset/4 ns longer than given and cut by a cfg reset whose pin falls a given time after the core reset's.
   task automatic op_reg_cut(input logic [255:0] record);
     int kind;
     int offset;
@@ -726,16 +727,26 @@ module tb_inr_slice;
     int started;
     int completed;
     int cut;
+    realtime core_fall;
+    real cfg_delay_ns;
 
     kind = int'(record[223:216]);
     offset = int'(record[215:208]);
     core_ns = real'(record[111:96]);
     cfg_ns = real'(record[127:112]);
+    cfg_delay_ns = real'(record[207:192]);
     wait_reg_idle();
 
     if (kind == 4) begin
       core_phase();
       core_reset_pulse(core_ns);
+    end
+    if (kind == 5) begin
+      core_phase();
+      core_fall = $realtime;
+      fork
+        core_reset_pulse(core_ns + real'(offset) / 4.0);
+      join_none
     end
 
     first = '0;
@@ -760,7 +771,13 @@ module tb_inr_slice;
       #0.001;
     end
 
-    if (kind == 2) begin
+    if (kind == 5) begin
+      if (core_fall + cfg_delay_ns > $realtime)
+        #(core_fall + cfg_delay_ns - $realtime);
+      cfg_reset_pulse(cfg_ns);
+      while (!core_rst_n)
+        #1;
+    end else if (kind == 2) begin
       core_cycles(offset);
       #((0.1 + 0.8 * real'(random_below(1000)) / 1000.0) * core_period_ns);
       core_reset_pulse(core_ns);

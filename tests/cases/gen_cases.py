@@ -53,6 +53,7 @@ CUT_CFG = 1
 CUT_CORE = 2
 CUT_BOTH = 3
 CUT_SWEEP_READ = 4
+CUT_RAISED_IN_RESET = 5
 
 CORE_RESET_MIN_NS = 40
 CFG_RESET_MIN_NS = 20
@@ -84,6 +85,29 @@ def random_fp32(rng, low=118, high=132):
 
 def random_bf16(rng, low=118, high=132):
     return random_fp32(rng, low, high) >> 16
+
+
+def low_pair(rng, high=34):
+    """Two FP32 patterns near the smallest normal exponent whose sum cancels to a small normal, a subnormal
+    (flushed) or zero, or adds without cancelling."""
+    exponent = rng.randint(1, high)
+    a = (rng.getrandbits(1) << 31) | (exponent << 23) | rng.getrandbits(23)
+    kind = rng.randrange(5)
+    if kind == 0:
+        # a few units in the last place apart, opposite signs
+        magnitude = max(MIN_NORMAL, (a & 0x7FFFFFFF) + rng.randint(-3, 3))
+        b = ((a ^ 0x80000000) & 0x80000000) | magnitude
+    elif kind == 1:
+        # opposite signs, same or next exponent
+        b = ((a ^ 0x80000000) & 0x80000000) | (max(1, exponent - rng.randint(0, 1)) << 23) | rng.getrandbits(23)
+    elif kind == 2:
+        # opposite signs, the other one larger
+        b = ((a ^ 0x80000000) & 0x80000000) | (min(exponent + 1, 254) << 23) | rng.getrandbits(23)
+    elif kind == 3:
+        b = (a & 0x80000000) | (rng.randint(1, exponent) << 23) | rng.getrandbits(23)
+    else:
+        b = (rng.getrandbits(1) << 31) | (rng.randint(1, high) << 23) | rng.getrandbits(23)
+    return a, b
 
 
 def payload_beats(rng, fmt, count):
@@ -193,10 +217,6 @@ class Case:
             expect = self.model.read_reg(addr)
             if expect is None:
                 raise ValueError(f"{self.name}: register 0x{addr:03x} has no expected value here")
-        if ADDR_CTX_STATUS <= (addr & 0xFFC) < ADDR_CTX_STATUS + 64:
-            # only the state field of an IDLE context is defined
-            if self.model.contexts[((addr & 0xFFC) - ADDR_CTX_STATUS) >> 2].state == 0:
-                mask &= 0x3
         flags = int(fence) | (int(wait) << 1) | (int(alternative is not None) << 2)
         data = (expect & 0xFFFFFFFF) | (mask << 32) | ((alternative or 0) << 64)
         self.record(OP_READ, flags=flags, arg0=addr, data=data)
@@ -311,7 +331,7 @@ class Case:
         self.record(OP_CFG_RESET, arg0=int(low_ns * 1000), arg1=(after_beats << 16) | delay_cycles)
 
     def reg_cut(self, kind, offset, addr_a, before, after, addr_b, expect_b, write=False, wdata=0,
-                core_ns=CORE_RESET_MIN_NS, cfg_ns=CFG_RESET_MIN_NS):
+                core_ns=CORE_RESET_MIN_NS, cfg_ns=CFG_RESET_MIN_NS, cfg_delay_ns=0):
         """A register access cut at a cycle of its transfer by a reset, then an access right after it."""
         if kind != CUT_CFG:
             # the core reset must find no drain running, since this record keeps the transmit stream whole
@@ -319,7 +339,7 @@ class Case:
                 self.sync()
             self.model.reset()
         data = before | (after << 32) | (expect_b << 64) | (core_ns << 96) | (cfg_ns << 112)
-        self.record(OP_REG_CUT, flags=int(write), arg0=(kind << 24) | (offset << 16),
+        self.record(OP_REG_CUT, flags=int(write), arg0=(kind << 24) | (offset << 16) | cfg_delay_ns,
                     arg1=addr_a | (addr_b << 16), arg2=wdata, data=data)
 
     # output
@@ -625,7 +645,7 @@ def forwarding():
 
 
 def lanes_values():
-    """Kept and dropped lanes, FP32 and BF16 corner values, and every rule break."""
+    """Kept and dropped lanes, FP32 and BF16 corner values, sums near the smallest normal, every rule break."""
     case = Case("lanes_values", seed=16)
     rng = case.rng
     case.mode(GAP_RANDOM, 10)
@@ -732,10 +752,63 @@ def lanes_values():
         case.packet(7, 56, BF16, 8, header_noise=True)
         case.packet(8, 64, FP32, 4, header_noise=True)
 
+    # Sums near the smallest normal exponent, where cancellation leaves a small normal, a flushed subnormal
+    # or zero. Two contexts keep their sums for the window, two complete and drain them.
+    case.targets({10: 50, 11: 50, 12: 2, 13: 2})
+    edge_pairs = [
+        (MIN_NORMAL, 0x80800000),     # exact zero
+        (0x01000000, 0x80800000),     # the smallest normal left
+        (0x01000000, 0x80800001),     # one unit below it, flushed to +0
+        (0x00800001, 0x80800000),     # flushed to +0
+        (0x80C00000, 0x00800000),     # flushed to -0
+        (0x0F800000, 0x8F7FFFFF),     # one unit of exponent 30 left
+        (0x10000000, 0x8FFFFFFF),     # one unit of exponent 31 left
+        (0x10000000, 0x8F800000),     # half left, exponent 31
+        (0x0C000001, 0x8C000000),     # one unit of exponent 24 is the smallest normal
+        (0x0C800000, 0x8C7FFFFF),     # the same across an exponent step
+        (0x01800000, 0x81000000),     # exponent 3 halves to exponent 2
+        (0x00FFFFFF, 0x80800000),     # flushed to +0
+    ]
+    fp32_pairs = edge_pairs + [low_pair(rng) for _ in range(64 - len(edge_pairs))]
+    fp32_a = [[fp32_pairs[8 * r + e][0] for e in range(8)] for r in range(8)]
+    fp32_b = [[fp32_pairs[8 * r + e][1] for e in range(8)] for r in range(8)]
+    case.packet(10, 80, FP32, 4, payload=fp32_rows(fp32_a[0:4]))
+    case.packet(10, 80, FP32, 4, payload=fp32_rows(fp32_b[0:4]))
+    case.packet(12, 88, FP32, 4, payload=fp32_rows(fp32_a[4:8]))
+    case.packet(12, 88, FP32, 4, payload=fp32_rows(fp32_b[4:8]))
+    # BF16 patterns are the top halves of the same kind of pairs, widened exactly
+    bf16_pairs = [(a >> 16, b >> 16) for a, b in edge_pairs[:8]]
+    bf16_pairs += [(a >> 16, b >> 16) for a, b in (low_pair(rng) for _ in range(64 - len(bf16_pairs)))]
+    bf16_a = [[bf16_pairs[8 * r + e][0] for e in range(8)] for r in range(8)]
+    bf16_b = [[bf16_pairs[8 * r + e][1] for e in range(8)] for r in range(8)]
+    case.packet(11, 84, BF16, 4, payload=[bf16_beat(row) for row in bf16_a[0:4]])
+    case.packet(11, 84, BF16, 4, payload=[bf16_beat(row) for row in bf16_b[0:4]])
+    case.packet(13, 92, BF16, 4, payload=[bf16_beat(row) for row in bf16_a[4:8]])
+    case.packet(13, 92, BF16, 4, payload=[bf16_beat(row) for row in bf16_b[4:8]])
+
+    # Every exponent with one bit set or one bit clear, in every lane of both banks, through the drain's
+    # rounding to BF16. The second packet adds a smaller value, so the sums carry bits below BF16 precision.
+    case.targets({14: 2})
+    exponents = [1 << bit for bit in range(8)] + [0xFF ^ (1 << bit) for bit in range(8)]
+    rows_a = []
+    rows_b = []
+    for row in range(32):
+        row_a = []
+        row_b = []
+        for element in range(8):
+            exponent = exponents[(row // 2 + element) % 16]
+            smaller = max(1, exponent - rng.randint(1, 10))
+            row_a.append((rng.getrandbits(1) << 15) | (exponent << 7) | rng.getrandbits(7))
+            row_b.append((rng.getrandbits(1) << 15) | (smaller << 7) | rng.getrandbits(7))
+        rows_a.append(row_a)
+        rows_b.append(row_b)
+    case.packet(14, 96, BF16, 32, payload=[bf16_beat(row) for row in rows_a])
+    case.packet(14, 96, BF16, 32, payload=[bf16_beat(row) for row in rows_b])
+
     case.sync()
     case.read_counters()
     case.read_contexts()
-    case.check_buffer(0, 72)
+    case.check_buffer(0, 128)
 
     # any write clears a counter, and counting goes on from zero
     for addr in (ADDR_GOOD_PKTS, ADDR_CRC_ERRS, ADDR_RULE_ERRS, ADDR_DRAINS, ADDR_WAIT_CYCLES):
@@ -794,6 +867,22 @@ def backpressure():
         case.packet(9, 128, FP32, 16)
     case.sync()
     case.set_drain_bound_index(bound_entry, 8, before)
+    case.read_counters()
+    case.check_buffer(120, 104)
+
+    # The same bound under one-row FP32 packets, the densest FP32 traffic, with a header between every two
+    # payload beats. Their rows lie in bank 0, then in bank 1, then in both banks in turn.
+    case.targets({8: 1, 11: 250, 12: 250, 13: 250, 14: 250})
+    for traffic_rows in ((120, 122), (121, 123), (120, 121, 122, 123)):
+        case.sync()
+        bound_entry = case.drain_bound(2 * rows + 16, 25)
+        before = len(case.tx)
+        case.packet(8, 192, FP32, rows, mark=True)
+        for index in range(64):
+            row = traffic_rows[index % len(traffic_rows)]
+            case.packet(11 + row - 120, row, FP32, 1)
+        case.sync()
+        case.set_drain_bound_index(bound_entry, 8, before)
     case.read_counters()
     case.check_buffer(120, 104)
     return case
@@ -990,6 +1079,16 @@ def reset_min():
         case.read(ADDR_STATUS, 0, mask=0x1FE)
         setup()
 
+    # A read raised during a core reset and cut by a cfg reset whose pin falls 30 ns after the core reset's.
+    # The core reset lasts 0 to 15 ns longer than its minimum, in quarter-nanosecond steps, so that the
+    # request falls in each core cycle around the end of the core reset. The read after it must return its
+    # own register.
+    before = 0x33
+    for offset in range(0, 61):
+        case.reg_cut(CUT_RAISED_IN_RESET, offset, target_addr(5), before, 0, ADDR_ID, ID_VALUE, cfg_delay_ns=30)
+        before = 0
+    setup()
+
     # the block still works
     case.mode(GAP_RANDOM, 10, ready_random=True, ready_percent=70)
     case.sync()
@@ -1002,7 +1101,7 @@ def reset_min():
 
 
 def contexts():
-    """Completion, queueing and waits: R3, R4 and the second review's cases 1 and 2."""
+    """Completion, queueing and waits: R3, R4, the second review's cases 1 and 2, and ranges that touch."""
     case = Case("contexts", seed=21)
     rng = case.rng
     case.mode(GAP_NONE, ready_random=True, ready_percent=70)
@@ -1086,6 +1185,99 @@ def contexts():
     case.sync()
     case.read_counters()
     case.read_contexts()
+
+    # Each context in turn is QUEUED behind a one-row drain that fits the transmit registers, so that drain
+    # ends with the port stopped, and the context is taken once the next context's header has gone by. That
+    # packet comes after a gap, so it is checked against the registered range, overlaps the last row and
+    # waits. CTX_STATUS of the DRAINING context keeps the fields it completed with.
+    for context in range(16):
+        start = 15 * context + 1
+        fmt = BF16 if context % 2 == 0 else FP32
+        case.mode(GAP_NONE, ready_random=True, ready_percent=0)
+        case.packet((context + 8) % 16, 250 - context, BF16, 1)
+        case.packet(context, start, fmt, 2)
+        word = (case.model.contexts[context].status_word() & ~0x3) | 3
+        case.packet((context + 1) % 16, start + 1, 1 - fmt, 3, gap=3)
+        case.wait(100)
+        case.read(ADDR_STATUS, (1 << 3) | (1 << 2))
+        case.read(status_addr(context), word, wait=True)
+        case.mode(GAP_NONE, ready_random=True, ready_percent=70)
+        case.sync()
+
+    # Ranges that touch the range of a QUEUED context, rows 41 to 48 of context 15. Context 14's drain is
+    # stopped at its header by the transmit port, so no row of context 15 is read while the packets arrive. A
+    # range that ends on row 40 or starts on row 49 must not wait, and one that ends on row 41 or starts on
+    # row 48 must. Each side is checked right behind the completing packet and later, from even and odd rows.
+    queued_status = (1 << 4) | (1 << 2)
+    waiting_status = queued_status | (1 << 3)
+    case.mode(GAP_NONE, ready_random=True, ready_percent=70)
+    case.targets({context: 100 for context in range(14)})
+    case.targets({14: 1, 15: 1})
+    case.write(ADDR_WAIT_CYCLES, 0)
+
+    def hold_queue(next_to_completion, stall_limit=0):
+        case.mode(GAP_NONE, ready_random=True, ready_percent=0, stall_limit=stall_limit)
+        case.packet(14, 200, FP32, 2)
+        case.packet(15, 41, BF16, 8)
+        case.packet(*next_to_completion)
+
+    def release():
+        case.mode(GAP_NONE, ready_random=True, ready_percent=70)
+        case.sync()
+
+    # no waits: a wait longer than 40 cycles stops the run
+    hold_queue((4, 38, FP32, 3), stall_limit=40)
+    case.packet(5, 49, BF16, 2)
+    case.packet(6, 40, BF16, 1)
+    case.packet(7, 34, FP32, 7)
+    case.packet(8, 39, BF16, 2)
+    case.packet(9, 50, FP32, 1)
+    case.read(ADDR_STATUS, queued_status, fence=True)
+    case.read(ADDR_WAIT_CYCLES, 0, wait=True)
+    release()
+
+    # ends on the first row, checked after the verdict
+    hold_queue((5, 49, BF16, 2), stall_limit=40)
+    case.read(ADDR_STATUS, queued_status, fence=True, wait=True)
+    case.mode(GAP_NONE, ready_random=True, ready_percent=0)
+    case.packet(10, 38, FP32, 4)
+    case.wait(150)
+    case.read(ADDR_STATUS, waiting_status, wait=True)
+    release()
+
+    # ends on the first row, right behind the completing packet
+    hold_queue((11, 36, BF16, 6))
+    case.wait(150)
+    case.read(ADDR_STATUS, waiting_status, wait=True)
+    release()
+
+    # starts on the last row, checked after the verdict
+    hold_queue((9, 50, FP32, 1), stall_limit=40)
+    case.read(ADDR_STATUS, queued_status, fence=True, wait=True)
+    case.mode(GAP_NONE, ready_random=True, ready_percent=0)
+    case.packet(12, 48, FP32, 2)
+    case.wait(150)
+    case.read(ADDR_STATUS, waiting_status, wait=True)
+    release()
+
+    # starts on the last row, right behind the completing packet
+    hold_queue((13, 48, BF16, 1))
+    case.wait(150)
+    case.read(ADDR_STATUS, waiting_status, wait=True)
+    release()
+
+    # context 15 itself DRAINING and stopped at its header
+    case.mode(GAP_NONE, ready_random=True, ready_percent=0)
+    case.packet(15, 41, BF16, 8)
+    word = (case.model.contexts[15].status_word() & ~0x3) | 3
+    case.packet(10, 38, FP32, 4)
+    case.wait(150)
+    case.read(ADDR_STATUS, (1 << 3) | (1 << 2))
+    case.read(status_addr(15), word, wait=True)
+    release()
+    case.read_counters()
+    case.read_contexts()
+    case.check_buffer(32, 24)
     return case
 
 
