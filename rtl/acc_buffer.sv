@@ -1,7 +1,8 @@
 // The accumulation buffer holds eight register-file macros in two banks (bank = row[0], word = row[7:1], and
 // macro k of a bank holds elements 2k and 2k+1) with their port arbitration and the e2 read registers. Ports are
-// arbitrated per half-bank, the two macros of one half-row, with receive first on both. Drain and then the
-// register window take a read port that receive leaves free, and clears take a free write port.
+// arbitrated per half-bank, the two macros of one half-row, with receive first on both. The drain's next beat
+// and the beat after it, then the register window, take read ports that receive leaves free, and the drain's
+// clears take free write ports in the same way.
 // After a core reset the sweep writes zero into every word of all eight macros.
 module acc_buffer (
   input  logic         clk,
@@ -23,12 +24,20 @@ module acc_buffer (
   input  logic [7:0]   drain_read_row,
   input  logic [1:0]   drain_read_halves,
   output logic         drain_read_grant,
+  input  logic         drain_next_read_request,
+  input  logic [7:0]   drain_next_read_row,
+  input  logic [1:0]   drain_next_read_halves,
+  output logic         drain_next_read_grant,
   output logic [511:0] bank_read_data,
 
   input  logic         clear_request,
   input  logic [7:0]   clear_row,
   input  logic [1:0]   clear_halves,
   output logic         clear_grant,
+  input  logic         next_clear_request,
+  input  logic [7:0]   next_clear_row,
+  input  logic [1:0]   next_clear_halves,
+  output logic         next_clear_grant,
 
   input  logic         restore_busy,
   input  logic         restore_write_valid,
@@ -75,8 +84,10 @@ module acc_buffer (
   // read port use per half-bank, index 2*bank + half
   logic [3:0] rx_read;
   logic [3:0] drain_read;
+  logic [3:0] drain_next_read;
   logic [3:0] window_read;
   logic [1:0] rx_read_in_drain_bank;
+  logic [1:0] rx_read_in_next_bank;
   logic       window_armed;
   logic       window_grant;
   logic [1:0] window_slot;
@@ -85,34 +96,45 @@ module acc_buffer (
     for (genvar h = 0; h < 2; h++) begin : g_half
       assign rx_read[2*b+h] = rx_read_valid & (rx_read_row[0] == b[0]) & rx_read_halves[h];
       assign drain_read[2*b+h] = drain_read_grant & (drain_read_row[0] == b[0]) & drain_read_halves[h];
+      assign drain_next_read[2*b+h] = drain_next_read_grant & (drain_next_read_row[0] == b[0])
+                                    & drain_next_read_halves[h];
       assign window_read[2*b+h] = window_grant & (window_slot == 2'(2*b+h));
     end
   end
 
   assign rx_read_in_drain_bank = drain_read_row[0] ? rx_read[3:2] : rx_read[1:0];
+  assign rx_read_in_next_bank = drain_next_read_row[0] ? rx_read[3:2] : rx_read[1:0];
   assign drain_read_grant = drain_read_request & !(|(rx_read_in_drain_bank & drain_read_halves));
+  assign drain_next_read_grant = drain_read_grant & drain_next_read_request
+                               & !(|(rx_read_in_next_bank & drain_next_read_halves));
 
   // The window takes a read port only after the sweep and once per request. A new request must first be
   // seen with window_req low, so one access never gets two completions.
   assign window_slot = {window_row[0], window_element[2]};
-  assign window_grant = window_req & window_armed & !sweep_active & !rx_read[window_slot] & !drain_read[window_slot];
+  assign window_grant = window_req & window_armed & !sweep_active & !rx_read[window_slot] & !drain_read[window_slot]
+                      & !drain_next_read[window_slot];
 
   // write port use per half-bank
   logic [3:0] rx_write;
   logic [3:0] restore_write;
   logic [3:0] clear_write;
+  logic [3:0] next_clear_write;
   logic [1:0] rx_write_in_clear_bank;
+  logic [1:0] rx_write_in_next_clear_bank;
 
   for (genvar b = 0; b < 2; b++) begin : g_write_use
     for (genvar h = 0; h < 2; h++) begin : g_half
       assign rx_write[2*b+h] = write_halves[h] & (write_row[0] == b[0]);
       assign restore_write[2*b+h] = restore_write_valid & restore_write_halves[h] & (restore_write_row[0] == b[0]);
       assign clear_write[2*b+h] = clear_grant & clear_halves[h] & (clear_row[0] == b[0]);
+      assign next_clear_write[2*b+h] = next_clear_grant & next_clear_halves[h] & (next_clear_row[0] == b[0]);
     end
   end
 
   assign rx_write_in_clear_bank = clear_row[0] ? rx_write[3:2] : rx_write[1:0];
+  assign rx_write_in_next_clear_bank = next_clear_row[0] ? rx_write[3:2] : rx_write[1:0];
   assign clear_grant = clear_request & !restore_busy & !sweep_active & !(|(rx_write_in_clear_bank & clear_halves));
+  assign next_clear_grant = clear_grant & next_clear_request & !(|(rx_write_in_next_clear_bank & next_clear_halves));
 
   // macros
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -127,16 +149,19 @@ module acc_buffer (
       logic        window_here;
 
       assign window_here = window_read[SLOT] & (window_element[1] == k[0]);
-      assign read_enable = rx_read[SLOT] | drain_read[SLOT] | window_here;
+      assign read_enable = rx_read[SLOT] | drain_read[SLOT] | drain_next_read[SLOT] | window_here;
       assign read_address = ({7{rx_read[SLOT]}} & rx_read_row[7:1])
                           | ({7{drain_read[SLOT]}} & drain_read_row[7:1])
+                          | ({7{drain_next_read[SLOT]}} & drain_next_read_row[7:1])
                           | ({7{window_here}} & window_row[7:1]);
 
-      assign write_enable = sweep_write | restore_write[SLOT] | rx_write[SLOT] | clear_write[SLOT];
+      assign write_enable = sweep_write | restore_write[SLOT] | rx_write[SLOT] | clear_write[SLOT]
+                          | next_clear_write[SLOT];
       assign write_address = ({7{sweep_write}} & sweep_word)
                            | ({7{restore_write[SLOT]}} & restore_write_row[7:1])
                            | ({7{rx_write[SLOT]}} & write_row[7:1])
-                           | ({7{clear_write[SLOT]}} & clear_row[7:1]);
+                           | ({7{clear_write[SLOT]}} & clear_row[7:1])
+                           | ({7{next_clear_write[SLOT]}} & next_clear_row[7:1]);
       assign macro_write_data = ({64{rx_write[SLOT]}} & write_data[64*k +: 64])
                               | ({64{restore_write[SLOT]}} & restore_data[64*k +: 64]);
 
@@ -154,12 +179,12 @@ module acc_buffer (
       // one source per port and cycle
       a_read_one_source : assert property (
         @(posedge clk) disable iff (reset)
-        $onehot0({rx_read[SLOT], drain_read[SLOT], window_here})
+        $onehot0({rx_read[SLOT], drain_read[SLOT], drain_next_read[SLOT], window_here})
       );
 
       a_write_one_source : assert property (
         @(posedge clk) disable iff (reset)
-        $onehot0({sweep_write, restore_write[SLOT], rx_write[SLOT], clear_write[SLOT]})
+        $onehot0({sweep_write, restore_write[SLOT], rx_write[SLOT], clear_write[SLOT], next_clear_write[SLOT]})
       );
     end
   end

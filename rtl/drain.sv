@@ -1,8 +1,8 @@
-// Drains completed contexts one at a time in completion order. After popping a context we wait 8 cycles, so
-// that every write of the completing packet is in the macros, then send a header beat and read each beat's
-// half-rows on a port that receive leaves free (a BF16 row in one read, an FP32 row in two). The macro output
-// goes, rounded for BF16, straight into a slot of tx_egress reserved at the read, and every read queues a
-// clear of what it read. The context is idle once its last clear is written.
+// Drains completed contexts one at a time in completion order, starting 8 cycles after the pop so that every
+// write of the completing packet is in the macros. After the header beat we read the beats in order, the next one
+// on ports that receive leaves free and the one after it as well when its ports are free too (two consecutive
+// beats never share a port). The macro output goes, rounded for BF16, straight into tx_egress slots reserved at
+// the read, and the beats read are cleared in the same order, up to two a cycle, when their write ports are free.
 module drain (
   input  logic         clk,
   input  logic         reset,
@@ -22,21 +22,32 @@ module drain (
   input  logic         restore_busy,
 
   input  logic         tx_space,
-  output logic         tx_reserve,
+  input  logic         tx_space_pair,
+  output logic [1:0]   tx_reserve,
   output logic         push_valid,
+  output logic         push_pair,
   output logic [127:0] push_data,
+  output logic [127:0] push_next_data,
   output logic         push_last,
 
   output logic         read_request,
   output logic [7:0]   read_row,
   output logic [1:0]   read_halves,
   input  logic         read_grant,
+  output logic         next_read_request,
+  output logic [7:0]   next_read_row,
+  output logic [1:0]   next_read_halves,
+  input  logic         next_read_grant,
   input  logic [511:0] bank_read_data,
 
   output logic         clear_request,
   output logic [7:0]   clear_row,
   output logic [1:0]   clear_halves,
-  input  logic         clear_grant
+  input  logic         clear_grant,
+  output logic         next_clear_request,
+  output logic [7:0]   next_clear_row,
+  output logic [1:0]   next_clear_halves,
+  input  logic         next_clear_grant
 );
 
   typedef enum logic [2:0] {
@@ -53,23 +64,31 @@ module drain (
   logic [7:0]   count_minus1;
   logic         format;
   logic [7:0]   contributions;
-  logic [7:0]   offset;
-  logic         half;
   logic         header_issue;
-  logic         read_issue;
-  logic         last_beat;
-  logic         clear_space;
   logic [2:0]   clear_count;
 
   assign drain_pop = (state == IDLE) & queue_valid & !restore_busy;
   assign header_issue = (state == HEADER) & tx_space & !restore_busy;
-  assign read_request = (state == ROWS) & tx_space & clear_space & !restore_busy;
-  assign read_issue = read_request & read_grant;
-  assign read_row = start + offset;
-  assign read_halves = {format | half, format | !half};
-  assign last_beat = (offset == count_minus1) & (format | half);
-  assign tx_reserve = header_issue | read_issue;
   assign drain_active = state != IDLE;
+
+  // read position, beat k is (offset, half) in FP32 and offset in BF16
+  logic [7:0] read_offset;
+  logic       read_half;
+  logic       read_last;
+  logic       next_read_last;
+
+  assign read_row = start + read_offset;
+  assign read_halves = {format | read_half, format | !read_half};
+  assign next_read_row = read_row + {7'd0, format | read_half};
+  assign next_read_halves = {format | !read_half, format | read_half};
+  assign read_last = (read_offset == count_minus1) & (format | read_half);
+  assign next_read_last = format ? (read_offset + 8'd1 == count_minus1)
+                                 : (!read_half & (read_offset == count_minus1));
+
+  // The clear window holds at most four beats, so a read of two needs room for two.
+  assign read_request = (state == ROWS) & tx_space & (clear_count != 3'd4) & !restore_busy;
+  assign next_read_request = read_request & !read_last & tx_space_pair & (clear_count <= 3'd2);
+  assign tx_reserve = header_issue ? 2'd1 : {1'b0, read_grant} + {1'b0, next_read_grant};
 
   // unit clock gate
   logic unit_clk;
@@ -101,7 +120,7 @@ module drain (
             state <= ROWS;
         end
         ROWS: begin
-          if (read_issue & last_beat)
+          if ((read_grant & read_last) | (next_read_grant & next_read_last))
             state <= FINISH;
         end
         default: begin
@@ -130,12 +149,12 @@ module drain (
     contributions <= queue_contributions;
   end
 
-  // position
+  // read position
   logic position_clk;
 
   clock_gate u_position_gate (
     .clk         (unit_clk),
-    .enable      (drain_pop | (state == WAIT) | header_issue | read_issue | reset),
+    .enable      (drain_pop | (state == WAIT) | header_issue | read_grant | reset),
     .test_enable (scan_en),
     .gated_clk   (position_clk)
   );
@@ -146,16 +165,21 @@ module drain (
     else
       wait_count <= 3'd0;
     if (header_issue) begin
-      offset <= 8'd0;
-      half <= 1'b0;
-    end else if (read_issue) begin
-      if (format | half)
-        offset <= offset + 8'd1;
-      half <= !half & !format;
+      read_offset <= 8'd0;
+      read_half <= 1'b0;
+    end else if (!read_grant) begin
+      read_offset <= read_offset;
+    end else if (format) begin
+      read_offset <= read_offset + {6'd0, next_read_grant, !next_read_grant};
+    end else if (next_read_grant) begin
+      read_offset <= read_offset + 8'd1;
+    end else begin
+      read_offset <= read_offset + {7'd0, read_half};
+      read_half <= !read_half;
     end
   end
 
-  // beat descriptor for the push one edge after the read
+  // beat descriptors for the push one edge after the read
   logic push_header;
   logic push_bf16;
   logic push_bank;
@@ -165,110 +189,119 @@ module drain (
     if (reset) begin
       push_pending <= 1'b0;
     end else begin
-      push_pending <= tx_reserve;
+      push_pending <= tx_reserve != 2'd0;
     end
   end
 
   always_ff @(posedge position_clk) begin
     push_header <= header_issue;
+    push_pair <= next_read_grant;
     push_bf16 <= format;
     push_bank <= read_row[0];
-    push_half <= half;
-    push_last <= read_issue & last_beat;
+    push_half <= read_half;
+    push_last <= (read_grant & read_last) | (next_read_grant & next_read_last);
   end
 
   // beat data
-  logic [255:0] row_data;
-  logic [127:0] bf16_data;
+  logic [127:0] half_bank [4];
+  logic [127:0] rounded [2];
   logic [127:0] header_data;
+  logic         next_bank;
 
-  assign row_data = push_bank ? bank_read_data[511:256] : bank_read_data[255:0];
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign half_bank[2*b+h] = bank_read_data[256*b + 128*h +: 128];
+    end
 
-  for (genvar e = 0; e < 8; e++) begin : g_round
-    bf16_round u_round (
-      .fp32 (row_data[32*e +: 32]),
-      .bf16 (bf16_data[16*e +: 16])
-    );
+    for (genvar e = 0; e < 8; e++) begin : g_round
+      bf16_round u_round (
+        .fp32 (bank_read_data[256*b + 32*e +: 32]),
+        .bf16 (rounded[b][16*e +: 16])
+      );
+    end
   end
 
   assign header_data = {88'd0, contributions, count_minus1, 6'd0, 1'b0, format, start, 4'd0, drain_context};
+
+  // The beat after an FP32 half 0 is half 1 of the same row, after a half 1 it is half 0 of the next row,
+  // which sits in the other bank.
+  assign next_bank = push_bank ^ push_half;
 
   always_comb begin
     if (push_header)
       push_data = header_data;
     else if (push_bf16)
-      push_data = bf16_data;
-    else if (push_half)
-      push_data = row_data[255:128];
+      push_data = rounded[push_bank];
     else
-      push_data = row_data[127:0];
+      push_data = half_bank[{push_bank, push_half}];
+  end
+
+  always_comb begin
+    if (push_bf16)
+      push_next_data = rounded[!push_bank];
+    else
+      push_next_data = half_bank[{next_bank, !push_half}];
   end
 
   assign push_valid = push_pending;
 
-  // clear queue
-  logic [7:0] clear_entry_row [4];
-  logic [1:0] clear_entry_halves [4];
-  logic       clear_entry_last [4];
-  logic [1:0] clear_head;
-  logic [1:0] clear_tail;
+  // clear window, the beats read and not yet cleared
+  logic [7:0] clear_offset;
+  logic       clear_half;
+  logic       clear_last;
+  logic       next_clear_last;
   logic       clear_clk;
 
-  assign clear_space = clear_count != 3'd4;
   assign clear_request = clear_count != 3'd0;
-  assign clear_row = clear_entry_row[clear_head];
-  assign clear_halves = clear_entry_halves[clear_head];
-  assign drain_done = clear_grant & clear_entry_last[clear_head];
+  assign next_clear_request = clear_count >= 3'd2;
+  assign clear_row = start + clear_offset;
+  assign clear_halves = {format | clear_half, format | !clear_half};
+  assign next_clear_row = clear_row + {7'd0, format | clear_half};
+  assign next_clear_halves = {format | !clear_half, format | clear_half};
+  assign clear_last = (clear_offset == count_minus1) & (format | clear_half);
+  assign next_clear_last = format ? (clear_offset + 8'd1 == count_minus1)
+                                  : (!clear_half & (clear_offset == count_minus1));
+  assign drain_done = (clear_grant & clear_last) | (next_clear_grant & next_clear_last);
 
   clock_gate u_clear_gate (
     .clk         (unit_clk),
-    .enable      (read_issue | clear_grant | reset),
+    .enable      (header_issue | read_grant | clear_grant | reset),
     .test_enable (scan_en),
     .gated_clk   (clear_clk)
   );
 
   always_ff @(posedge clear_clk) begin
-    if (reset) begin
-      clear_head <= 2'd0;
-      clear_tail <= 2'd0;
+    if (reset)
       clear_count <= 3'd0;
+    else
+      clear_count <= clear_count + {2'd0, read_grant} + {2'd0, next_read_grant}
+                                 - {2'd0, clear_grant} - {2'd0, next_clear_grant};
+  end
+
+  always_ff @(posedge clear_clk) begin
+    if (header_issue) begin
+      clear_offset <= 8'd0;
+      clear_half <= 1'b0;
+    end else if (!clear_grant) begin
+      clear_offset <= clear_offset;
+    end else if (format) begin
+      clear_offset <= clear_offset + {6'd0, next_clear_grant, !next_clear_grant};
+    end else if (next_clear_grant) begin
+      clear_offset <= clear_offset + 8'd1;
     end else begin
-      if (read_issue)
-        clear_tail <= clear_tail + 2'd1;
-      if (clear_grant)
-        clear_head <= clear_head + 2'd1;
-      clear_count <= clear_count + {2'd0, read_issue} - {2'd0, clear_grant};
+      clear_offset <= clear_offset + {7'd0, clear_half};
+      clear_half <= !clear_half;
     end
   end
 
-  for (genvar q = 0; q < 4; q++) begin : g_clear_entry
-    logic entry_clk;
-
-    clock_gate u_entry_gate (
-      .clk         (clear_clk),
-      .enable      ((read_issue & (clear_tail == 2'(q))) | reset),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    logic [7:0] entry_row;
-    logic [1:0] entry_halves;
-    logic       entry_last;
-
-    always_ff @(posedge entry_clk) begin
-      entry_row <= read_row;
-      entry_halves <= read_halves;
-      entry_last <= last_beat;
-    end
-
-    assign clear_entry_row[q] = entry_row;
-    assign clear_entry_halves[q] = entry_halves;
-    assign clear_entry_last[q] = entry_last;
-  end
-
-  a_clear_no_overflow : assert property (
+  a_clear_window : assert property (
     @(posedge clk) disable iff (reset)
-    !(read_issue & (clear_count == 3'd4))
+    (clear_count <= 3'd4) & !(next_clear_grant & !clear_grant) & !(next_read_grant & !read_grant)
+  );
+
+  a_clear_after_read : assert property (
+    @(posedge clk) disable iff (reset)
+    !(clear_grant & (clear_count == 3'd0)) & !(next_clear_grant & (clear_count < 3'd2))
   );
 
 endmodule

@@ -307,50 +307,66 @@ module inr_slice #(
   logic [7:0]   drain_read_row;
   logic [1:0]   drain_read_halves;
   logic         drain_read_grant;
+  logic         drain_next_read_request;
+  logic [7:0]   drain_next_read_row;
+  logic [1:0]   drain_next_read_halves;
+  logic         drain_next_read_grant;
   logic [511:0] bank_read_data;
   logic         clear_request;
   logic [7:0]   clear_row;
   logic [1:0]   clear_halves;
   logic         clear_grant;
+  logic         next_clear_request;
+  logic [7:0]   next_clear_row;
+  logic [1:0]   next_clear_halves;
+  logic         next_clear_grant;
   logic         restore_write_valid;
   logic [7:0]   restore_write_row;
   logic [1:0]   restore_write_halves;
   logic [255:0] restore_data;
 
   acc_buffer u_acc_buffer (
-    .clk                  (core_clk),
-    .reset                (core_reset),
-    .scan_en              (scan_en),
-    .rx_read_valid        (issue_valid),
-    .rx_read_row          (issue_row),
-    .rx_read_halves       (issue_halves),
-    .e1_halves            (e1_halves),
-    .e1_bank              (e1_row[0]),
-    .read_data            (read_data),
-    .write_halves         (e6_halves),
-    .write_row            (e6_row),
-    .write_data           (sum),
-    .drain_read_request   (drain_read_request),
-    .drain_read_row       (drain_read_row),
-    .drain_read_halves    (drain_read_halves),
-    .drain_read_grant     (drain_read_grant),
-    .bank_read_data       (bank_read_data),
-    .clear_request        (clear_request),
-    .clear_row            (clear_row),
-    .clear_halves         (clear_halves),
-    .clear_grant          (clear_grant),
-    .restore_busy         (restore_busy),
-    .restore_write_valid  (restore_write_valid),
-    .restore_write_row    (restore_write_row),
-    .restore_write_halves (restore_write_halves),
-    .restore_data         (restore_data),
-    .window_req           (window_req),
-    .window_row           (window_row),
-    .window_element       (window_element),
-    .window_done          (window_done),
-    .window_data          (window_data),
-    .sweep_active         (sweep_active),
-    .sweep_finishing      (sweep_finishing)
+    .clk                     (core_clk),
+    .reset                   (core_reset),
+    .scan_en                 (scan_en),
+    .rx_read_valid           (issue_valid),
+    .rx_read_row             (issue_row),
+    .rx_read_halves          (issue_halves),
+    .e1_halves               (e1_halves),
+    .e1_bank                 (e1_row[0]),
+    .read_data               (read_data),
+    .write_halves            (e6_halves),
+    .write_row               (e6_row),
+    .write_data              (sum),
+    .drain_read_request      (drain_read_request),
+    .drain_read_row          (drain_read_row),
+    .drain_read_halves       (drain_read_halves),
+    .drain_read_grant        (drain_read_grant),
+    .drain_next_read_request (drain_next_read_request),
+    .drain_next_read_row     (drain_next_read_row),
+    .drain_next_read_halves  (drain_next_read_halves),
+    .drain_next_read_grant   (drain_next_read_grant),
+    .bank_read_data          (bank_read_data),
+    .clear_request           (clear_request),
+    .clear_row               (clear_row),
+    .clear_halves            (clear_halves),
+    .clear_grant             (clear_grant),
+    .next_clear_request      (next_clear_request),
+    .next_clear_row          (next_clear_row),
+    .next_clear_halves       (next_clear_halves),
+    .next_clear_grant        (next_clear_grant),
+    .restore_busy            (restore_busy),
+    .restore_write_valid     (restore_write_valid),
+    .restore_write_row       (restore_write_row),
+    .restore_write_halves    (restore_write_halves),
+    .restore_data            (restore_data),
+    .window_req              (window_req),
+    .window_row              (window_row),
+    .window_element          (window_element),
+    .window_done             (window_done),
+    .window_data             (window_data),
+    .sweep_active            (sweep_active),
+    .sweep_finishing         (sweep_finishing)
   );
 
   // undo log and restore
@@ -376,9 +392,12 @@ module inr_slice #(
 
   // drain and transmit
   logic         tx_space;
-  logic         tx_reserve;
+  logic         tx_space_pair;
+  logic [1:0]   tx_reserve;
   logic         push_valid;
+  logic         push_pair;
   logic [127:0] push_data;
+  logic [127:0] push_next_data;
   logic         push_last;
 
   drain u_drain (
@@ -397,34 +416,48 @@ module inr_slice #(
     .drain_active        (drain_active),
     .restore_busy        (restore_busy),
     .tx_space            (tx_space),
+    .tx_space_pair       (tx_space_pair),
     .tx_reserve          (tx_reserve),
     .push_valid          (push_valid),
+    .push_pair           (push_pair),
     .push_data           (push_data),
+    .push_next_data      (push_next_data),
     .push_last           (push_last),
     .read_request        (drain_read_request),
     .read_row            (drain_read_row),
     .read_halves         (drain_read_halves),
     .read_grant          (drain_read_grant),
+    .next_read_request   (drain_next_read_request),
+    .next_read_row       (drain_next_read_row),
+    .next_read_halves    (drain_next_read_halves),
+    .next_read_grant     (drain_next_read_grant),
     .bank_read_data      (bank_read_data),
     .clear_request       (clear_request),
     .clear_row           (clear_row),
     .clear_halves        (clear_halves),
-    .clear_grant         (clear_grant)
+    .clear_grant         (clear_grant),
+    .next_clear_request  (next_clear_request),
+    .next_clear_row      (next_clear_row),
+    .next_clear_halves   (next_clear_halves),
+    .next_clear_grant    (next_clear_grant)
   );
 
   tx_egress u_tx_egress (
     .clk        (core_clk),
     .reset      (core_reset),
     .scan_en    (scan_en),
-    .tx_reserve (tx_reserve),
-    .tx_space   (tx_space),
-    .push_valid (push_valid),
-    .push_data  (push_data),
-    .push_last  (push_last),
-    .tx_tvalid  (tx_tvalid),
-    .tx_tdata   (tx_tdata),
-    .tx_tlast   (tx_tlast),
-    .tx_tready  (tx_tready)
+    .tx_reserve     (tx_reserve),
+    .tx_space       (tx_space),
+    .tx_space_pair  (tx_space_pair),
+    .push_valid     (push_valid),
+    .push_pair      (push_pair),
+    .push_data      (push_data),
+    .push_next_data (push_next_data),
+    .push_last      (push_last),
+    .tx_tvalid      (tx_tvalid),
+    .tx_tdata       (tx_tdata),
+    .tx_tlast       (tx_tlast),
+    .tx_tready      (tx_tready)
   );
 
   // drain completion event, registered like the others

@@ -1,14 +1,18 @@
-// Transmit boundary: the output register, a 2-entry skid buffer in front of it, and the slot count that the
-// drain reserves against before it reads. tx_tready goes only into the output register's load and the count.
+// Transmit boundary: the output register, a 3-entry skid buffer in front of it, and the slot count that the
+// drain reserves against before it reads. tx_tready goes only into the output register's load, the skid head
+// and the counts.
 module tx_egress (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
 
-  input  logic         tx_reserve,
+  input  logic [1:0]   tx_reserve,
   output logic         tx_space,
+  output logic         tx_space_pair,
   input  logic         push_valid,
+  input  logic         push_pair,
   input  logic [127:0] push_data,
+  input  logic [127:0] push_next_data,
   input  logic         push_last,
 
   output logic         tx_tvalid,
@@ -17,64 +21,74 @@ module tx_egress (
   input  logic         tx_tready
 );
 
-  // Three slots, the output register and the skid entries. A slot is taken when the drain reserves it, one
-  // edge before the beat arrives, and freed when the beat is sent.
-  logic [1:0] slots_used;
+  // Four slots, the output register and the skid entries. A slot is taken when the drain reserves it, one
+  // edge before the beat arrives, and freed when the beat is sent. A read of two beats needs two free slots.
+  logic [2:0] slots_used;
   logic       sent;
+  logic [1:0] push_count;
   logic [1:0] skid_count;
-  logic       skid_head;
-  logic       skid_tail;
+  logic [1:0] skid_head;
+  logic [1:0] skid_tail;
+  logic [1:0] skid_tail_next;
   logic       out_free;
   logic       out_load;
-  logic       skid_push;
-  logic       skid_pop;
 
   assign sent = tx_tvalid & tx_tready;
-  assign tx_space = slots_used != 2'd3;
+  assign tx_space = slots_used != 3'd4;
+  assign tx_space_pair = slots_used <= 3'd2;
+  assign push_count = {push_valid & push_pair, push_valid & !push_pair};
   assign out_free = !tx_tvalid | tx_tready;
-  assign skid_pop = out_free & (skid_count != 2'd0);
-  assign skid_push = push_valid & !(out_free & (skid_count == 2'd0));
   assign out_load = out_free & ((skid_count != 2'd0) | push_valid);
+  assign skid_tail_next = (skid_tail == 2'd2) ? 2'd0 : skid_tail + 2'd1;
 
   // unit clock gate
   logic unit_clk;
 
   clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (tx_reserve | push_valid | (slots_used != 2'd0) | reset),
+    .enable      ((tx_reserve != 2'd0) | push_valid | (slots_used != 3'd0) | reset),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
 
+  // Every pushed beat is written into the skid, so that no entry's enable or data select depends on
+  // tx_tready. A beat that goes straight to the output register leaves its entry again on the same edge.
   always_ff @(posedge unit_clk) begin
     if (reset) begin
-      slots_used <= 2'd0;
+      slots_used <= 3'd0;
       skid_count <= 2'd0;
-      skid_head <= 1'b0;
-      skid_tail <= 1'b0;
+      skid_head <= 2'd0;
+      skid_tail <= 2'd0;
       tx_tvalid <= 1'b0;
     end else begin
-      slots_used <= slots_used + {1'b0, tx_reserve} - {1'b0, sent};
-      skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
-      if (skid_push)
-        skid_tail <= !skid_tail;
-      if (skid_pop)
-        skid_head <= !skid_head;
+      slots_used <= slots_used + {1'b0, tx_reserve} - {2'd0, sent};
+      skid_count <= skid_count + push_count - {1'b0, out_load};
+      if (push_valid & push_pair)
+        skid_tail <= (skid_tail_next == 2'd2) ? 2'd0 : skid_tail_next + 2'd1;
+      else if (push_valid)
+        skid_tail <= skid_tail_next;
+      if (out_load)
+        skid_head <= (skid_head == 2'd2) ? 2'd0 : skid_head + 2'd1;
       if (out_free)
         tx_tvalid <= (skid_count != 2'd0) | push_valid;
     end
   end
 
   // skid entries
-  logic [127:0] skid_data [2];
-  logic         skid_last [2];
+  logic [127:0] skid_data [3];
+  logic         skid_last [3];
 
-  for (genvar q = 0; q < 2; q++) begin : g_skid
+  for (genvar q = 0; q < 3; q++) begin : g_skid
+    logic first_here;
+    logic second_here;
     logic entry_clk;
+
+    assign first_here = push_valid & (skid_tail == 2'(q));
+    assign second_here = push_valid & push_pair & (skid_tail_next == 2'(q));
 
     clock_gate u_entry_gate (
       .clk         (unit_clk),
-      .enable      ((skid_push & (skid_tail == q[0])) | reset),
+      .enable      (first_here | second_here | reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -83,8 +97,13 @@ module tx_egress (
     logic         entry_last;
 
     always_ff @(posedge entry_clk) begin
-      entry_data <= push_data;
-      entry_last <= push_last;
+      if (second_here) begin
+        entry_data <= push_next_data;
+        entry_last <= push_last;
+      end else begin
+        entry_data <= push_data;
+        entry_last <= push_last & !push_pair;
+      end
     end
 
     assign skid_data[q] = entry_data;
@@ -115,10 +134,19 @@ module tx_egress (
     else if (skid_count != 2'd0)
       tx_tlast <= skid_last[skid_head];
     else
-      tx_tlast <= push_last;
+      tx_tlast <= push_last & !push_pair;
   end
 
-  a_skid_no_overflow : assert property (@(posedge clk) disable iff (reset) !(skid_push & (skid_count == 2'd2)));
-  a_push_reserved : assert property (@(posedge clk) disable iff (reset) !(push_valid & (slots_used == 2'd0)));
+  a_skid_no_overflow : assert property (
+    @(posedge clk) disable iff (reset)
+    {1'b0, skid_count} + {1'b0, push_count} <= 3'd3
+  );
+
+  a_push_reserved : assert property (
+    @(posedge clk) disable iff (reset)
+    {1'b0, push_count} <= slots_used
+  );
+
+  a_slots_bounded : assert property (@(posedge clk) disable iff (reset) slots_used <= 3'd4);
 
 endmodule
