@@ -6,6 +6,7 @@ include model/model.mk
 include flow/flow.mk
 include tests/unit/unit.mk
 include tests/unit/regs/regs.mk
+include scripts/checks.mk
 
 .PHONY: help
 help:
