@@ -9,11 +9,10 @@ specification (the inr_slice interface and the inr_slice plan). A second reading
 found four more cases, S1 to S4, which were settled in the specification the same way.
 
 The last column names the testbench run (by its plusargs), the Murphi model or the flow run that
-covers each row. The testbench's twelve runs pass on the RTL, apart from one case of
-test=backpressure (R5), and the RTL assertions are checked in every run. Both Murphi models pass
-(``make model``). Runs on the
-netlists, coverage, the sign-off mutants and the flow runs have not been judged yet, and their
-entries are marked as planned.
+covers each row. The testbench's twelve runs pass on the RTL, and the RTL assertions are checked
+in every run. Both Murphi models pass (``make model``). Runs on the netlists, coverage, the
+sign-off mutants and the flow runs have not been judged yet, and their entries are marked as
+planned.
 
 Findings
 ========
@@ -70,13 +69,11 @@ Findings
        73 Gb/s.
      - high
      - Read and write ports are arbitrated separately per half-bank (the two macros of one
-       half-row in one bank), with receive first. Drain reads take any free read port, and
-       clears follow through a short queue when the write port is free, which gives one FP32
-       row every two cycles.
-     - test=backpressure (drain time under sustained FP32 traffic against the bound of 2n + 16
-       cycles). Open: under one-row FP32 packets whose rows alternate between the banks, a drain
-       of 32 rows takes 93 cycles against 80, because the drain reads in row order and receive
-       keeps taking the half-bank that it needs next.
+       half-row in one bank), with receive first. The drain reads its next beat on a free read
+       port, and the beat after it too when that port is free as well, and clears follow in the
+       same way on the write ports (C2). This gives one FP32 row every two cycles.
+     - test=backpressure passes (four drains of 32 FP32 rows under sustained FP32 traffic take 64
+       to 65 cycles against the bound of 2n + 16 = 80)
    * - R6
      - An FP32 packet that ends early after half 0 of its last row is restored by whole rows, so
        half 1 of that row is overwritten with an older undo entry, or with unknown data after a
@@ -170,9 +167,9 @@ test=reset_min, which pass.
 Changes after the review
 ========================
 
-One change was made to the reviewed plan, in two steps: when the units' shared decisions were
-fixed, and when the pipeline model showed a fault in its first form (M1 below). It has had no
-independent review.
+Two changes were made to the reviewed plan. C1 came in two steps, when the units' shared
+decisions were fixed and when the pipeline model showed a fault in its first form (M1 below). C2
+came when the testbench measured a drain over its bound. Neither has had an independent review.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +196,16 @@ independent review.
        low from the cycle after its header and the first payload beat stays on the bus.
      - test=forwarding, test=workload and test=contexts pass with the RTL assertions of R8,
        pipeline model passes
+   * - C2
+     - The drain read one beat per cycle in row order. Under one-row FP32 packets on rows of both
+       banks in turn, receive kept taking the half-bank that the drain needed next, and a drain
+       of 32 FP32 rows took 93 cycles against the bound of 80 (R5).
+     - design change
+     - The drain reads its next beat and, when its port is free too, the beat after it, and
+       clears up to two beats a cycle through a window of four beats. tx_egress has a 3-entry skid
+       buffer, four slots with the output register.
+     - test=backpressure passes (64 to 65 cycles against 80). The pipeline model has the
+       one-read drain only.
 
 Found by the Murphi models
 ==========================

@@ -6,9 +6,9 @@ The inr_slice is the receive-side in-network reduction slice of a 400G NIC, and 
 of them. It adds FP32 or BF16 vectors from a 128-bit receive stream into an accumulation buffer of
 256 rows of eight FP32 sums, rolls back any packet that fails its CRC or breaks a rule, and sends
 each finished reduction, rounded back to its packet format, on a 128-bit transmit stream. The
-block is hardened flat in ASAP7 at 850 MHz, with about 50,000 placed cells and ten SRAM macros.
-What is seen at the ports and registers is specified in the inr_slice interface, and this plan
-gives the structure, the floorplan and the clocking behind it.
+block is hardened flat in ASAP7 at 850 MHz, with ten SRAM macros, and is sized for about 50,000
+placed cells. What is seen at the ports and registers is specified in the inr_slice interface,
+and this plan gives the structure, the floorplan and the clocking behind it.
 
 Design in brief
 ===============
@@ -50,9 +50,9 @@ leaves free. Software reaches the registers through a request and acknowledge br
    * - undo_log
      - 2 single-port macros, log write, restore sequencer
    * - drain
-     - drain sequencer, row reads, FP32 to BF16 rounding, 4-entry clear queue, header build
+     - drain sequencer, pair reads, FP32 to BF16 rounding, 4-beat clear window, header build
    * - tx_egress
-     - output register and 2-entry skid buffer, three slots that the drain reserves
+     - output register and 3-entry skid buffer, four slots that the drain reserves
    * - reg_bridge
      - ``cfg_clk`` side of the register port, four-phase handshake
    * - reg_file
@@ -188,10 +188,10 @@ The sweep and the restore run only when receive is idle.
    * - Port
      - Users
    * - half-bank read port
-     - receive (e1), drain row read, buffer window read
+     - receive (e1), the drain's next beat and the beat after it, buffer window read
    * - half-bank write port
      - initialisation sweep (alone, all eight macros), receive (e7) or restore (never in one
-       cycle), clear queue (not during a restore or the sweep)
+       cycle), the drain's next clear and the one after it (not during a restore or the sweep)
    * - undo macros
      - log write at e4 during receive, restore read (never in one cycle)
 
@@ -204,12 +204,27 @@ transmit beat per cycle it needs each half-bank in a quarter of the cycles. The 
 write ports at the same rate. A BF16 beat takes both half-banks of one bank, and the other bank is
 free.
 
-The rates alone do not bound the drain, because it reads in row order and waits at a busy
-half-bank, so receive traffic in step with that order delays it far more than its share of the
-ports. Under one-row FP32 packets whose rows alternate between the banks, a drain of 32 FP32 rows
-takes 93 cycles from its header to its ``tx_tlast`` beat, over the interface's bound of
-2n + 16 = 80. That case is open. The other sustained FP32 traffic of test=backpressure, one-row
-packets on rows of one bank included, stays within the bound (66 to 72 cycles).
+The rates alone do not bound the drain, because it reads in row order, and receive traffic in
+step with that order can keep taking the half-bank that the drain needs next. So in each cycle the
+drain reads its next beat if receive leaves that half-bank's read port free, and the beat after it
+as well if that beat's port is also free. Two consecutive drain beats never share a port. In FP32
+they are the two halves of one row, or half 1 of row r and half 0 of row r + 1, which lies in the
+other bank, and in BF16 they are two rows in different banks. Receive stays first on every port,
+then the drain, then the window.
+
+The bound holds because of the way FP32 traffic reads. Receive reads at most one half-bank per
+cycle and never the same half in two consecutive cycles, because a packet's beats alternate
+halves, it ends on half 1, and the next packet starts on half 0 after its header. If receive blocks
+the drain's next beat in one cycle, that beat is therefore read in the next. The four transmit
+slots cover the two cycles from a read to the output register plus one pair, and the clears get
+the same guarantee on the write ports (see `Drain and clear`_). An exhaustive search over receive
+read and write patterns with this property, which is not among the project's checks, gave a worst
+case of 2n + 1 cycles for a drain of n FP32 rows, and n + 1 for a drain of n BF16 rows under BF16
+traffic. The testbench (test=backpressure) measures 64 to 65 cycles from the header to the
+``tx_tlast`` beat for four drains of 32 FP32 rows, one under 16-row FP32 packets and three under
+one-row FP32 packets on rows of bank 0, of bank 1 and of both banks in turn, against the
+interface's bound of 2n + 16 = 80. With one read per cycle, the case of both banks in turn took
+93 cycles.
 
 Window reads take what receive and drain leave and have no bound under traffic. They can be
 granted during a restore, which reads no bank. After each completion the core waits for
@@ -227,15 +242,22 @@ before the drain reads. The pipeline model, whose drain may start on the verdict
 the eighth edge after its start, passes with a wait of 7 and fails with 6, where the read meets
 the last write on one edge. The wait thus keeps at least one cycle of margin.
 
-After the wait the drain sends the header beat and reads each beat's half-rows, an FP32 row as two
-reads (half 0, then half 1) and a BF16 row as one, whenever receive leaves the half-bank's read
-port free. tx_egress has three slots, its output register and a 2-entry skid buffer. The drain
-reserves a slot with each read and with the header, so the macro output, rounded for BF16, goes
-straight into that slot on the next edge without a register of the drain's own. Each read queues
-a clear of what it read in a 4-entry queue, which writes zero when receive leaves the half-bank's
-write port free, and the drain stops reading while the queue is full. The context becomes IDLE on
-the edge at which its last clear is written, which can come before its ``tx_tlast`` beat is
-taken. A restore pauses the pop, the header, the reads and the clears.
+After the wait the drain sends the header beat and then reads the beats in order, an FP32 row as
+two beats (half 0, then half 1) and a BF16 row as one, up to two a cycle as described under `Bank
+port arbitration`_. tx_egress has four slots, its output register and a 3-entry skid buffer. The
+drain reserves a slot with the header and with each beat it reads, and it reads a pair only when
+two slots are free. The macro output, rounded for BF16, goes straight into the reserved slots on
+the next edge without a register of the drain's own, and a pair arrives in one push. The
+transmit outputs come straight from flops, and ``tx_tready`` drives only the output register's
+load, the skid head and count, ``tx_tvalid`` and the slot count.
+
+The clears follow the reads in the same order through a position counter of their own. The beats
+read and not yet cleared form a window of at most four beats. In each cycle the oldest of them is
+cleared if receive leaves its half-bank's write port free, and the next one too if that port is
+also free. The drain reads no beat while the window is full, and a pair only while the window
+holds two beats or fewer. The context becomes IDLE on the edge at which its last clear is
+written, which can come before its ``tx_tlast`` beat is taken. A restore pauses the pop, the
+header, the reads and the clears.
 
 Undo log and restore
 ====================
@@ -387,10 +409,11 @@ never hit. Both models pass.
 On one thread the protocol model takes 134 s and the pipeline model 49 s. The protocol model was cut
 from four packets to three, because four took 386 s on four threads. Among what the models leave out
 are cycle timing, resets, register writes and window reads in the protocol model, and header rule
-breaks, long packets, transmit back-pressure, window reads and resets in the pipeline model. The
-model notes (Murphi models, sections Protocol model and Pipeline model) list every omission and the
-planted faults whose counterexamples are kept with the test cases. The testbench does not replay
-those traces, and the design review names the bench runs that cover the faults the models found.
+breaks, long packets, transmit back-pressure, window reads, resets and the drain's pair reads in
+the pipeline model, whose drain reads one row per cycle. The model notes (Murphi models, sections
+Protocol model and Pipeline model) list every omission and the planted faults whose
+counterexamples are kept with the test cases. The testbench does not replay those traces, and
+the design review names the bench runs that cover the faults the models found.
 
 The models settled three points of this plan: the wait for a drain decided from the header on the
 bus with the completing verdict counted (`Contexts and registers`_), positional history registers
@@ -486,7 +509,7 @@ macro output into a flop keeps (1176 - 35 - 15 - 33 - 240) / 1.05 = 812 ps.
      - 914 ps
      - 256-bit wire to the east centre
    * - drain read
-     - macro read data to drain register
+     - macro read data to transmit skid and output registers
      - 812 ps
      - BF16 rounding, beat select
 
@@ -563,19 +586,22 @@ freeze.
      - Measured
    * - synthesized cells
      - about 43,000
-     - not measured yet
+     - 35,292 (run r01)
    * - placed cells after hold repair
      - about 50,000
-     - not measured yet
+     - not measured yet (33,006 placed before hold repair in run r02)
    * - LANES
      - 8
-     - not set yet
+     - 8 (run r01)
    * - standard-cell area
      - 6,500 um2 (estimate)
-     - not measured yet
+     - 4,311.7 um2 synthesized (run r01), 4,542.3 um2 placed (run r02)
    * - core outline at 52% and 1.6:1
      - 189 x 118 um (estimate)
-     - not fixed yet
+     - 173.664 x 108.000 um (run r02), not fixed yet
+
+Both runs predate the drain's pair reads, which add logic, and the next synthesis will change
+these figures.
 
 Macro placement
 ---------------
@@ -701,3 +727,5 @@ block has 8 x 144 + 2 x 138 = 1,428 macro inputs, and at about five hold buffers
 placement adds about 7,100 cells. LANES is therefore set from the synthesized cell count plus
 7,100, to the legal value (4 or 8) that comes nearest 50,000 placed cells, and it is checked at
 the first placement with hold repair. The counts go into the table of measured figures above.
+The first synthesis (run r01) counted 35,292 cells, about 42,400 placed with the hold buffers.
+LANES = 8 is the largest legal value, so it stays, and the block is smaller than the target.
