@@ -36,3 +36,12 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - not routed
      - not routed
      - 4,542.3 cells, 18,756 core
+   * - `r03 <r03_placement.rst>`_
+     - detailed placement
+     - 0b7e863
+     - -2.0
+     - -2.0
+     - not repaired (ideal clocks)
+     - not routed
+     - not routed
+     - 4,858.1 cells, 19,511 core

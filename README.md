@@ -9,22 +9,22 @@ FP32 lanes (LANES = 8) and ten SRAM macros. doc/interface.rst is the specificati
 ports and registers, doc/plan.rst the design with its floorplan and clocking, and
 doc/design_review.rst the review table.
 
-![Placed layout, run r02](runs/img/r02_place_small.png)
+![Placed layout, run r03](runs/img/r03_place_small.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Receive throughput (bench_rx_gbps) | at least 108.8 Gb/s | 108.91 Gb/s | test=workload, fe6b92d |
-| Placed setup WNS at SS, func (ideal clocks) | within about 5% of 1.176 ns (-59 ps) | -3.7 ps, TNS -3.7 ps | r02 |
-| Placed cells | about 50,000 | 33,006 (synthesis 35,292, estimate with hold buffers 42,432) | r01, r02 |
-| Utilization at the floorplan | 52% | 52.1% (51.2% after placement) | r02 |
-| Outline, width to height | 1.6:1 | core 173.664 x 108.000 um (1.608:1) | r02 |
-| SLVT share of cells | at most 35% | 17.7% synthesis, 13.1% placed | r01, r02 |
-| Flops behind clock gates | at least 90% | 99.6% (generic synthesis count) | r01 |
+| Receive throughput (bench_rx_gbps) | at least 108.8 Gb/s | 108.91 Gb/s | test=workload, 0b7e863 |
+| Placed setup WNS at SS, func (ideal clocks) | within about 5% of 1.176 ns (-59 ps) | -2.0 ps, TNS -2.0 ps | r03, 0b7e863 |
+| Placed cells | about 50,000 | 36,071 before hold repair (synthesis 38,968, estimate with hold buffers 46,108) | r03, 0b7e863 |
+| Utilization at the floorplan | 52% | 51.8% (50.8% after placement) | r03 |
+| Outline, width to height | 1.6:1 | core 177.120 x 110.160 um (1.608:1) | r03 |
+| SLVT share of cells | at most 35% | 18.3% synthesis, 13.5% placed | r03 |
+| Flops behind clock gates | at least 90% | 99.6% of 4,732 (scripts/gated_share.tcl on r02's placed netlist) | r02 |
 | Accept to write | at most 8 cycles | RTL assertion, holds in every bench run | bench |
-| Idle power share | at most 15% of full load | not measured yet | |
-| Partial-load power share | at most 45% of full load | not measured yet | |
+| Idle power share | at most 15% of full load | 1.5% of 9.378 mW (estimate: synthesized netlist, TT, no parasitics) | make power-share, 0b7e863 |
+| Partial-load power share | at most 45% of full load | 39.6% (same estimate) | make power-share, 0b7e863 |
 | Static IR drop | at most 2% per rail | not measured yet | |
 | Sign-off | SIGNOFF PASS | not run yet (no routed layout) | |
 
