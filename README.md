@@ -44,7 +44,7 @@ run.
 
 ## Test command
 
-    signoff run signoff/inr_slice.toml --only lock,design,bench,mutants
+    signoff run signoff/inr_slice.toml --only lock,design,bench,mutants,coverage
 
 CI (`.ci/run`) runs it with the reference model's tests, the unit benches and `make ci-flow`
 (synthesis through global placement, the flow's own constraint checks, `signoff run --early`
