@@ -14,4 +14,17 @@ help:
 	@echo "make model      Murphi models (outside CI)"
 	@echo "make synth      synthesis"
 	@echo "make place      flow through detailed placement"
-	@echo "make signoff    every stage from a clean checkout, then the sign-off run"
+	@echo "make signoff    every stage from a clean checkout to GDS, the sign-off run and the own checks"
+
+# Every stage from a clean checkout to GDS, the ECO, then the sign-off run and the project's own checks.
+# Every part runs, and the target fails at the end if any of them failed.
+.PHONY: signoff
+signoff: final
+	@failed=""; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	signoff run signoff/inr_slice.toml || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory check-clock-slew || failed="$$failed check-clock-slew"; \
+	FLOW_CHECK_DB=build/flow/final/final.odb flow/run_stage.sh 8 check_floorplan_final scripts/check_floorplan.tcl \
+	  || failed="$$failed check_floorplan"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

@@ -110,3 +110,84 @@ check-floorplan-faults: $(FLOW_BUILD)/gplace/gplace.odb flow/floorplan_faults.tc
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Clock trees, routing, final views and ECO, each stage from the one before
+export FLOW_DONT_USE
+FLOW_MODES := func shift
+FLOW_CORNERS := slow typical fast
+FLOW_SIGNOFF_SPEF := build/signoff/inr_slice/parasitics
+FLOW_TIMING_SCRIPTS := flow/stage_timing.tcl flow/timing_views.tcl constraints/func.sdc constraints/shift.sdc
+
+.PHONY: cts route final eco check-clock-slew check-clock-slew-faults
+
+# A stage's timing in one mode: setup at slow, hold at fast, clock arrivals and port skew. The final stage
+# reads its extracted SPEF, the tree stage the placement estimate.
+$(FLOW_BUILD)/cts/timing_%/metrics.txt: $(FLOW_BUILD)/cts/cts.odb $(FLOW_TIMING_SCRIPTS)
+	FLOW_MODE=$* FLOW_TIMING_DB=cts $(FLOW_STAGE) cts/timing_$* flow/stage_timing.tcl > /dev/null
+	grep -E 'wns|tns|failing|over' $@
+
+$(FLOW_BUILD)/final/timing_%/metrics.txt: $(FLOW_BUILD)/final/final.odb $(FLOW_TIMING_SCRIPTS)
+	FLOW_MODE=$* FLOW_TIMING_DB=final FLOW_SPEF=$(FLOW_BUILD)/final $(FLOW_STAGE) final/timing_$* flow/stage_timing.tcl \
+	  > /dev/null
+	grep -E 'wns|tns|failing|over' $@
+
+# Clock trees, repair at both corners, detailed placement
+cts: $(FLOW_BUILD)/cts/cts.odb $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/cts/timing_$(mode)/metrics.txt)
+
+$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/place/place.odb flow/cts.tcl flow/common.tcl constraints/func.sdc
+	$(FLOW_STAGE) cts flow/cts.tcl
+
+# Global route, antennas, fill, detailed route. The floorplan check runs on the routed block, which must keep
+# the host-bus tracks clear and stay below M8. Its chain items do not follow the hold buffers that the tree
+# stage puts between scan flops, so they are not judged here.
+route: $(FLOW_BUILD)/route/route.odb
+
+$(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/cts/cts.odb flow/route.tcl
+	$(FLOW_STAGE) route flow/route.tcl
+	-FLOW_CHECK_DB=$@ $(FLOW_STAGE) route/check_floorplan scripts/check_floorplan.tcl > /dev/null
+	grep -E '^(PASS|FAIL) +(host_bus_guard|host_bus_clear|top_layer) ' $(FLOW_BUILD)/route/check_floorplan/check_floorplan.log
+	! grep -qE '^FAIL +(host_bus_guard|host_bus_clear|top_layer) ' $(FLOW_BUILD)/route/check_floorplan/check_floorplan.log
+	grep -qE '^PASS +host_bus_clear ' $(FLOW_BUILD)/route/check_floorplan/check_floorplan.log
+
+# Final database, netlist, DEF and parasitics, then the GDS and its picture, timing and clock slew
+final: $(FLOW_BUILD)/final/final.gds $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/final/timing_$(mode)/metrics.txt) \
+  check-clock-slew
+
+$(FLOW_BUILD)/final/final.odb: $(FLOW_BUILD)/route/route.odb flow/final.tcl
+	$(FLOW_STAGE) final flow/final.tcl
+
+$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb flow/stream_gds.py flow/layout_picture.py
+	GDS_ALLOW_EMPTY='fake.*' $(PYTHON_EXE) flow/stream_gds.py inr_slice $(FLOW_BUILD)/final/final.def $@.part \
+	  > $(FLOW_BUILD)/final/stream.log 2>&1 || { cat $(FLOW_BUILD)/final/stream.log; exit 1; }
+	mv $@.part $@
+	$(PYTHON_EXE) flow/layout_picture.py $@ $(FLOW_BUILD)/final/final.png
+
+# Clock slew at every clock-tree pin, at each corner in each mode
+check-clock-slew: $(FLOW_BUILD)/final/final.odb scripts/check_clock_slew.tcl flow/timing_views.tcl
+	@failed=""; \
+	for mode in $(FLOW_MODES); do for corner in $(FLOW_CORNERS); do \
+	  FLOW_CHECK_DB=$(FLOW_BUILD)/final/final.odb FLOW_CHECK_SPEF=$(FLOW_BUILD)/final/$$corner.spef \
+	  FLOW_CORNER=$$corner FLOW_MODE=$$mode $(FLOW_STAGE) final/clock_slew_$${mode}_$$corner scripts/check_clock_slew.tcl \
+	    > /dev/null || failed="$$failed $$mode/$$corner"; \
+	  grep -hE '^(PASS|FAIL) ' $(FLOW_BUILD)/final/clock_slew_$${mode}_$$corner/*.log; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "clock slew failed:$$failed"; exit 1; fi
+
+# The clock slew check must fail on a copy of the final database with one weak leaf buffer
+check-clock-slew-faults: $(FLOW_BUILD)/final/final.odb flow/clock_slew_fault.tcl scripts/check_clock_slew.tcl
+	mkdir -p $(FLOW_BUILD)/check_faults
+	openroad -no_init -no_splash -exit flow/clock_slew_fault.tcl > $(FLOW_BUILD)/check_faults/clock_slew.make.log 2>&1
+	@if FLOW_CHECK_DB=$(FLOW_BUILD)/check_faults/clock_slew.odb FLOW_CHECK_SPEF=$(FLOW_BUILD)/final/typical.spef \
+	     FLOW_CORNER=typical FLOW_MODE=func $(FLOW_STAGE) check_faults/clock_slew scripts/check_clock_slew.tcl \
+	     > /dev/null 2>&1; then \
+	  echo "clock_slew: the check passed a bad database"; exit 1; fi
+	grep '^FAIL clock_slew ' $(FLOW_BUILD)/check_faults/clock_slew/clock_slew.log
+
+# ECO on the routed block, with sign-off's parasitics where a sign-off run left them
+eco: $(FLOW_BUILD)/eco/eco.odb
+
+$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/final/final.odb flow/eco.tcl $(wildcard $(FLOW_SIGNOFF_SPEF)/*.spef)
+	$(FLOW_STAGE) eco flow/eco.tcl
+
+# Checks of the flow's own that the sign-off target runs ahead of the sign-off tool
+SIGNOFF_CHECKS += check-clock-slew

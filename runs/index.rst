@@ -45,3 +45,21 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - not routed
      - not routed
      - 4,858.1 cells, 19,511 core
+   * - `r04 <r04_clock_tree_global_route.rst>`_
+     - global route (detailed route running)
+     - 0b7e863
+     - +1.1 after the tree, -31.07 at global route
+     - 0.0 after the tree
+     - +1.5 (FF, after the tree)
+     - 0
+     - not routed
+     - 40,428 cells incl. taps and hold buffers
+   * - `r05 <r05_routed.rst>`_
+     - routed, GDS
+     - 0b7e863
+     - -24.2
+     - -36.2
+     - +1.3 (FF), -0.3 (SS)
+     - 0
+     - 0
+     - 5,463.0 cells, 53.9%

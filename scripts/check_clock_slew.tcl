@@ -3,25 +3,15 @@
 # FLOW_MODE func or shift. Limits: the Liberty and SDC slew limits at every corner, and 60 ps at the registers'
 # and macros' clock pins at the typical and slow corners.
 source build/flow/synth/settings.tcl
+source flow/timing_views.tcl
 set corner $::env(FLOW_CORNER)
 set mode $::env(FLOW_MODE)
 set register_limit 60.0
-
-# The typical corner's Liberty files sit beside the slow ones
-set libraries $::env(SLOW_LIB_FILES)
-if {$corner eq "fast"} { set libraries $::env(FAST_LIB_FILES) }
-if {$corner eq "typical"} { set libraries [lmap file $::env(SLOW_LIB_FILES) { string map {_SS_ _TT_} $file }] }
-foreach file $libraries { read_liberty $file }
+foreach file [corner_libraries $corner] { read_liberty [timing_view $file] }
 read_db $::env(FLOW_CHECK_DB)
 read_spef $::env(FLOW_CHECK_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1 (see flow/ci_checks.tcl)
-if {$mode eq "shift"} {
-  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
-  if {[llength $gates]} { set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"] }
-}
 
 # Clock-tree pins: from each clock port through buffers, inverters and clock gates to the sinks
 set block [ord::get_db_block]
@@ -56,7 +46,7 @@ foreach clock {core_clk cfg_clk} {
   foreach iterm $pins {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set pin [get_pins $name]
-    set slew [sta::time_sta_ui [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew > $worst} {
       set worst $slew
       set worst_pin $name
@@ -89,7 +79,7 @@ close $file
 set tree_names {}
 foreach clock {core_clk cfg_clk} {
   foreach iterm [tree_pins [[$block findBTerm $clock] getNet]] {
-    dict set tree_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    dict set tree_names [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
   }
 }
 set limited {}

@@ -1,0 +1,83 @@
+# Global route, repair on its parasitics, antennas, fill and detailed route
+source flow/common.tcl
+read_stage cts
+set block [ord::get_db_block]
+set stage_dir build/flow/$::env(FLOW_STAGE)
+set_dont_use $::env(FLOW_DONT_USE)
+unset_dont_use HB*xp67_ASAP7_75t_*
+
+# Constraints
+# The global router takes the clock nets from the timer, so the SDC is read first. Scan enable stays free,
+# as in the tree stage, so that its net is buffered and shift paths keep their hold repair.
+set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+
+# Electrical repair ahead of routing (slew, capacitance, fanout; scan_en reaches every flop)
+set_placement_parasitics
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+
+# Layers
+# Signals use M2 to M7 (M1 for cell pins only) and the clock trees M5 and M6. The host-bus tracks on M7 carry
+# obstructions from the floorplan, which both routers keep clear.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Global route
+# It must end without overflow. On failure the congestion report shows where.
+pin_access
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+flow_metric global_route_overflow 0
+
+# Repair on global-route parasitics
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_after_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -format end -group_path_count 5 -sort_by_slack
+
+# Antennas
+set antenna_violations [check_antennas -report_file $stage_dir/antenna_global.txt]
+flow_metric antenna_violations_global $antenna_violations
+if {$antenna_violations} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_placement -verbose
+}
+
+# Fill
+# Every row gets filler cells; taps stay where the floorplan put them.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# Detailed route
+# The database is kept ahead of detailed routing, which takes the global routes from it
+write_db $stage_dir/global.odb
+detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -drc_report_iter_step 5 -verbose 1
+
+set antenna_violations [check_antennas -report_file $stage_dir/antenna.txt]
+flow_metric antenna_violations $antenna_violations
+set drc_count 0
+if {[file exists $stage_dir/drc.rpt]} {
+  set file [open $stage_dir/drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+flow_metric detailed_route_violations $drc_count
+write_stage
