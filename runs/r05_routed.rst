@@ -50,4 +50,18 @@ not depend on ``tx_tready`` (load through a data hold instead), which the plan a
 ("tx_tready only into flops"). The three ``rx_tdata`` paths are the header check on the bus, as
 at placement.
 
-The sign-off run on this layout is recorded in the README and signoff/pending.
+A whole ``signoff run signoff/inr_slice.toml`` on this layout (commit 7f14976 with the pending
+list of b55eca9) took 7 minutes on 12 cores and ended::
+
+    OPEN  electrical   8 of 13 items passed, 103 s
+    OPEN  slack        33 of 36 items passed, 104 s
+    OPEN  clocks       14 of 16 items passed, 244 s
+    OPEN  ir           0 of 2 items passed, 309 s
+    PASS  drc          3 of 3 items passed, 394 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN inr_slice (not signed off): 24 passed; open: ir, slack, clocks, electrical, record
+
+Every other check passed, among them lvs, gatesim, equiv, rtl, crossings, routing, power,
+constrained, sdc, coverage and mutants. The open items, with their figures, are in
+signoff/pending. The worst IR drop (VDD 14.98%) comes from the grid, whose VDD reaches the
+block edge through one M7 pin shape against 33 for VSS.
