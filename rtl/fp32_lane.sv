@@ -160,10 +160,12 @@ module fp32_lane (
   end
 
   // Add or subtract
-  // The larger magnitude is always on the left, so the difference is never negative.
+  // The larger magnitude is always on the left, so the difference is never negative. The +1 of the two's
+  // complement goes into the left operand's low bit, which is always zero, so that subtract does not also
+  // load the prefix tree's carry input.
   logic [27:0] sum_raw;
 
-  assign sum_raw = prefix_sum({1'b0, large_mantissa, 3'd0}, {1'b0, small_mantissa} ^ {28{subtract}}, subtract);
+  assign sum_raw = prefix_sum({1'b0, large_mantissa, 2'd0, subtract}, {1'b0, small_mantissa} ^ {28{subtract}}, 1'b0);
 
   // Normalize
   // The zero flags of the next 8, 4 and 2 bits are shifted along with the sum, so each shift step waits for a

@@ -113,28 +113,34 @@ module tx_egress (
   // output register
   logic out_clk;
 
+  // The gate opens whenever a beat is waiting, and tx_tready only selects between the new beat and the held
+  // one. tx_tready arrives late in the cycle and would miss the gate's enable setup.
   clock_gate u_out_gate (
     .clk         (unit_clk),
-    .enable      (out_load | reset),
+    .enable      ((skid_count != 2'd0) | push_valid | reset),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (skid_count != 2'd0)
-      tx_tdata <= skid_data[skid_head];
-    else
-      tx_tdata <= push_data;
+    if (out_free) begin
+      if (skid_count != 2'd0)
+        tx_tdata <= skid_data[skid_head];
+      else
+        tx_tdata <= push_data;
+    end
   end
 
   // tx_tlast must read low during a core reset, like tx_tvalid
   always_ff @(posedge out_clk) begin
     if (reset)
       tx_tlast <= 1'b0;
-    else if (skid_count != 2'd0)
-      tx_tlast <= skid_last[skid_head];
-    else
-      tx_tlast <= push_last & !push_pair;
+    else if (out_free) begin
+      if (skid_count != 2'd0)
+        tx_tlast <= skid_last[skid_head];
+      else
+        tx_tlast <= push_last & !push_pair;
+    end
   end
 
   a_skid_no_overflow : assert property (
