@@ -577,6 +577,25 @@ synthesis replaces. At 52% utilization of cells and macros the core is
 (5,056 + 6,500) / 0.52 = 22,200 um2, which at 1.6:1 is 189 x 118 um. The outline is fixed at RTL
 freeze.
 
+The RTL is frozen from commit a345707. With its synthesized cell area of 5,092 um2 (scan flops
+included) and the macros' 5,056 um2, 52% utilization at 1.6:1 gave the outline below, which
+flow/floorplan.tcl now sets as constants. It stays fixed, and a later RTL change needs a reason
+from a report, a review or a failing test, written in its commit.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Outline
+     - Width x height
+     - Area
+   * - die
+     - 181.440 x 114.480 um
+     - 20,771.3 um2
+   * - core (2.16 um margin)
+     - 177.120 x 110.160 um (1.608:1)
+     - 19,511.5 um2
+
 .. list-table:: Measured figures
    :header-rows: 1
    :widths: 40 30 30

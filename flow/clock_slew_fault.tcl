@@ -1,5 +1,5 @@
 # A bad copy of the final database for the clock slew check: the clock buffer with the most register sinks
-# becomes a BUFx2, whose edge at those sinks is far slower than 60 ps
+# becomes an HB1xp67 delay cell, whose edge at those sinks is far slower than 60 ps
 source build/flow/synth/settings.tcl
 read_db build/flow/final/final.odb
 set block [ord::get_db_block]
@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
     set weakest $inst
   }
 }
-$weakest swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-puts "[$weakest getName] now a BUFx2, driving $most registers"
+$weakest swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+puts "[$weakest getName] now an HB1xp67, driving $most registers"
 file mkdir build/flow/check_faults
 write_db build/flow/check_faults/clock_slew.odb

@@ -195,7 +195,8 @@ puts [format "ungated registers %.1f ps from the mean before, %.1f after" $exces
 # Useful skew for rx_tready
 # The ungated registers that take data from the stream inputs (rx_tready, decided from the header on the bus)
 # have the tightest paths of the block, and their input budget counts from the mean arrival. Each is clocked
-# later by BUFx12 stages on its own clock pin until it sits 35 ps after the mean, within the port skew bar.
+# later by BUFx12 stages on its own clock pin until it sits 35 ps after the mean. A stage that would take it
+# over 45 ps comes out again, which keeps it well inside the port skew bar of 58.8 ps.
 set data_inputs [lmap port [all_inputs] {
   if {[get_full_name $port] in {core_clk cfg_clk core_rst_n cfg_rst_n scan_en}} continue
   set port
@@ -219,6 +220,14 @@ foreach pin $ungated {
     $clock_pin disconnect
     $clock_pin connect $delayed
     estimate_parasitics -placement
+    if {[arrival $pin] > [mean_register_arrival core_clk] + 45} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      break
+    }
   }
   puts [format "%s clocked %.1f ps after the mean" $register [expr {[arrival $pin] - [mean_register_arrival core_clk]}]]
   incr skewed

@@ -13,8 +13,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
 set signoff_spef build/signoff/inr_slice/parasitics
 set kit_corner {slow SS fast FF}
+# A sign-off run's parasitics serve only when they were extracted from this final database, not an older one.
 set source own
-if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]} { set source signoff }
+set final_time [file mtime build/flow/final/final.odb]
+if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]
+    && [file mtime $signoff_spef/SS.spef] > $final_time && [file mtime $signoff_spef/FF.spef] > $final_time} {
+  set source signoff
+}
 foreach corner $::env(CORNERS) {
   if {$source eq "signoff"} {
     read_spef -corner $corner $signoff_spef/[dict get $kit_corner $corner].spef
@@ -90,16 +95,52 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] 1 }
   }
 }
-foreach name [dict keys $marked] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# The wires of cells beside a changed one go too: the router can otherwise find no access to their pins
+# (DRT-1231) on nets that the repair never touched.
+set near {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict set near [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 300}] [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 300}]] 1
 }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach window [dict keys $near] {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] 1 }
+    }
+    break
+  }
+}
+proc destroy_wires {names} {
+  foreach name $names {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+destroy_wires [dict keys $marked]
 flow_metric rerouted_nets [dict size $marked]
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
 set fillers [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L]
-if {[dict size $marked]} {
-  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+# A pin that still has no access point stops the router. Its net loses its wires and the router starts again,
+# at most five times; the pin is read from the stage's log.
+file delete -force $stage_dir/drc.rpt
+for {set attempt 0} {[dict size $marked] && $attempt < 5} {incr attempt} {
+  if {![catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1} message]} break
+  if {![string match *DRT-1231* $message]} { error $message }
+  set file [open $stage_dir/eco.log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  set pin [lindex $pins end]
+  set inst [$block findInst [file dirname $pin]]
+  set net [[$inst findITerm [file tail $pin]] getNet]
+  puts "no access point at $pin: routing [$net getName] again"
+  destroy_wires [list [$net getName]]
+  flow_metric access_retry_net [$net getName]
 }
 filler_placement $fillers
 check_placement -verbose
@@ -113,6 +154,11 @@ if {[file exists $stage_dir/drc.rpt]} {
 }
 flow_metric detailed_route_violations $drc_count
 flow_metric antenna_violations [check_antennas -report_file $stage_dir/antenna.txt]
-estimate_parasitics -global_routing
-slack_metrics after
 write_stage
+
+# Parasitics of the patched block for the flow's own timing report, after the database is written
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner $::env(CORNERS) {
+  write_spef $stage_dir/$corner.spef
+}

@@ -19,18 +19,20 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Cells and macros fill 52% of a core 1.6 times as wide as high. The core height is a multiple of 2.16 um
-# (8 rows and 45 M4 tracks), so that macros flush with either edge keep their pins on M4 tracks. The die
-# width is a multiple of 1.728 um (32 sites and 9 M7 track groups), so that the host-bus tracks line up
-# across abutted slices.
-set utilization 0.52
-set aspect 1.6
+# The outline is fixed at RTL freeze. It came from cells and macros filling 52% of a core 1.6 times as wide
+# as high, with the core height a multiple of 2.16 um (8 rows and 45 M4 tracks), so that macros flush with
+# either edge keep their pins on M4 tracks, and the die width a multiple of 1.728 um (32 sites and 9 M7 track
+# groups), so that the host-bus tracks line up across abutted slices. A netlist that no longer fits near 52%
+# stops here.
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {2.16 * round(sqrt($core_area / $aspect) / 2.16)}]
-set die_width [expr {1.728 * round(($core_area / $core_height + 2 * $margin) / 1.728)}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width 181.440
+set die_height 114.480
 set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization < 0.50 || $utilization > 0.54} {
+  error [format "cells and macros fill %.1f%% of the frozen core, outside 50 to 54%%" [expr {100 * $utilization}]]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

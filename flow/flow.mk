@@ -173,7 +173,7 @@ check-clock-slew: $(FLOW_BUILD)/final/final.odb scripts/check_clock_slew.tcl flo
 	done; done; \
 	if [ -n "$$failed" ]; then echo "clock slew failed:$$failed"; exit 1; fi
 
-# The clock slew check must fail on a copy of the final database with one weak leaf buffer
+# The clock slew check must fail on a copy of the final database with one leaf buffer swapped for a delay cell
 check-clock-slew-faults: $(FLOW_BUILD)/final/final.odb flow/clock_slew_fault.tcl scripts/check_clock_slew.tcl
 	mkdir -p $(FLOW_BUILD)/check_faults
 	openroad -no_init -no_splash -exit flow/clock_slew_fault.tcl > $(FLOW_BUILD)/check_faults/clock_slew.make.log 2>&1
@@ -183,8 +183,12 @@ check-clock-slew-faults: $(FLOW_BUILD)/final/final.odb flow/clock_slew_fault.tcl
 	  echo "clock_slew: the check passed a bad database"; exit 1; fi
 	grep '^FAIL clock_slew ' $(FLOW_BUILD)/check_faults/clock_slew/clock_slew.log
 
-# ECO on the routed block, with sign-off's parasitics where a sign-off run left them
-eco: $(FLOW_BUILD)/eco/eco.odb
+# ECO on the routed block, with sign-off's parasitics where a sign-off run left them, then its own timing
+eco: $(FLOW_BUILD)/eco/eco.odb $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/eco/timing_$(mode)/metrics.txt)
+
+$(FLOW_BUILD)/eco/timing_%/metrics.txt: $(FLOW_BUILD)/eco/eco.odb $(FLOW_TIMING_SCRIPTS)
+	FLOW_MODE=$* FLOW_TIMING_DB=eco FLOW_SPEF=$(FLOW_BUILD)/eco $(FLOW_STAGE) eco/timing_$* flow/stage_timing.tcl > /dev/null
+	grep -E 'wns|tns|failing|over' $@
 
 $(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/final/final.odb flow/eco.tcl $(wildcard $(FLOW_SIGNOFF_SPEF)/*.spef)
 	$(FLOW_STAGE) eco flow/eco.tcl

@@ -34,11 +34,13 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 flow_metric global_route_overflow 0
 
 # Repair on global-route parasitics
+# Slew and capacitance keep a 20% margin, since the extracted wires load more than the global-route estimate
+# (r05 had 6 pins over the 0.32 ns slew limit at SS after routing).
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_after_repair.rpt
