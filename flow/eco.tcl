@@ -154,7 +154,11 @@ if {[file exists $stage_dir/drc.rpt]} {
 }
 flow_metric detailed_route_violations $drc_count
 flow_metric antenna_violations [check_antennas -report_file $stage_dir/antenna.txt]
+
+# The database, the DEF and the netlist go out ahead of extraction, which drops the router's patches
 write_stage
+write_def $stage_dir/eco.def
+write_verilog $stage_dir/eco.v
 
 # Parasitics of the patched block for the flow's own timing report, after the database is written
 define_process_corner -ext_model_index 0 rules

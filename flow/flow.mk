@@ -183,8 +183,14 @@ check-clock-slew-faults: $(FLOW_BUILD)/final/final.odb flow/clock_slew_fault.tcl
 	  echo "clock_slew: the check passed a bad database"; exit 1; fi
 	grep '^FAIL clock_slew ' $(FLOW_BUILD)/check_faults/clock_slew/clock_slew.log
 
-# ECO on the routed block, with sign-off's parasitics where a sign-off run left them, then its own timing
-eco: $(FLOW_BUILD)/eco/eco.odb $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/eco/timing_$(mode)/metrics.txt)
+# ECO on the routed block, with sign-off's parasitics where a sign-off run left them, then its GDS and own timing
+eco: $(FLOW_BUILD)/eco/eco.gds $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/eco/timing_$(mode)/metrics.txt)
+
+$(FLOW_BUILD)/eco/eco.gds: $(FLOW_BUILD)/eco/eco.odb flow/stream_gds.py flow/layout_picture.py
+	GDS_ALLOW_EMPTY='fake.*' $(PYTHON_EXE) flow/stream_gds.py inr_slice $(FLOW_BUILD)/eco/eco.def $@.part \
+	  > $(FLOW_BUILD)/eco/stream.log 2>&1 || { cat $(FLOW_BUILD)/eco/stream.log; exit 1; }
+	mv $@.part $@
+	$(PYTHON_EXE) flow/layout_picture.py $@ $(FLOW_BUILD)/eco/eco.png
 
 $(FLOW_BUILD)/eco/timing_%/metrics.txt: $(FLOW_BUILD)/eco/eco.odb $(FLOW_TIMING_SCRIPTS)
 	FLOW_MODE=$* FLOW_TIMING_DB=eco FLOW_SPEF=$(FLOW_BUILD)/eco $(FLOW_STAGE) eco/timing_$* flow/stage_timing.tcl > /dev/null
