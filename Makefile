@@ -25,6 +25,6 @@ signoff: final
 	signoff run signoff/inr_slice.toml || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-clock-slew || failed="$$failed check-clock-slew"; \
-	FLOW_CHECK_DB=build/flow/final/final.odb flow/run_stage.sh 8 check_floorplan_final scripts/check_floorplan.tcl \
+	FLOW_CHECK_DB=build/flow/eco/eco.odb flow/run_stage.sh 8 check_floorplan_eco scripts/check_floorplan.tcl \
 	  || failed="$$failed check_floorplan"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

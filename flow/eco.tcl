@@ -163,6 +163,6 @@ write_verilog $stage_dir/eco.v
 # Parasitics of the patched block for the flow's own timing report, after the database is written
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner $::env(CORNERS) {
+foreach corner [concat $::env(CORNERS) typical] {
   write_spef $stage_dir/$corner.spef
 }

@@ -150,8 +150,8 @@ $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/cts/cts.odb flow/route.tcl
 	grep -qE '^PASS +host_bus_clear ' $(FLOW_BUILD)/route/check_floorplan/check_floorplan.log
 
 # Final database, netlist, DEF and parasitics, then the GDS and its picture, timing and clock slew
-final: $(FLOW_BUILD)/final/final.gds $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/final/timing_$(mode)/metrics.txt) \
-  check-clock-slew
+final: $(FLOW_BUILD)/final/final.gds $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/final/timing_$(mode)/metrics.txt)
+	$(MAKE) --no-print-directory check-clock-slew CHECK_STAGE=final
 
 $(FLOW_BUILD)/final/final.odb: $(FLOW_BUILD)/route/route.odb flow/final.tcl
 	$(FLOW_STAGE) final flow/final.tcl
@@ -162,14 +162,16 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb flow/stream_gds.py 
 	mv $@.part $@
 	$(PYTHON_EXE) flow/layout_picture.py $@ $(FLOW_BUILD)/final/final.png
 
-# Clock slew at every clock-tree pin, at each corner in each mode
-check-clock-slew: $(FLOW_BUILD)/final/final.odb scripts/check_clock_slew.tcl flow/timing_views.tcl
+# Clock slew at every clock-tree pin, at each corner in each mode, on the final database or, by default, the
+# ECO's, which is the one signed off
+CHECK_STAGE ?= eco
+check-clock-slew: $(FLOW_BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb scripts/check_clock_slew.tcl flow/timing_views.tcl
 	@failed=""; \
 	for mode in $(FLOW_MODES); do for corner in $(FLOW_CORNERS); do \
-	  FLOW_CHECK_DB=$(FLOW_BUILD)/final/final.odb FLOW_CHECK_SPEF=$(FLOW_BUILD)/final/$$corner.spef \
-	  FLOW_CORNER=$$corner FLOW_MODE=$$mode $(FLOW_STAGE) final/clock_slew_$${mode}_$$corner scripts/check_clock_slew.tcl \
-	    > /dev/null || failed="$$failed $$mode/$$corner"; \
-	  grep -hE '^(PASS|FAIL) ' $(FLOW_BUILD)/final/clock_slew_$${mode}_$$corner/*.log; \
+	  FLOW_CHECK_DB=$(FLOW_BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb FLOW_CHECK_SPEF=$(FLOW_BUILD)/$(CHECK_STAGE)/$$corner.spef \
+	  FLOW_CORNER=$$corner FLOW_MODE=$$mode $(FLOW_STAGE) $(CHECK_STAGE)/clock_slew_$${mode}_$$corner \
+	    scripts/check_clock_slew.tcl > /dev/null || failed="$$failed $$mode/$$corner"; \
+	  grep -hE '^(PASS|FAIL) ' $(FLOW_BUILD)/$(CHECK_STAGE)/clock_slew_$${mode}_$$corner/*.log; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "clock slew failed:$$failed"; exit 1; fi
 
