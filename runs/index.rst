@@ -63,3 +63,12 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 0
      - 5,463.0 cells, 53.9%
+   * - `r06 <r06_frozen_rtl.rst>`_
+     - routed, GDS, sign-off
+     - a345707 (frozen)
+     - +12.6
+     - 0.0
+     - -8.0 (FF), +26.2 (SS)
+     - 0
+     - 0
+     - 5,614.3 cells, 54.7%
