@@ -605,22 +605,22 @@ from a report, a review or a failing test, written in its commit.
      - Measured
    * - synthesized cells
      - about 43,000
-     - 35,292 (run r01)
+     - 39,212 (run r06, frozen RTL)
    * - placed cells after hold repair
      - about 50,000
-     - not measured yet (33,006 placed before hold repair in run r02)
+     - 41,827 with taps after routing (run r06)
    * - LANES
      - 8
      - 8 (run r01)
    * - standard-cell area
      - 6,500 um2 (estimate)
-     - 4,311.7 um2 synthesized (run r01), 4,542.3 um2 placed (run r02)
+     - 5,092.4 um2 synthesized with scan flops, 5,614.3 um2 routed (run r06)
    * - core outline at 52% and 1.6:1
      - 189 x 118 um (estimate)
-     - 173.664 x 108.000 um (run r02), not fixed yet
+     - 177.120 x 110.160 um, frozen (run r06)
 
-Both runs predate the drain's pair reads, which add logic, and the next synthesis will change
-these figures.
+The estimate of the standard-cell area was about a quarter high, so the outline is smaller than
+planned.
 
 Macro placement
 ---------------

@@ -125,7 +125,10 @@ destroy_wires [dict keys $marked]
 flow_metric rerouted_nets [dict size $marked]
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
-set fillers [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L]
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
 # A pin that still has no access point stops the router. Its net loses its wires and the router starts again,
 # at most five times; the pin is read from the stage's log.
 file delete -force $stage_dir/drc.rpt
