@@ -21,10 +21,10 @@ help:
 .PHONY: signoff
 signoff: final
 	@failed=""; \
-	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory eco2 || failed="$$failed eco"; \
 	signoff run signoff/inr_slice.toml || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-clock-slew || failed="$$failed check-clock-slew"; \
-	FLOW_CHECK_DB=build/flow/eco/eco.odb flow/run_stage.sh 8 check_floorplan_eco scripts/check_floorplan.tcl \
+	FLOW_CHECK_DB=build/flow/eco2/eco2.odb flow/run_stage.sh 8 check_floorplan_eco2 scripts/check_floorplan.tcl \
 	  || failed="$$failed check_floorplan"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

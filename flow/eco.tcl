@@ -1,7 +1,8 @@
 # ECO round on the routed block: timing repair on sign-off's parasitics (the flow's own without a sign-off run),
 # the router's last markers, then incremental routing of what changed
 source flow/common.tcl
-read_stage final
+set source_stage [expr {[info exists ::env(FLOW_ECO_SOURCE)] ? $::env(FLOW_ECO_SOURCE) : "final"}]
+read_stage $source_stage
 set block [ord::get_db_block]
 set stage_dir build/flow/$::env(FLOW_STAGE)
 set_dont_use $::env(FLOW_DONT_USE)
@@ -15,16 +16,16 @@ set signoff_spef build/signoff/inr_slice/parasitics
 set kit_corner {slow SS fast FF}
 # A sign-off run's parasitics serve only when they were extracted from this final database, not an older one.
 set source own
-set final_time [file mtime build/flow/final/final.odb]
+set source_time [file mtime build/flow/$source_stage/$source_stage.odb]
 if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]
-    && [file mtime $signoff_spef/SS.spef] > $final_time && [file mtime $signoff_spef/FF.spef] > $final_time} {
+    && [file mtime $signoff_spef/SS.spef] > $source_time && [file mtime $signoff_spef/FF.spef] > $source_time} {
   set source signoff
 }
 foreach corner $::env(CORNERS) {
   if {$source eq "signoff"} {
     read_spef -corner $corner $signoff_spef/[dict get $kit_corner $corner].spef
   } else {
-    read_spef -corner $corner build/flow/final/$corner.spef
+    read_spef -corner $corner build/flow/$source_stage/$corner.spef
   }
 }
 flow_metric parasitics $source
@@ -70,6 +71,41 @@ global_route -start_incremental
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
+
+# Port-skew trim
+# The tree stage clocks the stream-input registers up to 45 ps after the mean arrival by a BUFx12 each, and
+# routing can take them near the 58.8 ps port-skew bar (59.0 ps at SS after the first round on r06). A register
+# over 50 ps whose own setup slack exceeds 60 ps goes back onto its buffer's input net, and the buffer goes.
+# Hold repair below covers the paths that it now launches earlier.
+set total 0.0
+set count 0
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if {[get_property $pin lib_pin_name] ne "CLK"} continue
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set mean_arrival [expr {$total / $count}]
+set trimmed 0
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_skew_* [$buffer getName]]} continue
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set sinks [lmap iterm [$output getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  if {[llength $sinks] != 1} continue
+  set register [[lindex $sinks 0] getInst]
+  set lateness [expr {[get_property [get_pins [$register getName]/CLK] arrival_max_rise] - $mean_arrival}]
+  set slack [get_property [get_pins [$register getName]/D] slack_max]
+  puts [format "%s: %.1f ps after the mean, setup slack %.1f ps" [$register getName] $lateness $slack]
+  if {$lateness <= 50 || $slack <= 60} continue
+  [lindex $sinks 0] disconnect
+  [lindex $sinks 0] connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  dict set marked [$input getName] 1
+  incr trimmed
+}
+flow_metric skew_buffers_removed $trimmed
+
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
@@ -160,8 +196,8 @@ flow_metric antenna_violations [check_antennas -report_file $stage_dir/antenna.t
 
 # The database, the DEF and the netlist go out ahead of extraction, which drops the router's patches
 write_stage
-write_def $stage_dir/eco.def
-write_verilog $stage_dir/eco.v
+write_def $stage_dir/$::env(FLOW_STAGE).def
+write_verilog $stage_dir/$::env(FLOW_STAGE).v
 
 # Parasitics of the patched block for the flow's own timing report, after the database is written
 define_process_corner -ext_model_index 0 rules

@@ -118,7 +118,7 @@ FLOW_CORNERS := slow typical fast
 FLOW_SIGNOFF_SPEF := build/signoff/inr_slice/parasitics
 FLOW_TIMING_SCRIPTS := flow/stage_timing.tcl flow/timing_views.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: cts route final eco check-clock-slew check-clock-slew-faults
+.PHONY: cts route final eco eco2 check-clock-slew check-clock-slew-faults
 
 # A stage's timing in one mode: setup at slow, hold at fast, clock arrivals and port skew. The final stage
 # reads its extracted SPEF, the tree stage the placement estimate.
@@ -163,8 +163,8 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb flow/stream_gds.py 
 	$(PYTHON_EXE) flow/layout_picture.py $@ $(FLOW_BUILD)/final/final.png
 
 # Clock slew at every clock-tree pin, at each corner in each mode, on the final database or, by default, the
-# ECO's, which is the one signed off
-CHECK_STAGE ?= eco
+# second ECO round's, which is the one signed off
+CHECK_STAGE ?= eco2
 check-clock-slew: $(FLOW_BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb scripts/check_clock_slew.tcl flow/timing_views.tcl
 	@failed=""; \
 	for mode in $(FLOW_MODES); do for corner in $(FLOW_CORNERS); do \
@@ -200,6 +200,23 @@ $(FLOW_BUILD)/eco/timing_%/metrics.txt: $(FLOW_BUILD)/eco/eco.odb $(FLOW_TIMING_
 
 $(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/final/final.odb flow/eco.tcl $(wildcard $(FLOW_SIGNOFF_SPEF)/*.spef)
 	$(FLOW_STAGE) eco flow/eco.tcl
+
+# A second round from the first round's database, for what the first round's own routing left
+eco2: $(FLOW_BUILD)/eco2/eco2.gds $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/eco2/timing_$(mode)/metrics.txt)
+
+$(FLOW_BUILD)/eco2/eco2.odb: $(FLOW_BUILD)/eco/eco.odb flow/eco.tcl
+	FLOW_ECO_SOURCE=eco $(FLOW_STAGE) eco2 flow/eco.tcl
+
+$(FLOW_BUILD)/eco2/eco2.gds: $(FLOW_BUILD)/eco2/eco2.odb flow/stream_gds.py flow/layout_picture.py
+	GDS_ALLOW_EMPTY='fake.*' $(PYTHON_EXE) flow/stream_gds.py inr_slice $(FLOW_BUILD)/eco2/eco2.def $@.part \
+	  > $(FLOW_BUILD)/eco2/stream.log 2>&1 || { cat $(FLOW_BUILD)/eco2/stream.log; exit 1; }
+	mv $@.part $@
+	$(PYTHON_EXE) flow/layout_picture.py $@ $(FLOW_BUILD)/eco2/eco2.png
+
+$(FLOW_BUILD)/eco2/timing_%/metrics.txt: $(FLOW_BUILD)/eco2/eco2.odb $(FLOW_TIMING_SCRIPTS)
+	FLOW_MODE=$* FLOW_TIMING_DB=eco2 FLOW_SPEF=$(FLOW_BUILD)/eco2 $(FLOW_STAGE) eco2/timing_$* flow/stage_timing.tcl \
+	  > /dev/null
+	grep -E 'wns|tns|failing|over' $@
 
 # Checks of the flow's own that the sign-off target runs ahead of the sign-off tool
 SIGNOFF_CHECKS += check-clock-slew

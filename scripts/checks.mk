@@ -1,6 +1,7 @@
 # The project's own checks on a netlist; each prints one verdict line and fails on a miss or on what it cannot read
 CHECK_BUILD := build/checks
-CHECK_NETLIST ?= $(firstword $(wildcard build/flow/eco/eco.odb build/flow/final/final.odb) build/flow/place/place.odb)
+CHECK_NETLIST ?= $(firstword $(wildcard build/flow/eco2/eco2.odb build/flow/eco/eco.odb build/flow/final/final.odb) \
+  build/flow/place/place.odb)
 CHECK_SPEF ?= $(wildcard $(dir $(CHECK_NETLIST))typical.spef)
 export CHECK_THREADS := 3
 

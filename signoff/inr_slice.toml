@@ -51,8 +51,8 @@ sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/flow/synth/1_2_yosys.v"
-odb = "build/flow/eco/eco.odb"
-gds = "build/flow/eco/eco.gds"
+odb = "build/flow/eco2/eco2.odb"
+gds = "build/flow/eco2/eco2.gds"
 
 # reset pins, each into a two-flop synchronizer in its own domain
 [[crossing]]
