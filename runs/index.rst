@@ -72,3 +72,21 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 0
      - 5,614.3 cells, 54.7%
+   * - `r07 <r07_eco_hold.rst>`_
+     - ECO round 1, sign-off
+     - a345707 (frozen)
+     - +13.1
+     - 0.0
+     - +9.3 (FF), +27.4 (SS)
+     - 0
+     - 0
+     - 5,617.6 cells, 55.4% (sign-off)
+   * - `r08 <r08_eco2_signed_off.rst>`_
+     - ECO round 2, SIGNOFF PASS
+     - a345707 (frozen)
+     - +13.3
+     - 0.0
+     - +10.2 (FF), +22.0 (SS)
+     - 0
+     - 0
+     - 5,616.8 cells, 55.4% (sign-off)
