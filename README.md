@@ -70,10 +70,12 @@ The two smallest margins are the partial-load power (44.5% against 45%) and the 
 `rx_tready`, which the tree stage clocks late on purpose and which routing moves by a few
 picoseconds; the ECO stage trims those with setup slack to spare.
 
-`make signoff` has been run from a clean checkout only up to the final GDS and the first ECO
-round (its final database matched the working build's cell count and area exactly); the whole
-chain through `make eco2` and the sign-off run has not yet run from a clean checkout. The second
-ECO round of r08 was started by its stage command, not by make.
+`make signoff` has been run from a clean checkout of the flow before the second ECO round
+(commit 1f17b8b, moved to 783224a before its ECO stage began, for the filler fix). It rebuilt
+every stage to the routed, filled GDS and the first ECO round with exactly the figures of runs
+r06 and r07, and its sign-off run on that round's database gave r07's result (setup +13.1 ps,
+hold +9.3 ps, port skew 59.0 ps over the bar). The chain through `make eco2` has not run from a
+clean checkout; the second round of r08 was started by its stage command, not by make.
 
 Three control mutants survive, and each only adds macro reads that no port shows: the bank
 select and the half select of a received beat's read stuck at 1, and `window_armed` stuck at 1.
