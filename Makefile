@@ -7,6 +7,8 @@ include flow/flow.mk
 include tests/unit/unit.mk
 include tests/unit/regs/regs.mk
 include scripts/checks.mk
+include scripts/power.mk
+include flow/views.mk
 
 .PHONY: help
 help:
@@ -16,15 +18,16 @@ help:
 	@echo "make place      flow through detailed placement"
 	@echo "make signoff    every stage from a clean checkout to GDS, the sign-off run and the own checks"
 
-# Every stage from a clean checkout to GDS, the ECO, then the sign-off run and the project's own checks.
-# Every part runs, and the target fails at the end if any of them failed. The floorplan check's chain items
-# cannot trace the chains through the hold buffers that repair puts between scan flops, so on the routed
+# Every stage from a clean checkout to GDS, both ECO rounds, then the whole sign-off run and the project's own
+# checks. Every part runs, and the target fails at the end if any of them failed. The floorplan check's chain
+# items cannot trace the chains through the hold buffers that repair puts between scan flops, so on the routed
 # block the chains are judged by the scan-shift simulation in make checks instead.
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff: final
 	@failed=""; \
 	$(MAKE) --no-print-directory eco2 || failed="$$failed eco"; \
-	signoff run signoff/inr_slice.toml || failed="$$failed signoff"; \
+	signoff run signoff/inr_slice.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-clock-slew || failed="$$failed check-clock-slew"; \
 	FLOW_CHECK_DB=build/flow/eco2/eco2.odb flow/run_stage.sh 8 check_floorplan_eco2 scripts/check_floorplan.tcl \

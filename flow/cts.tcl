@@ -192,47 +192,12 @@ estimate_parasitics -placement
 puts [format "ungated registers %.1f ps from the mean before, %.1f after" $excess \
   [expr {[tcl::mathop::+ {*}[lmap pin $ungated {arrival $pin}]] / [llength $ungated] - [mean_register_arrival core_clk]}]]
 
-# Useful skew for rx_tready
-# The ungated registers that take data from the stream inputs (rx_tready, decided from the header on the bus)
-# have the tightest paths of the block, and their input budget counts from the mean arrival. Each is clocked
-# later by BUFx12 stages on its own clock pin until it sits 35 ps after the mean. A stage that would take it
-# over 45 ps comes out again, which keeps it well inside the port skew bar of 58.8 ps.
-set data_inputs [lmap port [all_inputs] {
-  if {[get_full_name $port] in {core_clk cfg_clk core_rst_n cfg_rst_n scan_en}} continue
-  set port
-}]
-set skewed 0
-foreach pin $ungated {
-  set register [file dirname $pin]
-  if {![llength [find_timing_paths -from $data_inputs -to [get_pins $register/D] -path_delay max]]} continue
-  set inst [$block findInst $register]
-  set clock_pin [$inst findITerm CLK]
-  for {set stage 0} {$stage < 3 && [arrival $pin] < [mean_register_arrival core_clk] + 35} {incr stage} {
-    set net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_skew_${skewed}_$stage]
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block clk_skew_${skewed}_$stage]
-    $delayed setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    $clock_pin disconnect
-    $clock_pin connect $delayed
-    estimate_parasitics -placement
-    if {[arrival $pin] > [mean_register_arrival core_clk] + 45} {
-      $clock_pin disconnect
-      $clock_pin connect $net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $delayed
-      estimate_parasitics -placement
-      break
-    }
-  }
-  puts [format "%s clocked %.1f ps after the mean" $register [expr {[arrival $pin] - [mean_register_arrival core_clk]}]]
-  incr skewed
-}
-flow_metric useful_skew_registers $skewed
+# Port registers of the header check
+# rx_tready and drain_wait take the header check on the stream inputs, the deepest input paths of the block,
+# and their input budget counts from the mean arrival. They need about 30 ps of useful skew in sign-off, which
+# the ungated branch already gives them: on the frozen RTL they sit 9 ps after the mean here, 30 ps once the
+# macros hang on the tree and repair has run, and routing added about 17 ps on run r06. A buffer of their
+# own took them past 52 ps in sign-off, so they get none.
 
 # Hanging the macros
 # Each macro gets a BUFx12 beside its clock pins (25 fF each), fed from the ungated core_clk net at which
@@ -363,4 +328,16 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Port registers against the mean as sign-off takes it: midway between early and late latency at the slow
+# corner, macros left out
+estimate_parasitics -placement
+set signoff_mean [mean_clock_arrival core_clk slow]
+foreach pin $ungated {
+  set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]
+  set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] core_clk slow]]
+  flow_metric [file dirname $pin]_after_mean_ps [format %.1f [expr {$arrival - $signoff_mean}]]
+  puts [format "%s %.1f ps after the mean arrival of %.1f ps at the slow corner" [file dirname $pin] \
+    [expr {$arrival - $signoff_mean}] $signoff_mean]
+}
 write_stage

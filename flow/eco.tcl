@@ -1,5 +1,5 @@
-# ECO round on the routed block: timing repair on sign-off's parasitics (the flow's own without a sign-off run),
-# the router's last markers, then incremental routing of what changed
+# ECO round on the routed block: timing repair on the source stage's extracted parasitics, the router's last
+# markers, then incremental routing of what changed
 source flow/common.tcl
 set source_stage [expr {[info exists ::env(FLOW_ECO_SOURCE)] ? $::env(FLOW_ECO_SOURCE) : "final"}]
 read_stage $source_stage
@@ -10,25 +10,12 @@ unset_dont_use HB*xp67_ASAP7_75t_*
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics
-# Sign-off names its corners after the kit's (SS and FF).
+# The source stage's own extraction, from the rules that sign-off extracts with. On run r08 its SPEF files
+# equalled sign-off's byte for byte but for the date line.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
-set signoff_spef build/signoff/inr_slice/parasitics
-set kit_corner {slow SS fast FF}
-# A sign-off run's parasitics serve only when they were extracted from this final database, not an older one.
-set source own
-set source_time [file mtime build/flow/$source_stage/$source_stage.odb]
-if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]
-    && [file mtime $signoff_spef/SS.spef] > $source_time && [file mtime $signoff_spef/FF.spef] > $source_time} {
-  set source signoff
-}
 foreach corner $::env(CORNERS) {
-  if {$source eq "signoff"} {
-    read_spef -corner $corner $signoff_spef/[dict get $kit_corner $corner].spef
-  } else {
-    read_spef -corner $corner build/flow/$source_stage/$corner.spef
-  }
+  read_spef -corner $corner build/flow/$source_stage/$corner.spef
 }
-flow_metric parasitics $source
 
 # Scan enable stays free, as in the tree and routing stages
 set ::clock_tree_built 1
@@ -43,11 +30,12 @@ proc slack_metrics {when} {
 }
 slack_metrics before
 
-# Router markers left by the routing stage
+# Router markers left by the last detailed route
 # The wires of every net named at a marker are taken up and routed again.
 set marked {}
-if {[file exists build/flow/route/drc.rpt]} {
-  set file [open build/flow/route/drc.rpt]
+set markers build/flow/[expr {$source_stage eq "final" ? "route" : $source_stage}]/drc.rpt
+if {[file exists $markers]} {
+  set file [open $markers]
   foreach line [split [read $file] \n] {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
     foreach source $sources {
@@ -72,42 +60,10 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
-# Port-skew trim
-# The tree stage clocks the stream-input registers up to 45 ps after the mean arrival by a BUFx12 each, and
-# routing can take them near the 58.8 ps port-skew bar (59.0 ps at SS after the first round on r06). A register
-# over 50 ps whose own setup slack exceeds 60 ps goes back onto its buffer's input net, and the buffer goes.
-# Hold repair below covers the paths that it now launches earlier.
-set total 0.0
-set count 0
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-  if {[get_property $pin lib_pin_name] ne "CLK"} continue
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  incr count
-}
-set mean_arrival [expr {$total / $count}]
-set trimmed 0
-foreach buffer [$block getInsts] {
-  if {![string match clkbuf_skew_* [$buffer getName]]} continue
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  set sinks [lmap iterm [$output getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-  if {[llength $sinks] != 1} continue
-  set register [[lindex $sinks 0] getInst]
-  set lateness [expr {[get_property [get_pins [$register getName]/CLK] arrival_max_rise] - $mean_arrival}]
-  set slack [get_property [get_pins [$register getName]/D] slack_max]
-  puts [format "%s: %.1f ps after the mean, setup slack %.1f ps" [$register getName] $lateness $slack]
-  if {$lateness <= 50 || $slack <= 60} continue
-  [lindex $sinks 0] disconnect
-  [lindex $sinks 0] connect $input
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  dict set marked [$input getName] 1
-  incr trimmed
-}
-flow_metric skew_buffers_removed $trimmed
-
 repair_design
-repair_timing -setup -repair_tns 100
+# The setup margin reaches the paths that sign-off's slack puts just above zero, such as tx_tready into the
+# transmit output register (+13.3 ps at SS on r08).
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10
 
 set changed {}
@@ -131,19 +87,19 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] 1 }
   }
 }
-# The wires of cells beside a changed one go too: the router can otherwise find no access to their pins
-# (DRT-1231) on nets that the repair never touched.
+# Cells that abut a changed one in its row lose their wires too, since a new neighbour can take the access
+# point of a pin whose old wire ends there (DRT-1231). Cells in other rows keep theirs.
 set near {}
 foreach inst $changed {
   set box [$inst getBBox]
-  dict set near [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 300}] [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 300}]] 1
+  lappend near [list [expr {[$box xMin] - 300}] [$box yMin] [expr {[$box xMax] + 300}] [$box yMax]]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  foreach window [dict keys $near] {
+  foreach window $near {
     lassign $window x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMin] != $y0} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] 1 }
@@ -165,22 +121,34 @@ set fillers {}
 foreach flavour {L R SL} {
   lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
 }
-# A pin that still has no access point stops the router. Its net loses its wires and the router starts again,
-# at most five times; the pin is read from the stage's log.
+# A pin that still has no access point stops the router. The nets of the pins named in the stage's log lose
+# their wires and the router starts again, at most eight times.
 file delete -force $stage_dir/drc.rpt
-for {set attempt 0} {[dict size $marked] && $attempt < 5} {incr attempt} {
-  if {![catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1} message]} break
+set routed [expr {![dict size $marked]}]
+for {set attempt 0} {!$routed && $attempt < 8} {incr attempt} {
+  if {![catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1} message]} {
+    set routed 1
+    break
+  }
   if {![string match *DRT-1231* $message]} { error $message }
-  set file [open $stage_dir/eco.log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  set file [open $stage_dir/[file tail $::env(FLOW_STAGE)].log]
+  set pins [dict keys [dict create {*}[regexp -all -inline {Pin (\S+) does not have access point} [read $file]]]]
   close $file
-  set pin [lindex $pins end]
-  set inst [$block findInst [file dirname $pin]]
-  set net [[$inst findITerm [file tail $pin]] getNet]
-  puts "no access point at $pin: routing [$net getName] again"
-  destroy_wires [list [$net getName]]
-  flow_metric access_retry_net [$net getName]
+  set retry {}
+  foreach match $pins {
+    regexp {Pin (\S+) does} $match -> pin
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { error "no instance for the pin $pin named by the router" }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {$net ne "NULL"} { dict set retry [$net getName] 1 }
+  }
+  if {![dict size $retry]} { error "the router named no pin without an access point: $message" }
+  puts "no access point at [llength $pins] pins: routing [join [dict keys $retry]] again"
+  destroy_wires [dict keys $retry]
+  flow_metric access_retry_nets [dict size $retry]
 }
+if {!$routed} { error "detailed routing still finds pins without access points after $attempt attempts" }
+flow_metric detailed_route_attempts $attempt
 filler_placement $fillers
 check_placement -verbose
 global_connect

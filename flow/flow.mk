@@ -115,7 +115,6 @@ flow-clean:
 export FLOW_DONT_USE
 FLOW_MODES := func shift
 FLOW_CORNERS := slow typical fast
-FLOW_SIGNOFF_SPEF := build/signoff/inr_slice/parasitics
 FLOW_TIMING_SCRIPTS := flow/stage_timing.tcl flow/timing_views.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: cts route final eco eco2 check-clock-slew check-clock-slew-faults
@@ -144,6 +143,9 @@ route: $(FLOW_BUILD)/route/route.odb
 
 $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/cts/cts.odb flow/route.tcl
 	$(FLOW_STAGE) route flow/route.tcl
+	awk '/GRT-0096/ { report = 1 } report && $$1 == "Total" { print "global_route_overflow", $$NF; found = 1; exit } \
+	  END { exit !found }' $(FLOW_BUILD)/route/route.log >> $(FLOW_BUILD)/route/metrics.txt
+	grep -E '^global_route_overflow 0$$' $(FLOW_BUILD)/route/metrics.txt
 	-FLOW_CHECK_DB=$@ $(FLOW_STAGE) route/check_floorplan scripts/check_floorplan.tcl > /dev/null
 	grep -E '^(PASS|FAIL) +(host_bus_guard|host_bus_clear|top_layer) ' $(FLOW_BUILD)/route/check_floorplan/check_floorplan.log
 	! grep -qE '^FAIL +(host_bus_guard|host_bus_clear|top_layer) ' $(FLOW_BUILD)/route/check_floorplan/check_floorplan.log
@@ -185,7 +187,7 @@ check-clock-slew-faults: $(FLOW_BUILD)/final/final.odb flow/clock_slew_fault.tcl
 	  echo "clock_slew: the check passed a bad database"; exit 1; fi
 	grep '^FAIL clock_slew ' $(FLOW_BUILD)/check_faults/clock_slew/clock_slew.log
 
-# ECO on the routed block, with sign-off's parasitics where a sign-off run left them, then its GDS and own timing
+# ECO on the routed block, on the final stage's parasitics, then its GDS and own timing
 eco: $(FLOW_BUILD)/eco/eco.gds $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/eco/timing_$(mode)/metrics.txt)
 
 $(FLOW_BUILD)/eco/eco.gds: $(FLOW_BUILD)/eco/eco.odb flow/stream_gds.py flow/layout_picture.py
@@ -198,13 +200,13 @@ $(FLOW_BUILD)/eco/timing_%/metrics.txt: $(FLOW_BUILD)/eco/eco.odb $(FLOW_TIMING_
 	FLOW_MODE=$* FLOW_TIMING_DB=eco FLOW_SPEF=$(FLOW_BUILD)/eco $(FLOW_STAGE) eco/timing_$* flow/stage_timing.tcl > /dev/null
 	grep -E 'wns|tns|failing|over' $@
 
-$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/final/final.odb flow/eco.tcl $(wildcard $(FLOW_SIGNOFF_SPEF)/*.spef)
+$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/final/final.odb flow/eco.tcl flow/common.tcl constraints/func.sdc
 	$(FLOW_STAGE) eco flow/eco.tcl
 
 # A second round from the first round's database, for what the first round's own routing left
 eco2: $(FLOW_BUILD)/eco2/eco2.gds $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/eco2/timing_$(mode)/metrics.txt)
 
-$(FLOW_BUILD)/eco2/eco2.odb: $(FLOW_BUILD)/eco/eco.odb flow/eco.tcl
+$(FLOW_BUILD)/eco2/eco2.odb: $(FLOW_BUILD)/eco/eco.odb flow/eco.tcl flow/common.tcl constraints/func.sdc
 	FLOW_ECO_SOURCE=eco $(FLOW_STAGE) eco2 flow/eco.tcl
 
 $(FLOW_BUILD)/eco2/eco2.gds: $(FLOW_BUILD)/eco2/eco2.odb flow/stream_gds.py flow/layout_picture.py

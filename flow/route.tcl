@@ -28,10 +28,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
 # Global route
-# It must end without overflow. On failure the congestion report shows where.
+# It must end without overflow. On failure the congestion report shows where. The route rule in flow/flow.mk
+# reads the overflow from the router's final congestion report in the stage's log.
 pin_access
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
-flow_metric global_route_overflow 0
 
 # Repair on global-route parasitics
 # Slew and capacitance keep a 20% margin, since the extracted wires load more than the global-route estimate

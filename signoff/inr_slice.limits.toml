@@ -68,3 +68,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_rx_gbps"
 min = 108.8
+
+# outline fixed at RTL freeze: 52% utilization at 1.6:1 gave a die of 181.440 x 114.480 um
+[[goal]]
+figure = "die_area_um2"
+max = 20771.3
