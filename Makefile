@@ -17,9 +17,7 @@ help:
 	@echo "make signoff    every stage from a clean checkout to GDS, the sign-off run and the own checks"
 
 # Every stage from a clean checkout to GDS, both ECO rounds, then the whole sign-off run and the project's own
-# checks. Every part runs, and the target fails at the end if any of them failed. The floorplan check's chain
-# items cannot trace the chains through the hold buffers that repair puts between scan flops, so on the routed
-# block the chains are judged by the scan-shift simulation in make checks instead.
+# checks. Every part runs, and the target fails at the end if any of them failed.
 SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff: final
@@ -29,8 +27,7 @@ signoff: final
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-clock-slew || failed="$$failed check-clock-slew"; \
 	FLOW_CHECK_DB=build/flow/eco2/eco2.odb flow/run_stage.sh 8 check_floorplan_eco2 scripts/check_floorplan.tcl \
-	  > /dev/null; \
-	grep -E '^FAIL ' build/flow/check_floorplan_eco2/check_floorplan_eco2.log | grep -vE '^FAIL +(chain|chains_complete) ' \
-	  && failed="$$failed check_floorplan"; \
-	grep -qE '^(PASSED|FAILED)' build/flow/check_floorplan_eco2/check_floorplan_eco2.log || failed="$$failed check_floorplan"; \
+	  > /dev/null && grep -qE '^PASSED: 0 failures' build/flow/check_floorplan_eco2/check_floorplan_eco2.log \
+	  || failed="$$failed check_floorplan"; \
+	grep -E '^(FAIL|PASSED|FAILED)' build/flow/check_floorplan_eco2/check_floorplan_eco2.log; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

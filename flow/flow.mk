@@ -94,17 +94,27 @@ ci-flow: $(FLOW_BUILD)/gplace/gplace.odb
 	  printf '%-16s %6s s\n' $$stage $$(cat $(FLOW_BUILD)/$$stage/seconds); done; \
 	if [ -n "$$failed" ]; then echo "ci-flow failed:$$failed"; exit 1; fi
 
-# The floorplan check must fail on each bad copy of the placed database, at the item named
+# The floorplan check must fail on each bad copy of the placed or the routed database, at the item named
+.PHONY: check-floorplan-faults-routed
+check-floorplan-faults: FLOORPLAN_FAULT_DB = $(FLOW_BUILD)/gplace/gplace.odb
+check-floorplan-faults: FLOORPLAN_FAULT_CASES = macro_s:macro host_bus_wire:host_bus_clear broken_chain:chains_complete
+check-floorplan-faults-routed: FLOORPLAN_FAULT_DB = $(FLOW_BUILD)/eco2/eco2.odb
+check-floorplan-faults-routed: FLOORPLAN_FAULT_CASES = hold_buffer_open:chain hold_buffer_moved:chains_complete \
+  hold_buffer_inverts:chain slvt_logic:slvt_share floorplan_record:utilization
+check-floorplan-faults check-floorplan-faults-routed: FLOORPLAN_FAULTS = check_faults
 check-floorplan-faults: $(FLOW_BUILD)/gplace/gplace.odb flow/floorplan_faults.tcl scripts/check_floorplan.tcl
-	mkdir -p $(FLOW_BUILD)/check_faults
-	@for case in macro_s:macro host_bus_wire:host_bus_clear broken_chain:chains_complete; do \
+check-floorplan-faults-routed: $(FLOW_BUILD)/eco2/eco2.odb flow/floorplan_faults.tcl scripts/check_floorplan.tcl
+check-floorplan-faults check-floorplan-faults-routed:
+	mkdir -p build/flow/$(FLOORPLAN_FAULTS)
+	@for case in $(FLOORPLAN_FAULT_CASES); do \
 	  fault=$${case%%:*}; item=$${case##*:}; \
-	  FLOW_FAULT=$$fault openroad -no_init -no_splash -exit flow/floorplan_faults.tcl \
-	    > $(FLOW_BUILD)/check_faults/$$fault.make.log 2>&1 || exit 1; \
-	  if FLOW_CHECK_DB=$(FLOW_BUILD)/check_faults/$$fault.odb $(FLOW_STAGE) check_faults/$$fault scripts/check_floorplan.tcl \
-	       > /dev/null 2>&1; then \
+	  FLOW_FAULT=$$fault FLOW_FAULT_DB=$(FLOORPLAN_FAULT_DB) FLOW_FAULT_OUT=build/flow/$(FLOORPLAN_FAULTS)/$$fault.odb \
+	    openroad -no_init -no_splash -exit flow/floorplan_faults.tcl \
+	    > build/flow/$(FLOORPLAN_FAULTS)/$$fault.make.log 2>&1 || { echo "$$fault: no bad database"; exit 1; }; \
+	  if FLOW_CHECK_DB=build/flow/$(FLOORPLAN_FAULTS)/$$fault.odb \
+	       $(FLOW_STAGE) $(FLOORPLAN_FAULTS)/$$fault scripts/check_floorplan.tcl > /dev/null 2>&1; then \
 	    echo "$$fault: the check passed a bad database"; exit 1; fi; \
-	  grep "^FAIL $$item " $(FLOW_BUILD)/check_faults/$$fault/$$fault.log || \
+	  grep "^FAIL $$item " build/flow/$(FLOORPLAN_FAULTS)/$$fault/$$fault.log || \
 	    { echo "$$fault: no failure at $$item"; exit 1; }; \
 	done
 
@@ -137,8 +147,7 @@ $(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/place/place.odb flow/cts.tcl flow/commo
 	$(FLOW_STAGE) cts flow/cts.tcl
 
 # Global route, antennas, fill, detailed route. The floorplan check runs on the routed block, which must keep
-# the host-bus tracks clear and stay below M8. Its chain items do not follow the hold buffers that the tree
-# stage puts between scan flops, so they are not judged here.
+# the host-bus tracks clear and stay below M8.
 route: $(FLOW_BUILD)/route/route.odb
 
 $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/cts/cts.odb flow/route.tcl

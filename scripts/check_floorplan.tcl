@@ -1,4 +1,4 @@
-# Holds a placed inr_slice database to the floorplan, grid and scan targets; exits 1 on any failure
+# Holds a placed or routed inr_slice database to the floorplan, grid and scan targets; exits 1 on any failure
 source build/flow/synth/settings.tcl
 set database $::env(FLOW_CHECK_DB)
 read_db $database
@@ -23,16 +23,22 @@ set aspect [expr {$core_width / $core_height}]
 result [expr {abs($aspect - 1.6) <= 0.032}] outline [format "core %.3f x %.3f um, %.3f:1" $core_width $core_height $aspect]
 result [expr {[$die dx] % 1728 == 0}] die_width [format "%.3f um, a whole number of 1.728 um host-bus periods" [microns [$die dx]]]
 
+# Logic cells
+# Fillers, decaps and taps (FILLER*, DECAP*, TAPCELL*) are left out, so that utilization and the SLVT share
+# read the same on a placed and on a routed and filled block.
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set slvt 0
+set physical_only 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    incr physical_only
+  } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
@@ -44,10 +50,11 @@ foreach inst [$block getInsts] {
 set sized_from [odb::dbDoubleProperty_find $block floorplan_cell_area_um2]
 set starting [expr {$sized_from eq "NULL" ? 0 : 100 * ([$sized_from getValue] + $macro_area) / ($core_width * $core_height)}]
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-result [expr {abs($starting - 52) <= 1}] utilization \
-  [format "%.1f%% at the floorplan, target 52%%, now %.1f%% (cells and macros over the core, taps aside)" $starting $utilization]
-set slvt_share [expr {100.0 * $slvt / $cells}]
-result [expr {$slvt_share <= 35}] slvt_share [format "%.1f%% of %d cells, at most 35%%" $slvt_share $cells]
+result [expr {abs($starting - 52) <= 1}] utilization [format \
+  "%.1f%% at the floorplan, target 52%%, now %.1f%% (logic cells and macros over the core, %d fillers, decaps and taps aside)" \
+  $starting $utilization $physical_only]
+set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 100}]
+result [expr {$slvt_share <= 35}] slvt_share [format "%.1f%% of %d logic cells, at most 35%%" $slvt_share $cells]
 
 # Macros
 set macros {}
@@ -169,7 +176,8 @@ foreach bterm [$block getBTerms] {
 result [expr {[dict get $sides west] == 148 && [dict get $sides east] == 131 && [dict get $sides south] == 102 && ![dict exists $sides north]}] pin_sides $sides
 
 # Scan chains
-# Each chain is followed from scan_in[k] through SI and QN to scan_out[k].
+# Each chain is followed from scan_in[k] through SI and QN to scan_out[k]. Placement, repair and the tree stage
+# put buffers (hold buffers above all) and inverters between the links, so every link is followed through them.
 proc clock_port {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -191,6 +199,15 @@ proc clock_port {iterm} {
   }
   return ""
 }
+
+# 1 for an inverter, 0 for a buffer, empty for any other cell
+proc inversion {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(INV|CKINV)} $master]} { return 1 }
+  if {[regexp {^(BUF|HB|CKBUF)} $master]} { return 0 }
+  return ""
+}
+
 proc data_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -203,11 +220,34 @@ proc data_source {iterm} {
     }
     if {$driver eq ""} { return {} }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return [list cell $inst] }
+    if {[inversion $inst] eq ""} { return [list cell $inst] }
     set net [[$inst findITerm A] getNet]
   }
   return {}
 }
+
+# The SI pins and scan_out ports that a net reaches through buffers and inverters, each as
+# {flop inst repeaters inverters} or {port name repeaters inverters}. The depth bound stops a loop of repeaters
+# in a broken netlist.
+proc scan_loads {net {repeaters 0} {inverters 0}} {
+  set loads {}
+  if {$net eq "NULL" || $repeaters > 64} { return $loads }
+  foreach bterm [$net getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} { lappend loads [list port [$bterm getName] $repeaters $inverters] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set flip [inversion $inst]
+    if {$flip ne ""} {
+      lappend loads {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$repeaters + 1}] [expr {$inverters + $flip}]]
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads [list flop $inst $repeaters $inverters]
+    }
+  }
+  return $loads
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] [clock_port [$inst findITerm CLK]] }
@@ -225,7 +265,7 @@ proc flop_loads {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {[inversion $inst] ne ""} {
       lappend loads {*}[flop_loads [[$inst findITerm Y] getNet]]
     } elseif {[[$iterm getMTerm] getName] ne "SI"} {
       lappend loads [list [$inst getName] [[$iterm getMTerm] getName]]
@@ -242,26 +282,32 @@ dict for {name domain} $scan_flops {
   if {[llength $loads] == 1 && [lindex $loads 0 1] eq "D"} { lappend first_stages $name }
 }
 
+# A link must lead to exactly one SI pin or scan_out port, and its inverters must cancel, so that every
+# flop's QN is the only inversion on the chain, as stitched.
 set seen {}
 set lengths {}
 for {set chain 0} {$chain < 9} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set loads [scan_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]]
   set order {}
   set domains {}
   set ended ""
-  while {$net ne "NULL" && [llength $order] <= [dict size $scan_flops]} {
-    foreach bterm [$net getBTerms] {
-      if {[string match "scan_out*" [$bterm getName]]} { set ended [$bterm getName] }
+  set repeaters 0
+  set links 0
+  set inverting_links 0
+  while {[llength $loads] == 1 && [llength $order] <= [dict size $scan_flops]} {
+    lassign [lindex $loads 0] kind target link_repeaters link_inverters
+    incr repeaters $link_repeaters
+    incr links
+    if {$link_inverters % 2} { incr inverting_links }
+    if {$kind eq "port"} {
+      set ended $target
+      break
     }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-    }
-    if {$next eq ""} break
-    lappend order [$next getName]
-    dict set domains [dict get $scan_flops [$next getName]] 1
-    set net [[$next findITerm QN] getNet]
+    lappend order [$target getName]
+    dict set domains [dict get $scan_flops [$target getName]] 1
+    set loads [scan_loads [[$target findITerm QN] getNet]]
   }
+  set branches [llength $loads]
   foreach name $order { dict incr seen $name }
   lappend lengths [llength $order]
   set expected_domain [expr {$chain < 8 ? "core_clk" : "cfg_clk"}]
@@ -275,8 +321,10 @@ for {set chain 0} {$chain < 9} {incr chain} {
       set pairs_kept 0
     }
   }
-  result [expr {$ended eq "scan_out\[$chain\]" && [dict keys $domains] eq $expected_domain && $last ni $first_stages && $pairs_kept}] \
-    chain "$chain: [llength $order] flops on [dict keys $domains], ends at [expr {$ended eq "" ? "nothing" : $ended}]"
+  set end [expr {$ended ne "" ? $ended : $branches > 1 ? "a fork to $branches loads" : "nothing"}]
+  result [expr {$ended eq "scan_out\[$chain\]" && [dict keys $domains] eq $expected_domain && $last ni $first_stages
+                && $pairs_kept && $inverting_links == 0}] \
+    chain "$chain: [llength $order] flops on [dict keys $domains], $repeaters buffers and inverters, $inverting_links of $links links invert, ends at $end"
 }
 set missing [expr {[dict size $scan_flops] - [dict size $seen]}]
 set repeated [llength [lmap {name count} $seen {if {$count > 1} {set name} else continue}]]
