@@ -396,9 +396,9 @@ def workload():
     return case
 
 
-def partial():
-    """FP32 beats on alternate cycles, the partial-load workload."""
-    case = Case("partial", seed=12)
+def partial(name="partial", seed=12):
+    """FP32 beats on alternate cycles, the partial-load workload; other seeds change only the payload."""
+    case = Case(name, seed=seed)
     rounds = 2
     case.mode(GAP_ALTERNATE)
     case.targets({context: rounds for context in range(16)})
@@ -416,9 +416,11 @@ def partial():
     return case
 
 
-def idle():
-    """Clocks running and nothing else, after reset and the sweep."""
-    case = Case("idle", seed=13)
+def idle(name="idle", seed=13, burst=False):
+    """Clocks running and nothing else, after reset and the sweep, or after a random burst of traffic."""
+    case = Case(name, seed=seed)
+    if burst:
+        idle_burst(case)
     case.sync()
     case.mark(MARK_LOAD_START)
     case.quiet(2000)
@@ -450,6 +452,22 @@ def idle():
     case.write(target_addr(2) | 0x2, 0x12)
     case.read(target_addr(2), 0x12)
     return case
+
+
+def idle_burst(case):
+    """Packets for contexts 8 to 15 on rows 64 to 255, so that the idle window starts with some reductions
+    open, rows holding sums and the datapath registers holding data. Rows 0 to 63 and contexts 0 to 7 stay
+    as reset left them, because the idle run checks them afterwards."""
+    rng = case.rng
+    contexts = range(8, 16)
+    targets = {context: rng.randint(2, 4) for context in contexts}
+    case.targets(targets)
+    for context in contexts:
+        fmt = rng.choice((FP32, BF16))
+        count = rng.choice((1, 2, 4, 8, 16))
+        start = 64 + 24 * (context - 8) + rng.randrange(0, 24 - count + 1)
+        for _ in range(rng.randint(1, targets[context])):
+            case.packet(context, start, fmt, count)
 
 
 def crc_rollback():
@@ -1340,6 +1358,10 @@ RUNS = {
     "workload": workload,
     "partial": partial,
     "idle": idle,
+    "partial_seed2": lambda: partial("partial_seed2", seed=2),
+    "partial_seed3": lambda: partial("partial_seed3", seed=3),
+    "idle_seed2": lambda: idle("idle_seed2", seed=2, burst=True),
+    "idle_seed3": lambda: idle("idle_seed3", seed=3, burst=True),
     "crc_rollback": crc_rollback,
     "forwarding": forwarding,
     "lanes_values": lanes_values,
