@@ -20,7 +20,7 @@ help:
 
 # Every stage from a clean checkout to GDS, both ECO rounds, then the whole sign-off run and the project's own
 # checks. Every part runs, and the target fails at the end if any of them failed.
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_FLAGS ?= --release --record
 .PHONY: signoff
 signoff: final
 	@failed=""; \
