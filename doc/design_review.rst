@@ -204,8 +204,8 @@ came when the testbench measured a drain over its bound. Neither has had an inde
      - The drain reads its next beat and, when its port is free too, the beat after it, and
        clears up to two beats a cycle through a window of four beats. tx_egress has a 3-entry skid
        buffer, four slots with the output register.
-     - test=backpressure passes (64 to 65 cycles against 80). The pipeline model has the
-       one-read drain only.
+     - test=backpressure passes (64 to 65 cycles against 80). The pipeline model reads in
+       pairs as the RTL does and passes.
 
 Found by the Murphi models
 ==========================

@@ -594,6 +594,16 @@ most 24 cycles after the acceptance of the last beat of the completing packet, w
 is active or queued and no restore runs. A restore pauses the drain. Back-pressure on the transmit
 port stops the drain where it is, and the context stays DRAINING.
 
+The drain reads the beats in order, up to two in a cycle, and clears them in the same order, up
+to two in a cycle and never in the cycle of their read. A second read or clear is made only
+together with the first, and only when receive leaves its port free as well. The pipeline model
+(inr_slice plan, Protocol models) checks these rules against every receive pattern of its
+packets. Every beat read holds exactly the good sums of its half-row, and no port takes two reads
+or two writes in one cycle. The model also shows that the 8-cycle wait has four cycles to spare.
+The first row is read 11 cycles at the earliest after the last beat of the completing packet has
+left the input register, and that beat is written 6 cycles after it left. The model holds
+``tx_tready`` high, so drains under transmit back-pressure are checked by the testbench only.
+
 Registers
 =========
 

@@ -238,9 +238,9 @@ drain pops only when the previous context is IDLE, after its last clear. It then
 The completing packet's verdict is taken on the edge at which its last beat leaves e0, and that
 beat's write is sampled 6 edges later. The pop comes at least one edge after the verdict and the
 first row read at least 10 edges after the pop, so every write of that packet is in the macros
-before the drain reads. The pipeline model, whose drain may start on the verdict edge and reads on
-the eighth edge after its start, passes with a wait of 7 and fails with 6, where the read meets
-the last write on one edge. The wait thus keeps at least one cycle of margin.
+before the drain reads. The pipeline model, which pops, waits and reads as the RTL does, passes
+with a wait of 4 and fails with 3, where the read meets the last write on one edge. The wait of 8
+thus keeps four cycles of margin.
 
 After the wait the drain sends the header beat and then reads the beats in order, an FP32 row as
 two beats (half 0, then half 1) and a BF16 row as one, up to two a cycle as described under `Bank
@@ -288,8 +288,8 @@ blocks. The wait takes 17 range compares (the 16 contexts and the completing ver
 carry trees. Their result goes straight into the ``rx_tready`` flop and is kept with the header in
 e0 as a mask of the contexts that blocked it. From then on the packet watches only those
 contexts. That is enough because no verdict can come between a header and its first payload beat,
-so no other context can become busy meanwhile, an argument made by hand that the models do not
-check.
+so no other context can become busy meanwhile. The pipeline model checks this with an assertion
+that the kept mask and a check of the whole table agree on every edge.
 
 The pipeline model found both halves of this rule. A first payload beat that is accepted and then
 held in e0 while its packet waits for a drain breaks the 8-cycle bound, and a check that misses
@@ -401,16 +401,17 @@ never hit. Both models pass.
        context, opening only at a good verdict, deadlock and progress
    * - ``pipeline.m``
      - e0 to e7 cycle by cycle with the row compare, history registers, undo log, restore and the
-       drain's reads and clears, with two contexts, three rows in two banks and four packets
-     - 650,314
+       drain's pair reads, clear window and transmit slots, with two contexts, three rows in two
+       banks and four packets
+     - 800,561
      - every operand, sum, restored half-row and drained row, the 8-cycle bound, the refusal of
        a waiting packet's first payload beat, bank port conflicts, deadlock and progress
 
-On one thread the protocol model takes 134 s and the pipeline model 49 s. The protocol model was cut
-from four packets to three, because four took 386 s on four threads. Among what the models leave out
-are cycle timing, resets, register writes and window reads in the protocol model, and header rule
-breaks, long packets, transmit back-pressure, window reads, resets and the drain's pair reads in
-the pipeline model, whose drain reads one row per cycle. The model notes (Murphi models, sections
+On one thread the protocol model takes 134 s and the pipeline model 105 s. The protocol model was
+cut from four packets to three, because four took 386 s on four threads. Among what the models
+leave out are cycle timing, resets, register writes and window reads in the protocol model, and
+header rule breaks, long packets, transmit back-pressure (``tx_tready`` stays high), window reads
+and resets in the pipeline model. The model notes (Murphi models, sections
 Protocol model and Pipeline model) list every omission and the planted faults whose
 counterexamples are kept with the test cases. The testbench does not replay those traces, and
 the design review names the bench runs that cover the faults the models found.

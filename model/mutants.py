@@ -84,36 +84,26 @@ MUTANTS = [
   return meets"""),
       ("      x_held := meets(stage[2], x_context, x_index);",
        "      x_held := meets(stage[2], x_context, x_index) | (x_index = 0 & must_wait(x_context));"),
-      ("  rx_tready := !(x_valid & x_held) & !y_blocked;", "  rx_tready := !(x_valid & x_held);")],
+      ("  rx_tready := !restore_after & !(x_valid & x_held) & !y_blocked;",
+       "  rx_tready := !restore_after & !(x_valid & x_held);")],
      "payload beat accepted while its packet waits for a drain"),
     ("pipeline_refusal_misses_completion", "pipeline",
      "the header check on the bus leaves out the context that the last beat in e0 completes",
-     [("""    if x_valid then
-      y_blocked := must_wait(x_context);""", """    if x_valid then
-      y_blocked := exists other: context_t do
-                     busy(other) & !(accept & completing & other = completed)
-                     & (other = x_context | overlaps(other, x_context))
-                   end;""")],
-     "payload beat accepted while its packet waits for a drain"),
+     [("      wait_mask[other] := busy(other) & (other = x_context | overlaps(other, x_context));",
+       "      wait_mask[other] := busy(other) & !(completing & other = completed)\n"
+       "                          & (other = x_context | overlaps(other, x_context));")],
+     "wait mask differs from the whole table"),
     ("pipeline_history_on_write", "pipeline",
-     "history registers shift on writes only and are cleared by a restore, not by a clear",
-     [("""  next_history[2] := history[1];
-  undefine next_history[1];
-  next_history[1].valid := stage[6].valid;
-  if stage[6].valid then
-""", """  next_history := history;
-  if stage[6].valid then
-    next_history[2] := history[1];
-    undefine next_history[1];
-    next_history[1].valid := true;
+     "the row compare matches the history registers by row tag, whatever the age of the write",
+     [("""      if !history_recent[h] then
+        undefine history1[h];
+      end;
+      undefine history2[h];
+      undefine history_row[h];
+""", """      undefine history2[h];
 """),
-      ("  restore_write := next_restore_write;\n",
-       "  restore_write := next_restore_write;\n"
-       "  if restore_state = RESTORE_COPY then\n"
-       "    undefine history;\n"
-       "    history[1].valid := false;\n"
-       "    history[2].valid := false;\n"
-       "  end;\n")],
+      ("        elsif history_recent[h] & history_row[h] = row then",
+       "        elsif !isundefined(history_row[h]) & history_row[h] = row then")],
      "operand misses an older update of its half-row"),
     ("pipeline_no_d2_hold", "pipeline",
      "the first payload beat is not held at d = 2",
@@ -125,47 +115,79 @@ MUTANTS = [
      "beat accepted into a full boundary register"),
     ("pipeline_no_stage3_forward", "pipeline",
      "no forward from adder stage 3 (d = 3)",
-     [("""        if stage[5].valid & stage[5].row = row & stage[5].covers[h] then
-          next_stage[3].data[h] := stage[5].data[h] + 1;
-        elsif stage[6].valid""", """        if stage[6].valid""")],
+     [("""        if stage[4].valid & stage[4].covers[h] & stage[4].row = row then
+          next_stage[2].select[h] := SELECT_STAGE3;
+        elsif stage[5]""", """        if stage[5]""")],
      "operand misses an older update of its half-row"),
     ("pipeline_no_write_register_forward", "pipeline",
      "no forward from the write register (d = 4)",
-     [("""        elsif stage[6].valid & stage[6].row = row & stage[6].covers[h] then
-          next_stage[3].data[h] := stage[6].data[h];
+     [("""        elsif stage[5].valid & stage[5].covers[h] & stage[5].row = row then
+          next_stage[2].select[h] := SELECT_WRITE;
 """, "")],
      "operand misses an older update of its half-row"),
     ("pipeline_no_second_history", "pipeline",
-     "one history register only (d = 6)",
-     [("""        elsif history[2].valid & history[2].row = row & history[2].covers[h] then
-          next_stage[3].data[h] := history[2].data[h];
+     "one history register only, so a d = 6 update whose half was written again in between reads the macro",
+     [("          next_stage[2].select[h] := SELECT_HISTORY2;", "          next_stage[2].select[h] := SELECT_MEMORY;")],
+     "operand misses an older update of its half-row"),
+    ("pipeline_history2_from_history1", "pipeline",
+     "a d = 6 update whose half was written again in between takes history 1",
+     [("""        elsif history_recent[h] & history_row[h] = row & stage[6].valid & stage[6].covers[h] then
+          next_stage[2].select[h] := SELECT_HISTORY2;
 """, "")],
      "operand misses an older update of its half-row"),
-    ("pipeline_drain_wait_6", "pipeline",
-     "the drain waits 6 cycles instead of 8",
-     [("  DRAIN_WAIT: 8;", "  DRAIN_WAIT: 6;")],
+    ("pipeline_drain_wait_3", "pipeline",
+     "the drain waits 3 cycles instead of 8",
+     [("  DRAIN_WAIT: 8;", "  DRAIN_WAIT: 3;")],
      "drained row differs from the sum of good contributions"),
     ("pipeline_undo_without_forward", "pipeline",
      "the undo log takes the macro read data instead of the forwarded old value",
-     [("        undo[row][h] := next_stage[3].data[h];", "        undo[row][h] := stage[2].data[h];")],
+     [("""    if stage[3].first then
+      undefine undo;
+    end;
+    for h: half_t do
+      if stage[3].covers[h] then
+        undo[stage[3].row][h] := stage[3].data[h];
+      end;
+    end;
+""", ""),
+      ("    undefine next_stage[3].select;\n",
+       "    undefine next_stage[3].select;\n"
+       "    if stage[2].first then\n"
+       "      undefine undo;\n"
+       "    end;\n"
+       "    for h: half_t do\n"
+       "      if stage[2].covers[h] then\n"
+       "        undo[row][h] := stage[2].data[h];\n"
+       "      end;\n"
+       "    end;\n")],
      "restored half-row differs from its value before the packet"),
     ("pipeline_restore_whole_rows", "pipeline",
      "the restore writes whole rows instead of the logged half-rows",
-     [("        next_restore_write.covers[h] := 2 * restore_step + h < restore_logged;",
-       "        next_restore_write.covers[h] := true;")],
+     [("      restore_write.covers[h] := restore_covers(h);", "      restore_write.covers[h] := true;")],
      "read of undefined value"),
     ("pipeline_restore_before_writes", "pipeline",
      "the restore starts before the pipeline is empty",
-     [("  if restore_before = RESTORE_WAIT & was_empty then",
-       "  if restore_before = RESTORE_WAIT then")],
+     [("    if was_empty then\n      restore_state := RESTORE_COPY;", "    if true then\n      restore_state := RESTORE_COPY;")],
      "read of undefined value"),
     ("pipeline_drain_read_ignores_receive", "pipeline",
-     "a drain read takes a bank read port that receive uses",
-     [("    if !read[bank(drain_read_row)] then", "    if true then")],
+     "a drain read takes a read port that receive uses",
+     [("      read_grant := read_request & forall p: port_t do beat_uses(c, read_beats, p) -> !rx_read[p] end;",
+       "      read_grant := read_request;")],
+     "two accesses on one bank port"),
+    ("pipeline_next_read_ignores_receive", "pipeline",
+     "the second drain read of a cycle takes a read port that receive uses",
+     [("        next_read_grant := forall p: port_t do beat_uses(c, read_beats + 1, p) -> !rx_read[p] end;",
+       "        next_read_grant := true;")],
      "two accesses on one bank port"),
     ("pipeline_clear_ignores_receive", "pipeline",
-     "a clear takes a bank write port that receive uses",
-     [("    if !written[bank(clears[0])] then", "    if true then")],
+     "a clear takes a write port that receive uses",
+     [("      clear_grant := forall p: port_t do beat_uses(c, clear_beats, p) -> !rx_write[p] end;",
+       "      clear_grant := true;")],
+     "two accesses on one bank port"),
+    ("pipeline_next_clear_ignores_receive", "pipeline",
+     "the second clear of a cycle takes a write port that receive uses",
+     [("        next_clear_grant := forall p: port_t do beat_uses(c, clear_beats + 1, p) -> !rx_write[p] end;",
+       "        next_clear_grant := true;")],
      "two accesses on one bank port"),
 ]
 

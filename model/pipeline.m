@@ -1,7 +1,8 @@
 -- inr_slice receive pipeline, cycle by cycle
 
--- One rule is one core_clk edge. Every update adds 1 to each half-row it covers, so a
--- half-row's value counts its updates and the reference sum is a count as well.
+-- One rule is one core_clk edge. Every update adds a step to each half-row it covers, 1 on
+-- row 0, 5 on row 1 and 6 on row 2, so a half-row's value counts its updates and no sum of
+-- one row equals a sum of another. The reference sum is kept the same way.
 -- Contexts keep one row range and format for the whole run (no header rule breaks).
 
 const
@@ -9,33 +10,38 @@ const
   CONTEXTS: 2;
   PACKETS: 4;
   DRAIN_WAIT: 8;
-  CLEAR_DEPTH: 2;
+  CLEAR_WINDOW: 4;
+  TX_SLOTS: 4;
   RANGES: 3;
 
 type
   row_t: 0..ROWS-1;
   half_t: 0..1;
   bank_t: 0..1;
+  port_t: 0..3;
   context_t: 0..CONTEXTS-1;
-  value_t: 0..PACKETS;
+  value_t: 0..6 * PACKETS;
   index_t: 0..3;
-  halves_t: 0..4;
+  beats_t: 0..4;
   range_t: 0..RANGES-1;
   format_t: enum { FP32, BF16 };
   context_state_t: enum { IDLE, OPEN, QUEUED, DRAINING };
-  restore_state_t: enum { RESTORE_IDLE, RESTORE_WAIT, RESTORE_COPY };
+  restore_state_t: enum { RESTORE_IDLE, RESTORE_WAIT, RESTORE_COPY, RESTORE_LAST };
+  drain_state_t: enum { DRAIN_IDLE, DRAIN_WAITING, DRAIN_HEADER, DRAIN_ROWS, DRAIN_FINISH };
+  select_t: enum { SELECT_MEMORY, SELECT_STAGE3, SELECT_WRITE, SELECT_HISTORY1, SELECT_HISTORY2 };
 
-  -- payload beat in e1..e6
+  -- payload beat in e1..e6; the forward select is registered at e2
   slot_t: record
     valid: boolean;
     row: row_t;
     covers: array [half_t] of boolean;
     first: boolean;
+    select: array [half_t] of select_t;
     data: array [half_t] of value_t;
     expected: array [half_t] of value_t;
   end;
 
-  history_t: record
+  write_t: record
     valid: boolean;
     row: row_t;
     covers: array [half_t] of boolean;
@@ -64,19 +70,26 @@ var
   e0_crc_error: boolean;
   e0_held: boolean;
 
+  -- contexts that blocked the header on the bus, kept until the first payload beat is taken
+  wait_mask: array [context_t] of boolean;
+
   -- decoded header
   packet_active: boolean;
   packet_context: context_t;
   packet_index: index_t;
 
-  -- e1 to e6 (e6 is the write register) and the two history registers
+  -- e1 to e6 (e6 is the write register)
   stage: array [1..6] of slot_t;
-  history: array [1..2] of history_t;
+
+  -- history per half: the last two sums written, and the tag of a write on the last edge
+  history_recent: array [half_t] of boolean;
+  history_row: array [half_t] of row_t;
+  history1: array [half_t] of value_t;
+  history2: array [half_t] of value_t;
 
   -- buffer and undo log
   buffer: array [row_t] of array [half_t] of value_t;
   undo: array [row_t] of array [half_t] of value_t;
-  logged: halves_t;
 
   -- context_table
   context_state: array [context_t] of context_state_t;
@@ -84,26 +97,29 @@ var
   queue: array [0..CONTEXTS-1] of context_t;
   queue_depth: 0..CONTEXTS;
 
-  -- drain and clear queue
-  drain_active: boolean;
+  -- drain: beats read and beats cleared; the clear window is the difference
+  drain_state: drain_state_t;
   drain_context: context_t;
-  drain_wait: 0..DRAIN_WAIT;
-  drain_row: 0..2;
-  clears: array [0..CLEAR_DEPTH-1] of row_t;
-  clear_depth: 0..CLEAR_DEPTH;
+  drain_wait: 0..DRAIN_WAIT-1;
+  read_beats: beats_t;
+  clear_beats: beats_t;
+
+  -- transmit slots: taken at the read, the beat arrives one edge later and frees its slot when sent
+  tx_used: 0..TX_SLOTS;
+  tx_arriving: 0..2;
 
   -- restore
   restore_state: restore_state_t;
   restore_context: context_t;
-  restore_logged: halves_t;
   restore_step: 0..2;
-  restore_write: history_t;
+  restore_remaining: beats_t;
+  restore_write: write_t;
 
   -- reference sums
   reference: array [row_t] of array [half_t] of value_t;
 
 
--- beat layout
+-- beat layout, for receive and drain beats alike
 
 function packet_length(c: context_t): 1..4;
 begin
@@ -126,9 +142,30 @@ begin
   return plan_format[c] = BF16 | j % 2 = h;
 end;
 
+-- Rows 1 and 2 are often updated together, so counts alone would not show a sum forwarded from the wrong row
+function step(row: row_t): value_t;
+begin
+  switch row
+  case 0: return 1;
+  case 1: return 5;
+  else return 6;
+  end;
+end;
+
 function bank(row: row_t): bank_t;
 begin
   return row % 2;
+end;
+
+-- bank ports are per half-bank, the two macros of one half-row
+function port(row: row_t; h: half_t): port_t;
+begin
+  return 2 * bank(row) + h;
+end;
+
+function beat_uses(c: context_t; j: index_t; p: port_t): boolean;
+begin
+  return exists h: half_t do beat_covers(c, j, h) & port(beat_row(c, j), h) = p end;
 end;
 
 -- a beat of context c, index j, meets the beat in slot s on some half-row
@@ -154,7 +191,7 @@ begin
   return context_state[c] = QUEUED | context_state[c] = DRAINING;
 end;
 
--- drain wait of a packet for context c
+-- drain wait of a packet for context c, against the whole table
 function must_wait(c: context_t): boolean;
 begin
   for other: context_t do
@@ -165,6 +202,12 @@ begin
     end;
   end;
   return false;
+end;
+
+-- drain wait as the RTL decides it after the header: only the contexts that blocked it on the bus
+function mask_waits(): boolean;
+begin
+  return exists c: context_t do wait_mask[c] & busy(c) end;
 end;
 
 function pipeline_empty(): boolean;
@@ -185,6 +228,12 @@ begin
     return false;
   end;
   return meets(stage[2], packet_context, packet_index);
+end;
+
+-- restore of an FP32 packet ends on half 0 when it wrote an odd number of beats
+function restore_covers(h: half_t): boolean;
+begin
+  return plan_format[restore_context] = BF16 | restore_remaining != 1 | h = 0;
 end;
 
 
@@ -224,16 +273,26 @@ var
   row: row_t;
   entering: slot_t;
   next_stage: array [1..6] of slot_t;
-  next_history: array [1..2] of history_t;
-  next_restore_write: history_t;
-  read: array [bank_t] of boolean;
-  written: array [bank_t] of boolean;
-  reads: array [bank_t] of 0..2;
-  writes: array [bank_t] of 0..3;
-  prior: 0..8;
-  clear_now: boolean;
-  drain_read: boolean;
-  drain_read_row: row_t;
+  rx_read: array [port_t] of boolean;
+  rx_write: array [port_t] of boolean;
+  reads: array [port_t] of 0..3;
+  writes: array [port_t] of 0..3;
+  prior: 0..7;
+  pop: boolean;
+  header_issue: boolean;
+  tx_space: boolean;
+  tx_space_pair: boolean;
+  read_last: boolean;
+  read_request: boolean;
+  next_read_request: boolean;
+  read_grant: boolean;
+  next_read_grant: boolean;
+  clear_count: beats_t;
+  clear_grant: boolean;
+  next_clear_grant: boolean;
+  reserve: 0..2;
+  sent: 0..1;
+  done: boolean;
   before: array [row_t] of array [half_t] of value_t;
   good: boolean;
   completing: boolean;
@@ -247,6 +306,7 @@ var
   y_blocked: boolean;
   was_empty: boolean;
   restore_before: restore_state_t;
+  restore_after: boolean;
 begin
   was_empty := pipeline_empty();
   completing := false;
@@ -269,53 +329,77 @@ begin
     error "payload beat accepted while its packet waits for a drain";
   end;
   cover accept & host_in_packet & host_index = 0 & e0_valid & e0_header & !e0_held
-        & drain_active & !must_wait(e0_context)
+        & drain_state != DRAIN_IDLE & !must_wait(e0_context)
         "first payload beat taken right after its header during a drain";
   before := buffer;
 
-  -- bank ports: receive first on both, then restore, then drain
-  for b: bank_t do
-    read[b] := false;
-    written[b] := false;
-    reads[b] := 0;
-    writes[b] := 0;
+  -- receive port use: the beat leaving e0 reads, the write register writes
+  for p: port_t do
+    rx_read[p] := false;
+    rx_write[p] := false;
+    reads[p] := 0;
+    writes[p] := 0;
   end;
   if moves & !e0_header then
-    read[bank(beat_row(packet_context, packet_index))] := true;
-  end;
-  if stage[6].valid then
-    written[bank(stage[6].row)] := true;
-  end;
-  if restore_write.valid then
-    written[bank(restore_write.row)] := true;
-  end;
-  clear_now := false;
-  if clear_depth > 0 & restore_state = RESTORE_IDLE then
-    if !written[bank(clears[0])] then
-      clear_now := true;
-      written[bank(clears[0])] := true;
-    else
-      cover true "clear deferred by a receive write";
+    for h: half_t do
+      if beat_covers(packet_context, packet_index, h) then
+        rx_read[port(beat_row(packet_context, packet_index), h)] := true;
+      end;
     end;
   end;
-  drain_read := false;
-  if drain_active & drain_wait = 0 & restore_state = RESTORE_IDLE
-     & drain_row < plan_count[drain_context] & clear_depth < CLEAR_DEPTH then
-    drain_read_row := plan_start[drain_context] + drain_row;
-    if !read[bank(drain_read_row)] then
-      drain_read := true;
-      read[bank(drain_read_row)] := true;
-    else
-      cover true "drain read deferred by a receive read";
+  if stage[6].valid then
+    for h: half_t do
+      if stage[6].covers[h] then
+        rx_write[port(stage[6].row, h)] := true;
+      end;
     end;
   end;
 
-  -- macro writes
+  -- drain requests and grants, from the state before this edge; a restore pauses the pop, header, reads and clears
+  tx_space := tx_used != TX_SLOTS;
+  tx_space_pair := tx_used <= TX_SLOTS - 2;
+  pop := drain_state = DRAIN_IDLE & queue_depth > 0 & restore_state = RESTORE_IDLE;
+  header_issue := drain_state = DRAIN_HEADER & tx_space & restore_state = RESTORE_IDLE;
+  read_request := false;
+  next_read_request := false;
+  read_grant := false;
+  next_read_grant := false;
+  clear_grant := false;
+  next_clear_grant := false;
+  done := false;
+  if drain_state = DRAIN_ROWS | drain_state = DRAIN_FINISH then
+    c := drain_context;
+    clear_count := read_beats - clear_beats;
+    if drain_state = DRAIN_ROWS then
+      read_last := read_beats = packet_length(c) - 1;
+      read_request := tx_space & clear_count != CLEAR_WINDOW & restore_state = RESTORE_IDLE;
+      next_read_request := read_request & !read_last & tx_space_pair & clear_count <= CLEAR_WINDOW - 2;
+      read_grant := read_request & forall p: port_t do beat_uses(c, read_beats, p) -> !rx_read[p] end;
+      if read_grant & next_read_request then
+        next_read_grant := forall p: port_t do beat_uses(c, read_beats + 1, p) -> !rx_read[p] end;
+        cover !next_read_grant "second drain read refused by a receive read";
+      end;
+      cover read_request & !read_grant "drain read refused by a receive read";
+      cover read_request & !read_last & !tx_space_pair "second drain read refused for transmit slots";
+    end;
+    if clear_count > 0 & restore_state = RESTORE_IDLE then
+      clear_grant := forall p: port_t do beat_uses(c, clear_beats, p) -> !rx_write[p] end;
+      cover !clear_grant "clear deferred by a receive write";
+      if clear_grant & clear_count >= 2 then
+        next_clear_grant := forall p: port_t do beat_uses(c, clear_beats + 1, p) -> !rx_write[p] end;
+        cover !next_clear_grant "second clear refused by a receive write";
+      end;
+    end;
+    done := (clear_grant & clear_beats = packet_length(c) - 1)
+          | (next_clear_grant & clear_beats + 1 = packet_length(c) - 1);
+  end;
+
+  -- macro writes: receive at e7, restore, then the drain's clears
   if stage[6].valid then
     row := stage[6].row;
-    writes[bank(row)] := writes[bank(row)] + 1;
     for h: half_t do
       if stage[6].covers[h] then
+        writes[port(row, h)] := writes[port(row, h)] + 1;
         assert stage[6].data[h] = stage[6].expected[h] "written sum differs from the reference";
         buffer[row][h] := stage[6].data[h];
       end;
@@ -323,100 +407,126 @@ begin
   end;
   if restore_write.valid then
     row := restore_write.row;
-    writes[bank(row)] := writes[bank(row)] + 1;
     for h: half_t do
       if restore_write.covers[h] then
+        writes[port(row, h)] := writes[port(row, h)] + 1;
         buffer[row][h] := restore_write.data[h];
         assert buffer[row][h] = reference[row][h] "restored half-row differs from its value before the packet";
       end;
     end;
   end;
-  if clear_now then
-    row := clears[0];
-    writes[bank(row)] := writes[bank(row)] + 1;
-    cover stage[6].valid & bank(stage[6].row) != bank(row) "clear beside a receive write";
-    for h: half_t do
-      buffer[row][h] := 0;
-    end;
-    clear_depth := clear_depth - 1;
-    if clear_depth > 0 then
-      clears[0] := clears[1];
-    end;
-    undefine clears[clear_depth];
-  end;
-
-  -- drain read, old data on a same-edge write
-  if drain_read then
-    reads[bank(drain_read_row)] := reads[bank(drain_read_row)] + 1;
-    cover moves & !e0_header "drain read beside a receive read";
-    for h: half_t do
-      if before[drain_read_row][h] != reference[drain_read_row][h] then
-        error "drained row differs from the sum of good contributions";
+  for k: 0..1 do
+    if (k = 0 & clear_grant) | (k = 1 & next_clear_grant) then
+      j := clear_beats + k;
+      row := beat_row(drain_context, j);
+      cover stage[6].valid "clear beside a receive write";
+      for h: half_t do
+        if beat_covers(drain_context, j, h) then
+          writes[port(row, h)] := writes[port(row, h)] + 1;
+          buffer[row][h] := 0;
+        end;
       end;
-      reference[drain_read_row][h] := 0;
     end;
-    clears[clear_depth] := drain_read_row;
-    clear_depth := clear_depth + 1;
-    drain_row := drain_row + 1;
-  elsif drain_active & drain_wait > 0 then
-    drain_wait := drain_wait - 1;
   end;
+  cover next_clear_grant & plan_format[drain_context] = FP32 "FP32 pair clear";
+  cover next_clear_grant & plan_format[drain_context] = BF16 "BF16 pair clear";
 
-  -- history: the writes of the last two edges, never older ones
-  next_history[2] := history[1];
-  undefine next_history[1];
-  next_history[1].valid := stage[6].valid;
-  if stage[6].valid then
-    next_history[1].row := stage[6].row;
-    next_history[1].covers := stage[6].covers;
-    next_history[1].data := stage[6].data;
+  -- drain reads, old data on a same-edge write
+  for k: 0..1 do
+    if (k = 0 & read_grant) | (k = 1 & next_read_grant) then
+      j := read_beats + k;
+      row := beat_row(drain_context, j);
+      cover moves & !e0_header "drain read beside a receive read";
+      cover moves & !e0_header & bank(beat_row(packet_context, packet_index)) = bank(row)
+            "drain read beside a receive read in the same bank";
+      for h: half_t do
+        if beat_covers(drain_context, j, h) then
+          reads[port(row, h)] := reads[port(row, h)] + 1;
+          if before[row][h] != reference[row][h] then
+            error "drained row differs from the sum of good contributions";
+          end;
+          reference[row][h] := 0;
+        end;
+      end;
+    end;
   end;
+  cover next_read_grant & plan_format[drain_context] = FP32 "FP32 pair read";
+  cover next_read_grant & plan_format[drain_context] = BF16 "BF16 pair read";
 
   -- adder stage 3 into the write register
   next_stage[6] := stage[5];
   if stage[5].valid then
     for h: half_t do
       if stage[5].covers[h] then
-        next_stage[6].data[h] := stage[5].data[h] + 1;
+        next_stage[6].data[h] := stage[5].data[h] + step(stage[5].row);
       end;
     end;
   end;
   next_stage[5] := stage[4];
-  next_stage[4] := stage[3];
 
-  -- e3: forward select by distance, youngest first, then the undo log
+  -- e4: the operands go to the undo log
+  next_stage[4] := stage[3];
+  if stage[3].valid then
+    if stage[3].first then
+      undefine undo;
+    end;
+    for h: half_t do
+      if stage[3].covers[h] then
+        undo[stage[3].row][h] := stage[3].data[h];
+      end;
+    end;
+    undefine next_stage[4].first;
+  end;
+
+  -- e3: the lanes load the old value that the registered select picks
   next_stage[3] := stage[2];
   if stage[2].valid then
     row := stage[2].row;
     for h: half_t do
       if stage[2].covers[h] then
-        if stage[5].valid & stage[5].row = row & stage[5].covers[h] then
-          next_stage[3].data[h] := stage[5].data[h] + 1;
-        elsif stage[6].valid & stage[6].row = row & stage[6].covers[h] then
+        switch stage[2].select[h]
+        case SELECT_STAGE3:
+          next_stage[3].data[h] := stage[5].data[h] + step(stage[5].row);
+        case SELECT_WRITE:
           next_stage[3].data[h] := stage[6].data[h];
-        elsif history[1].valid & history[1].row = row & history[1].covers[h] then
-          next_stage[3].data[h] := history[1].data[h];
-        elsif history[2].valid & history[2].row = row & history[2].covers[h] then
-          next_stage[3].data[h] := history[2].data[h];
+        case SELECT_HISTORY1:
+          next_stage[3].data[h] := history1[h];
+        case SELECT_HISTORY2:
+          next_stage[3].data[h] := history2[h];
+        else
         end;
-        if next_stage[3].data[h] + 1 != stage[2].expected[h] then
+        cover stage[2].select[h] = SELECT_HISTORY2 "forward from history 2";
+        cover stage[2].select[h] = SELECT_HISTORY1 & !history_recent[h] "forward from history 1 at d = 6";
+        if next_stage[3].data[h] + step(row) != stage[2].expected[h] then
           error "operand misses an older update of its half-row";
         end;
       end;
     end;
+    undefine next_stage[3].select;
+  end;
 
-    if stage[2].first then
-      undefine undo;
-      logged := 0;
-    end;
+  -- e2: row compare of the beat in e1, youngest first, registered as a one-hot select
+  next_stage[2] := stage[1];
+  if stage[1].valid then
+    row := stage[1].row;
     for h: half_t do
-      if stage[2].covers[h] then
-        undo[row][h] := next_stage[3].data[h];
-        logged := logged + 1;
+      if stage[1].covers[h] then
+        if stage[4].valid & stage[4].covers[h] & stage[4].row = row then
+          next_stage[2].select[h] := SELECT_STAGE3;
+        elsif stage[5].valid & stage[5].covers[h] & stage[5].row = row then
+          next_stage[2].select[h] := SELECT_WRITE;
+        elsif stage[6].valid & stage[6].covers[h] & stage[6].row = row then
+          next_stage[2].select[h] := SELECT_HISTORY1;
+        elsif history_recent[h] & history_row[h] = row & stage[6].valid & stage[6].covers[h] then
+          next_stage[2].select[h] := SELECT_HISTORY2;
+        elsif history_recent[h] & history_row[h] = row then
+          next_stage[2].select[h] := SELECT_HISTORY1;
+        else
+          next_stage[2].select[h] := SELECT_MEMORY;
+        end;
       end;
     end;
   end;
-  next_stage[2] := stage[1];
 
   -- e0 to e1: decode, bank read, verdict on the rx_tlast beat
   undefine entering;
@@ -435,19 +545,27 @@ begin
     entering.valid := true;
     entering.row := row;
     entering.first := j = 0;
-    reads[bank(row)] := reads[bank(row)] + 1;
+    for h: half_t do
+      if beat_covers(c, j, h) then
+        reads[port(row, h)] := reads[port(row, h)] + 1;
+      end;
+    end;
 
     -- distance to the last update of this beat's half-rows, counted in e1 edges
     prior := 0;
-    for k := 8 to 1 by -1 do
-      if k <= 6 then
-        if stage[k].valid & stage[k].row = row
-           & exists h: half_t do stage[k].covers[h] & beat_covers(c, j, h) end then
-          prior := k;
-        end;
-      elsif history[k - 6].valid & history[k - 6].row = row
-            & exists h: half_t do history[k - 6].covers[h] & beat_covers(c, j, h) end then
+    for k := 6 to 1 by -1 do
+      if stage[k].valid & stage[k].row = row
+         & exists h: half_t do stage[k].covers[h] & beat_covers(c, j, h) end then
         prior := k;
+      end;
+    end;
+    if prior = 0 then
+      for h: half_t do
+        if beat_covers(c, j, h) & history_recent[h] then
+          if history_row[h] = row then
+            prior := 7;
+          end;
+        end;
       end;
     end;
     if prior > 0 & prior < 3 then
@@ -458,19 +576,17 @@ begin
     cover prior = 5 & plan_format[c] = FP32 "FP32 at d = 5";
     cover prior = 6 & plan_format[c] = FP32 "FP32 at d = 6";
     cover prior = 7 & plan_format[c] = FP32 "FP32 at d = 7";
-    cover prior = 8 & plan_format[c] = FP32 "FP32 at d = 8";
     cover prior = 3 & plan_format[c] = BF16 "BF16 at d = 3";
     cover prior = 4 & plan_format[c] = BF16 "BF16 at d = 4";
     cover prior = 5 & plan_format[c] = BF16 "BF16 at d = 5";
     cover prior = 6 & plan_format[c] = BF16 "BF16 at d = 6";
     cover prior = 7 & plan_format[c] = BF16 "BF16 at d = 7";
-    cover prior = 8 & plan_format[c] = BF16 "BF16 at d = 8";
     for h: half_t do
       entering.covers[h] := beat_covers(c, j, h);
       if entering.covers[h] then
         entering.data[h] := before[row][h];
-        assert reference[row][h] < PACKETS "reference sum out of range";
-        reference[row][h] := reference[row][h] + 1;
+        assert reference[row][h] < step(row) * PACKETS "reference sum out of range";
+        reference[row][h] := reference[row][h] + step(row);
         entering.expected[h] := reference[row][h];
       end;
     end;
@@ -498,13 +614,16 @@ begin
       else
         cover e0_crc_error "CRC failure";
         cover !e0_crc_error "short packet";
+        cover drain_state != DRAIN_IDLE "restore during a drain";
         restore_state := RESTORE_WAIT;
         restore_context := c;
+        restore_step := 0;
+        restore_remaining := j + 1;
         for k: index_t do
           if k <= j then
             for h: half_t do
               if beat_covers(c, k, h) then
-                reference[beat_row(c, k)][h] := reference[beat_row(c, k)][h] - 1;
+                reference[beat_row(c, k)][h] := reference[beat_row(c, k)][h] - step(beat_row(c, k));
               end;
             end;
           end;
@@ -518,66 +637,152 @@ begin
     end;
   end;
   next_stage[1] := entering;
-  stage := next_stage;
-  history := next_history;
 
-  -- restore: wait for an empty pipeline, then one row per cycle (undo read, bank write)
-  undefine next_restore_write;
-  next_restore_write.valid := false;
-  if restore_before = RESTORE_WAIT & was_empty then
-    restore_state := RESTORE_COPY;
-    restore_logged := logged;
-    restore_step := 0;
-  end;
-  if restore_before != RESTORE_IDLE & restore_state = RESTORE_COPY then
-    if restore_step < (restore_logged + 1) / 2 then
-      row := plan_start[restore_context] + restore_step;
-      next_restore_write.valid := true;
-      next_restore_write.row := row;
-      for h: half_t do
-        next_restore_write.covers[h] := 2 * restore_step + h < restore_logged;
-        if next_restore_write.covers[h] then
-          next_restore_write.data[h] := undo[row][h];
-        end;
+  -- history: a write shifts its half's registers; a sum is kept only while the row compare can still pick it
+  for h: half_t do
+    if stage[6].valid & stage[6].covers[h] then
+      if history_recent[h] then
+        history2[h] := history1[h];
+      else
+        undefine history2[h];
       end;
-      cover !next_restore_write.covers[1] "restore of a half row";
-      restore_step := restore_step + 1;
-    elsif restore_write.valid then
-      restore_state := RESTORE_IDLE;
-      undefine restore_context;
-      undefine restore_logged;
-      undefine restore_step;
-      undefine undo;
-      undefine logged;
+      history1[h] := stage[6].data[h];
+      history_row[h] := stage[6].row;
+      history_recent[h] := true;
+    else
+      if !history_recent[h] then
+        undefine history1[h];
+      end;
+      undefine history2[h];
+      undefine history_row[h];
+      history_recent[h] := false;
     end;
   end;
-  restore_write := next_restore_write;
 
-  -- drain: done at its last clear, then the next one starts
-  if drain_active & drain_row = plan_count[drain_context] & clear_depth = 0 then
-    if context_state[drain_context] != DRAINING then
-      error "drain done for a context that is not draining";
+  stage := next_stage;
+
+  -- restore: wait for an empty pipeline, then read one undo row per edge and write it on the next
+  undefine restore_write;
+  restore_write.valid := false;
+  switch restore_before
+  case RESTORE_WAIT:
+    if was_empty then
+      restore_state := RESTORE_COPY;
     end;
-    context_state[drain_context] := IDLE;
-    drain_active := false;
-    undefine drain_context;
-    undefine drain_wait;
-    undefine drain_row;
+  case RESTORE_COPY:
+    row := plan_start[restore_context] + restore_step;
+    restore_write.valid := true;
+    restore_write.row := row;
+    for h: half_t do
+      restore_write.covers[h] := restore_covers(h);
+      if restore_write.covers[h] then
+        restore_write.data[h] := undo[row][h];
+      end;
+    end;
+    cover !restore_write.covers[1] "restore of a half row";
+    if plan_format[restore_context] = BF16 then
+      if restore_remaining = 1 then
+        restore_state := RESTORE_LAST;
+      end;
+      restore_remaining := restore_remaining - 1;
+    else
+      if restore_remaining <= 2 then
+        restore_state := RESTORE_LAST;
+      end;
+      if restore_remaining = 1 then
+        restore_remaining := 0;
+      else
+        restore_remaining := restore_remaining - 2;
+      end;
+    end;
+    if restore_state = RESTORE_COPY then
+      restore_step := restore_step + 1;
+    end;
+  case RESTORE_LAST:
+    restore_state := RESTORE_IDLE;
+    undefine restore_context;
+    undefine restore_step;
+    undefine restore_remaining;
+    undefine undo;
+  else
   end;
-  if !drain_active & queue_depth > 0 then
-    drain_active := true;
-    drain_context := queue[0];
-    queue_depth := queue_depth - 1;
-    if queue_depth > 0 then
-      queue[0] := queue[1];
+
+  -- drain sequence and transmit slots
+  reserve := 0;
+  if header_issue then
+    reserve := 1;
+  end;
+  if read_grant then
+    reserve := reserve + 1;
+  end;
+  if next_read_grant then
+    reserve := reserve + 1;
+  end;
+  -- tx_tready is held high, so a beat is sent on the edge after it arrives
+  sent := 0;
+  if tx_used > tx_arriving then
+    sent := 1;
+  end;
+  tx_used := tx_used + reserve - sent;
+  tx_arriving := reserve;
+
+  if read_grant then
+    read_beats := read_beats + 1;
+  end;
+  if next_read_grant then
+    read_beats := read_beats + 1;
+  end;
+  if clear_grant then
+    clear_beats := clear_beats + 1;
+  end;
+  if next_clear_grant then
+    clear_beats := clear_beats + 1;
+  end;
+
+  switch drain_state
+  case DRAIN_IDLE:
+    if pop then
+      drain_state := DRAIN_WAITING;
+      drain_context := queue[0];
+      drain_wait := 0;
+      queue_depth := queue_depth - 1;
+      if queue_depth > 0 then
+        queue[0] := queue[1];
+      end;
+      undefine queue[queue_depth];
+      if context_state[drain_context] != QUEUED then
+        error "drain start for a context that is not queued";
+      end;
+      context_state[drain_context] := DRAINING;
     end;
-    undefine queue[queue_depth];
-    if context_state[drain_context] != QUEUED then
-      error "drain start for a context that is not queued";
+  case DRAIN_WAITING:
+    if drain_wait = DRAIN_WAIT - 1 then
+      drain_state := DRAIN_HEADER;
+      undefine drain_wait;
+    else
+      drain_wait := drain_wait + 1;
     end;
-    context_state[drain_context] := DRAINING;
-    drain_wait := DRAIN_WAIT - 1;
-    drain_row := 0;
+  case DRAIN_HEADER:
+    if header_issue then
+      drain_state := DRAIN_ROWS;
+      read_beats := 0;
+      clear_beats := 0;
+    end;
+  case DRAIN_ROWS:
+    if read_beats = packet_length(drain_context) then
+      drain_state := DRAIN_FINISH;
+    end;
+  case DRAIN_FINISH:
+    if done then
+      if context_state[drain_context] != DRAINING then
+        error "drain done for a context that is not draining";
+      end;
+      context_state[drain_context] := IDLE;
+      drain_state := DRAIN_IDLE;
+      undefine drain_context;
+      undefine read_beats;
+      undefine clear_beats;
+    end;
   end;
 
   -- boundary register
@@ -629,35 +834,42 @@ begin
     else
       x_context := packet_context;
       x_index := packet_index;
-    end;
-    if restore_state != RESTORE_IDLE then
-      x_held := true;
-    elsif !x_header then
       x_held := meets(stage[2], x_context, x_index);
     end;
   end;
+  restore_after := restore_state != RESTORE_IDLE;
 
   -- y is the beat that the next edge can take; the first payload beat of a waiting packet stays on the bus.
   -- A header taken on this edge is checked on the bus against the table as this edge leaves it, so a
-  -- context that the last beat leaving e0 completes counts as queued.
+  -- context that the last beat leaving e0 completes counts as queued. The contexts that blocked it are kept,
+  -- and until its first payload beat is taken the packet watches only those.
   y_first := (x_valid & x_header) | (!x_valid & packet_active & packet_index = 0);
+  if accept & x_header then
+    for other: context_t do
+      wait_mask[other] := busy(other) & (other = x_context | overlaps(other, x_context));
+    end;
+  elsif !y_first then
+    undefine wait_mask;
+  end;
   y_blocked := false;
   if y_first then
+    y_blocked := mask_waits();
     if x_valid then
-      y_blocked := must_wait(x_context);
+      assert y_blocked = must_wait(x_context) "wait mask differs from the whole table";
     else
-      y_blocked := must_wait(packet_context);
+      assert y_blocked = must_wait(packet_context) "wait mask differs from the whole table";
     end;
   end;
-  for b: bank_t do
-    assert reads[b] <= 1 & writes[b] <= 1 "two accesses on one bank port";
+  for p: port_t do
+    assert reads[p] <= 1 & writes[p] <= 1 "two accesses on one bank port";
   end;
 
   cover y_blocked & accept & x_header "first payload beat refused by the header check on the bus";
   cover y_blocked & accept & x_header & completing & (completed = x_context | overlaps(completed, x_context))
         "first payload beat refused for a context completed on the header's edge";
   cover y_blocked & !(accept & x_valid & x_header) "first payload beat still refused for a drain";
-  rx_tready := !(x_valid & x_held) & !y_blocked;
+  cover restore_after & !x_valid "rx_tready low during a restore with the boundary register empty";
+  rx_tready := !restore_after & !(x_valid & x_held) & !y_blocked;
 end;
 end;
 
@@ -687,17 +899,20 @@ ruleset range0: range_t; range1: range_t; format0: format_t; format1: format_t d
     undefine e0_last;
     undefine e0_crc_error;
     undefine e0_held;
+    undefine wait_mask;
     packet_active := false;
     undefine packet_context;
     undefine packet_index;
 
     undefine stage;
-    undefine history;
     for i: 1..6 do
       stage[i].valid := false;
     end;
-    for i: 1..2 do
-      history[i].valid := false;
+    undefine history_row;
+    undefine history1;
+    undefine history2;
+    for h: half_t do
+      history_recent[h] := false;
     end;
 
     for r: row_t do
@@ -707,7 +922,6 @@ ruleset range0: range_t; range1: range_t; format0: format_t; format1: format_t d
       end;
     end;
     undefine undo;
-    undefine logged;
 
     for c: context_t do
       context_state[c] := IDLE;
@@ -716,17 +930,18 @@ ruleset range0: range_t; range1: range_t; format0: format_t; format1: format_t d
     undefine queue;
     queue_depth := 0;
 
-    drain_active := false;
+    drain_state := DRAIN_IDLE;
     undefine drain_context;
     undefine drain_wait;
-    undefine drain_row;
-    undefine clears;
-    clear_depth := 0;
+    undefine read_beats;
+    undefine clear_beats;
+    tx_used := 0;
+    tx_arriving := 0;
 
     restore_state := RESTORE_IDLE;
     undefine restore_context;
-    undefine restore_logged;
     undefine restore_step;
+    undefine restore_remaining;
     undefine restore_write;
     restore_write.valid := false;
   end;
@@ -743,9 +958,9 @@ invariant "queue holds exactly the queued contexts"
 
 invariant "one drain at a time"
   forall c: context_t do
-    context_state[c] = DRAINING -> (drain_active & drain_context = c)
+    context_state[c] = DRAINING -> (drain_state != DRAIN_IDLE & drain_context = c)
   end;
 
 liveness "every packet is taken and every drain ends"
   host_packets = PACKETS & !host_in_packet & !e0_valid & pipeline_empty()
-  & restore_state = RESTORE_IDLE & !drain_active & queue_depth = 0 & clear_depth = 0;
+  & restore_state = RESTORE_IDLE & drain_state = DRAIN_IDLE & queue_depth = 0 & tx_used = 0;
