@@ -7,6 +7,7 @@ include flow/flow.mk
 include tests/unit/unit.mk
 include tests/unit/regs/regs.mk
 include scripts/checks.mk
+include scripts/clock.mk
 include scripts/power.mk
 include flow/views.mk
 
