@@ -90,3 +90,21 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 0
      - 5,616.8 cells, 55.4% (sign-off)
+   * - `r09 <r09_studies_on_r08.rst>`_
+     - studies on r08's database (power by unit, clock report, floorplan check, views, model)
+     - a345707 (frozen)
+     - +13.3 (r08)
+     - 0.0
+     - +10.2 (r08)
+     - 0
+     - 0
+     - no new layout
+   * - `r10 <r10_clean_frozen_rtl.rst>`_
+     - clean checkout, stopped in detailed routing
+     - a345707 (frozen)
+     - +12.8 at global route
+     - n/a
+     - +10.7 at global route
+     - 0
+     - not finished
+     - 36,696 placed cells, 4,929.5 um2
