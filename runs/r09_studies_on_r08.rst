@@ -19,7 +19,7 @@ Only the date line differs, so from commit a1fec75 the ECO reads the source stag
 and nothing outside make's stages.
 
 Power by unit (``make power``, commit 07120ac)
----------------------------------------------
+----------------------------------------------
 
 Standard cells at TT with the extracted parasitics, from window SAIF files of the gate-level
 bench on the same netlist. Each cell counts in the unit that scripts/cell_units.tcl gives it
@@ -97,7 +97,7 @@ as its outputs, and the undo macros' write data moves about 31 bits per write. T
 data is now gated (commit 5e2ee9e), the largest item that the RTL can fix.
 
 Clock arrival (``make clock-report``, commit 196c664)
-----------------------------------------------------
+-----------------------------------------------------
 
 The report takes the arrival as the port budgets do, midway between early and late latency, and
 gives sign-off's figures: core_clk mean 436.5 ps and skew 142.3 ps at SS (TT 312.7 and 110.4, FF
@@ -189,7 +189,7 @@ the routed database::
 On the SLVT fault the old count read 13.2% of 311,236 cells and passed.
 
 Hand-off views (``make views``, commit 9937545)
-----------------------------------------------
+-----------------------------------------------
 
 write_timing_model ignored the derates, counted the 10 fF output load twice and gave one
 clock-to-output arc, so its raw SS model was up to 148 ps off the block's own timing. The
@@ -200,7 +200,7 @@ LEF shape within 0.032 um of a host-bus wire. ``make check-views-fault`` fails a
 lef_pins and port_timing_ss on three damaged copies.
 
 Pipeline model (``make model``, commit de7f0d5)
-----------------------------------------------
+-----------------------------------------------
 
 The pipeline model read one drain row per cycle. It now reads, clears and reserves transmit slots
 as the RTL does, and passes with 800,561 states in 200 s for both models. It showed that the
