@@ -203,24 +203,19 @@ module drain (
   end
 
   // beat data
-  logic [511:0] drain_read_data;
   logic [127:0] half_bank [4];
   logic [127:0] rounded [2];
   logic [127:0] header_data;
   logic         next_bank;
 
-  // The macros' read data passes on only in a cycle that pushes beats the drain has read. Receive reads of
-  // the same banks would otherwise toggle the rounding, the beat muxes and the transmit registers' inputs.
-  assign drain_read_data = bank_read_data & {512{push_pending & !push_header}};
-
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar h = 0; h < 2; h++) begin : g_half
-      assign half_bank[2*b+h] = drain_read_data[256*b + 128*h +: 128];
+      assign half_bank[2*b+h] = bank_read_data[256*b + 128*h +: 128];
     end
 
     for (genvar e = 0; e < 8; e++) begin : g_round
       bf16_round u_round (
-        .fp32 (drain_read_data[256*b + 32*e +: 32]),
+        .fp32 (bank_read_data[256*b + 32*e +: 32]),
         .bf16 (rounded[b][16*e +: 16])
       );
     end
