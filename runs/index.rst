@@ -108,3 +108,12 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - not finished
      - 36,696 placed cells, 4,929.5 um2
+   * - `r11 <r11_release_attempt.rst>`_
+     - clean make signoff, failed in ECO round 2 (tool crash), 1,199 markers after round 1
+     - 5e2ee9e (drain gate, reverted)
+     - -33.9 at final, -0.1 after ECO round 1 (flow)
+     - -164.0 at final
+     - n/a
+     - 0
+     - 0 at final, 1,199 after ECO round 1
+     - 42,285 cells, 5,668.7 um2, 55.0% at final
