@@ -63,7 +63,9 @@ foreach inst [$block getInsts] {
 repair_design
 # The setup margin reaches the paths that sign-off's slack puts just above zero, such as tx_tready into the
 # transmit output register (+13.3 ps at SS on r08).
-repair_timing -setup -setup_margin 20 -repair_tns 100
+# Buffer removal is skipped: its slew estimate crashed OpenROAD in the second round of run r11
+# (UnbufferMove, signal 11).
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 
 set changed {}
@@ -87,19 +89,20 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] 1 }
   }
 }
-# Cells that abut a changed one in its row lose their wires too, since a new neighbour can take the access
-# point of a pin whose old wire ends there (DRT-1231). Cells in other rows keep theirs.
+# The wires of cells beside a changed one go too: the router can otherwise find no access to their pins
+# (DRT-1231) on nets that the repair never touched. Run r11 took only the changed cells' same-row neighbours
+# and met two such pins.
 set near {}
 foreach inst $changed {
   set box [$inst getBBox]
-  lappend near [list [expr {[$box xMin] - 300}] [$box yMin] [expr {[$box xMax] + 300}] [$box yMax]]
+  lappend near [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 300}] [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 300}]]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   foreach window $near {
     lassign $window x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMin] != $y0} continue
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] 1 }
@@ -121,34 +124,13 @@ set fillers {}
 foreach flavour {L R SL} {
   lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
 }
-# A pin that still has no access point stops the router. The nets of the pins named in the stage's log lose
-# their wires and the router starts again, at most eight times.
+# A pin without an access point stops the router (DRT-1231), and the stage fails with it. Run r11 restarted
+# the router in the same session after such a stop, and the restart ended with 1,199 markers that no pass
+# could clear, so there is no retry here.
 file delete -force $stage_dir/drc.rpt
-set routed [expr {![dict size $marked]}]
-for {set attempt 0} {!$routed && $attempt < 8} {incr attempt} {
-  if {![catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1} message]} {
-    set routed 1
-    break
-  }
-  if {![string match *DRT-1231* $message]} { error $message }
-  set file [open $stage_dir/[file tail $::env(FLOW_STAGE)].log]
-  set pins [dict keys [dict create {*}[regexp -all -inline {Pin (\S+) does not have access point} [read $file]]]]
-  close $file
-  set retry {}
-  foreach match $pins {
-    regexp {Pin (\S+) does} $match -> pin
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} { error "no instance for the pin $pin named by the router" }
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    if {$net ne "NULL"} { dict set retry [$net getName] 1 }
-  }
-  if {![dict size $retry]} { error "the router named no pin without an access point: $message" }
-  puts "no access point at [llength $pins] pins: routing [join [dict keys $retry]] again"
-  destroy_wires [dict keys $retry]
-  flow_metric access_retry_nets [dict size $retry]
+if {[dict size $marked]} {
+  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 }
-if {!$routed} { error "detailed routing still finds pins without access points after $attempt attempts" }
-flow_metric detailed_route_attempts $attempt
 filler_placement $fillers
 check_placement -verbose
 global_connect
