@@ -120,7 +120,21 @@ buffers (0.463 mW at every load on r08) and the macros' clock pins.
 Changes after this run
 ----------------------
 
-flow/eco.tcl (commit after 720734a) no longer restarts the router in the same session: a pin
-without an access point fails the stage. It takes the wires of every cell within 1 um of a changed
-one again, as r07 and r08 did without a DRT-1231 stop, and its setup repair skips buffer removal.
-It was tried on the final stage of this run (see runs/index.rst).
+flow/eco.tcl (commit 5269050) no longer restarts the router in the same session: a pin without an
+access point fails the stage. It takes the wires of every cell within 1 um of a changed one
+again, as r07 and r08 did, and its setup repair skips buffer removal.
+
+The changed script was tried on this run's final stage (stage ``eco_fix``, 8 threads). The repair
+changed the same 102 cells, the wider selection routed 2,598 nets again, and the third routing
+pass stopped at the same pin after 2,153 s::
+
+    [INFO DRT-0199]   Number of violations = 5504.
+    [INFO DRT-0199]   Number of violations = 1321.
+    [ERROR DRT-1231] Pin u_tx_egress.tx_tdata\[26\]$_DFFE_PP_/SI does not have access point
+
+So the stop does not come from the nets left unrouted around the changed cells. After the repair's
+placement (written for a look, not routed) the flop stands at x 120.258 to 121.608 um, y 52.920,
+four sites from the row-end tap cells at the undo macro's west edge (x 121.824), with an unchanged
+hold buffer four sites to its west; its scan input net (``_01364_``) keeps its old wire. Why the
+router finds no access point there in its third pass has not been found. The stage now fails
+there, as it should, instead of writing a database with markers.

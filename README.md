@@ -33,8 +33,10 @@ finished yet:
 
 flow/eco.tcl now fails on a pin without an access point instead of restarting the router, takes
 the wires near every changed cell again as r07 and r08 did, and skips buffer removal in its setup
-repair. The next step is `make signoff` from a clean checkout of this commit (about 4.5 hours on
-8 threads). runs/r11_release_attempt.rst gives the details.
+repair. Tried on r11's final stage, it stopped at the same scan input
+(`u_tx_egress.tx_tdata[26]`, pin SI) in its third routing pass, so the cause lies in that pin's
+surroundings after the repair and is still open. A clean-checkout `make signoff` of this commit
+is expected to stop there too. runs/r11_release_attempt.rst gives the details.
 
 ## RTL freeze and outline
 
