@@ -36,7 +36,7 @@ the wires near every changed cell again as r07 and r08 did, and skips buffer rem
 repair. Tried on r11's final stage, it stopped at the same scan input
 (`u_tx_egress.tx_tdata[26]`, pin SI) in its third routing pass, so the cause lies in that pin's
 surroundings after the repair and is still open. A clean-checkout `make signoff` of this commit
-is expected to stop there too. runs/r11_release_attempt.rst gives the details.
+(the frozen RTL, placed as in r10) can stop at such a pin too. runs/r11_release_attempt.rst gives the details.
 
 ## RTL freeze and outline
 
@@ -51,8 +51,8 @@ written in its commit. The one such change so far, a gate on the drain's read da
 
 The figures come from run r08, the second ECO round on the routed database of run r06 (RTL of
 commit a345707), and from a whole `signoff run` on that database, which ended **SIGNOFF PASS**
-(28 checks passed, none open; again with `--release` and the outline goal on this session's
-lock copy: 29 passed). They describe that database, not one that this commit's flow has built.
+(28 checks passed, none open; again with `--release` and the outline goal of the current locked
+limits: 29 passed). They describe that database, not one that this commit's flow has built.
 runs/index.rst lists every run.
 
 | Target | Specification | Measured | Run |
