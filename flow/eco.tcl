@@ -1,5 +1,5 @@
 # ECO round on the routed block: timing repair on the source stage's extracted parasitics, the router's last
-# markers, then incremental routing of what changed
+# markers, then incremental global routing of what changed. Detailed routing is flow/eco_route.tcl.
 source flow/common.tcl
 set source_stage [expr {[info exists ::env(FLOW_ECO_SOURCE)] ? $::env(FLOW_ECO_SOURCE) : "final"}]
 read_stage $source_stage
@@ -61,12 +61,17 @@ foreach inst [$block getInsts] {
 }
 
 repair_design
-# The setup margin reaches the paths that sign-off's slack puts just above zero, such as tx_tready into the
-# transmit output register (+13.3 ps at SS on r08).
+# The first round's setup margin reaches the paths that sign-off's slack puts just above zero, such as
+# tx_tready into the transmit output register (+13.3 ps at SS on r08). The second round mends only what the
+# first round's routing left below its smaller margins, so that a round with nothing to mend routes nothing.
 # Buffer removal is skipped: its slew estimate crashed OpenROAD in the second round of run r11
 # (UnbufferMove, signal 11).
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 10
+set setup_margin [expr {$source_stage eq "final" ? 20 : 5}]
+set hold_margin [expr {$source_stage eq "final" ? 10 : 5}]
+flow_metric setup_margin_ps $setup_margin
+flow_metric hold_margin_ps $hold_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -120,38 +125,10 @@ destroy_wires [dict keys $marked]
 flow_metric rerouted_nets [dict size $marked]
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
-set fillers {}
-foreach flavour {L R SL} {
-  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
-}
-# A pin without an access point stops the router (DRT-1231), and the stage fails with it. Run r11 restarted
-# the router in the same session after such a stop, and the restart ended with 1,199 markers that no pass
-# could clear, so there is no retry here.
-file delete -force $stage_dir/drc.rpt
-if {[dict size $marked]} {
-  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-set drc_count 0
-if {[file exists $stage_dir/drc.rpt]} {
-  set file [open $stage_dir/drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
-flow_metric detailed_route_violations $drc_count
-flow_metric antenna_violations [check_antennas -report_file $stage_dir/antenna.txt]
-
-# The database, the DEF and the netlist go out ahead of extraction, which drops the router's patches
-write_stage
-write_def $stage_dir/$::env(FLOW_STAGE).def
-write_verilog $stage_dir/$::env(FLOW_STAGE).v
-
-# Parasitics of the patched block for the flow's own timing report, after the database is written
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner [concat $::env(CORNERS) typical] {
-  write_spef $stage_dir/$corner.spef
-}
+# Detailed routing, fill and the round's outputs follow in flow/eco_route.tcl, in sessions of their own that
+# start from this database: a pin without an access point (DRT-1231) stops the router, and a new session is
+# the only clean restart (run r11 restarted the router in the same session and ended with 1,199 markers).
+write_db $stage_dir/global_route.odb
+set file [open $stage_dir/rerouted_nets.txt w]
+puts $file [join [lsort [dict keys $marked]] \n]
+close $file

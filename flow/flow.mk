@@ -209,14 +209,18 @@ $(FLOW_BUILD)/eco/timing_%/metrics.txt: $(FLOW_BUILD)/eco/eco.odb $(FLOW_TIMING_
 	FLOW_MODE=$* FLOW_TIMING_DB=eco FLOW_SPEF=$(FLOW_BUILD)/eco $(FLOW_STAGE) eco/timing_$* flow/stage_timing.tcl > /dev/null
 	grep -E 'wns|tns|failing|over' $@
 
-$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/final/final.odb flow/eco.tcl flow/common.tcl constraints/func.sdc
+FLOW_ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/run_stage.sh flow/common.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/final/final.odb $(FLOW_ECO_SCRIPTS)
 	$(FLOW_STAGE) eco flow/eco.tcl
+	flow/eco_route.sh $(FLOW_THREADS) eco
 
 # A second round from the first round's database, for what the first round's own routing left
 eco2: $(FLOW_BUILD)/eco2/eco2.gds $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/eco2/timing_$(mode)/metrics.txt)
 
-$(FLOW_BUILD)/eco2/eco2.odb: $(FLOW_BUILD)/eco/eco.odb flow/eco.tcl flow/common.tcl constraints/func.sdc
+$(FLOW_BUILD)/eco2/eco2.odb: $(FLOW_BUILD)/eco/eco.odb $(FLOW_ECO_SCRIPTS)
 	FLOW_ECO_SOURCE=eco $(FLOW_STAGE) eco2 flow/eco.tcl
+	flow/eco_route.sh $(FLOW_THREADS) eco2
 
 $(FLOW_BUILD)/eco2/eco2.gds: $(FLOW_BUILD)/eco2/eco2.odb flow/stream_gds.py flow/layout_picture.py
 	GDS_ALLOW_EMPTY='fake.*' $(PYTHON_EXE) flow/stream_gds.py inr_slice $(FLOW_BUILD)/eco2/eco2.def $@.part \
