@@ -60,6 +60,64 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
+# Clock sinks over the slew limit
+# A register that placement left far from its leaf buffer gets a slow clock edge at the end of the long leaf
+# wire: on run r12's final stage one flop stood 22 um from its leaf buffer and 3.5 um from a sibling leaf's,
+# with 82.3 ps at SS against the 60 ps limit. Such a sink moves to the sibling leaf, fed from the same parent
+# net, whose buffer stands nearest it, which keeps its place in the balanced tree. Both nets are routed again.
+set sink_slew_limit 55.0
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc distance {iterm x y} {
+  set box [[$iterm getInst] getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+set moved_sinks 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver [leaf_driver $net]
+  if {$driver eq "NULL"} continue
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {$parent eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins $name]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $sink_slew_limit} continue
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best $net
+    set best_distance [distance $driver $x $y]
+    foreach sibling_pin [$parent getITerms] {
+      if {![$sibling_pin isInputSignal]} continue
+      set output [[$sibling_pin getInst] findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set sibling [$output getNet]
+      if {![string match clknet_* [$sibling getName]]} continue
+      set sibling_distance [distance $output $x $y]
+      if {$sibling_distance < $best_distance - 5000} {
+        set best $sibling
+        set best_distance $sibling_distance
+      }
+    }
+    puts [format "clock sink %s: %.1f ps on %s, %s" $name $slew [$net getName] \
+      [expr {$best eq $net ? "no nearer sibling leaf" : "moves to [$best getName]"}]]
+    if {$best eq $net} continue
+    $iterm disconnect
+    $iterm connect $best
+    dict set marked [$net getName] 1
+    dict set marked [$best getName] 1
+    incr moved_sinks
+  }
+}
+flow_metric clock_sinks_moved $moved_sinks
+
 repair_design
 # The first round's setup margin reaches the paths that sign-off's slack puts just above zero, such as
 # tx_tready into the transmit output register (+13.3 ps at SS on r08). The second round mends only what the
