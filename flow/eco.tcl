@@ -173,6 +173,22 @@ foreach inst [$block getInsts] {
     break
   }
 }
+# Nets on scan inputs lose their wires too whenever the round routes anything. The router stopped at a scan input
+# without an access point (DRT-1231) on a net that had kept its wire: on run r11 at two flops, and on run r12 at
+# one flop in each of two attempts, each time a different one. After its wire was taken up, a net on such a pin
+# routed again (r11's final stage, second attempt).
+if {[dict size $marked]} {
+  set scan_nets 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    if {$net ne "NULL" && ![dict exists $marked [$net getName]]} {
+      dict set marked [$net getName] 1
+      incr scan_nets
+    }
+  }
+  flow_metric scan_input_nets_added $scan_nets
+}
 proc destroy_wires {names} {
   foreach name $names {
     set wire [[[ord::get_db_block] findNet $name] getWire]
