@@ -19,14 +19,17 @@ help:
 	@echo "make place      flow through detailed placement"
 	@echo "make signoff    every stage from a clean checkout to GDS, the sign-off run and the own checks"
 
-# Every stage from a clean checkout to GDS, both ECO rounds, then the whole sign-off run and the project's own
-# checks. Every part runs, and the target fails at the end if any of them failed.
-SIGNOFF_FLAGS ?= --release --record
+# Every stage from a clean checkout to GDS, both ECO rounds, then the whole sign-off run with the release bars,
+# a second whole run that writes runs/signoff.csv (the tool writes the record only in a run without them), and
+# the project's own checks. Every part runs, and the target fails at the end if any of them failed.
+SIGNOFF_FLAGS ?= --release
 .PHONY: signoff
 signoff: final
 	@failed=""; \
 	$(MAKE) --no-print-directory eco2 || failed="$$failed eco"; \
 	signoff run signoff/inr_slice.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	cp build/signoff/inr_slice/report.json build/signoff_release_report.json 2>/dev/null; \
+	signoff run signoff/inr_slice.toml --record || failed="$$failed signoff_record"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-clock-slew || failed="$$failed check-clock-slew"; \
 	FLOW_CHECK_DB=build/flow/eco2/eco2.odb flow/run_stage.sh 8 check_floorplan_eco2 scripts/check_floorplan.tcl \
