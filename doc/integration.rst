@@ -11,8 +11,9 @@ its east edge. Software reaches its registers through a request and acknowledge 
 flat ASAP7 block at 850 MHz with ten SRAM macros, and it routes on M1 to M7 only, leaving one M7
 track in three and all of M8 and M9 to the parent.
 
-The layout handed off is the routed database of run r08 (build/flow/eco2/eco2.odb, with eco2.def,
-eco2.gds and the extracted SPEF of each corner), which ended with SIGNOFF PASS. Every table below
+The layout handed off is release 1.0, the routed database of run r12 that ``make signoff`` builds
+(build/flow/eco2/eco2.odb, with eco2.def, eco2.gds and the extracted SPEF of each corner), which
+ended with SIGNOFF PASS under the release bars. Every table below
 that holds a measured figure names its run, so that a later run replaces whole tables. What is
 seen at the ports and registers is specified in the inr_slice interface specification, and the
 derivation of the outline, pins, grid and budgets is in the inr_slice plan.
@@ -26,7 +27,7 @@ M7 a pitch of 0.064 um in the vertical direction. A group of three tracks is the
 wide, and the die width is a whole number of groups and of placement sites (0.054 um). The least
 common multiple of the two is 1.728 um, and the die width is 105 times that.
 
-.. list-table:: Outline and M7 tracks (run r08, eco2.def)
+.. list-table:: Outline and M7 tracks (run r12, eco2.def)
    :header-rows: 1
    :widths: 40 60
 
@@ -45,7 +46,7 @@ common multiple of the two is 1.728 um, and the die width is 105 times that.
    * - M7 shapes of the block on host-bus tracks
      - 0 (floorplan check on eco2.odb, item host_bus_clear)
    * - signal wire on M7, M8, M9
-     - 2,574 um, 0, 0 (sign-off routing)
+     - 1,727 um, 0, 0 (sign-off routing)
    * - block wires above M7
      - 0 (sign-off routing, items top_layer and top_supply_layer)
 
@@ -60,7 +61,7 @@ The placement rules that follow are these.
 * Each slice is placed in N, or in FS, which mirrors only in y. Mirroring in x (FN or S) puts the
   block's M7 tracks 0.032 um, half a pitch, off the parent's grid.
 * The stream pins are on the west and east edges (see `Pins`_), so slices that touch edge to edge
-  leave the inner slices' ``rx_`` and ``tx_`` pins unreachable. On r08, 21 of the west M4 pins lie
+  leave the inner slices' ``rx_`` and ``tx_`` pins unreachable. On r12, 21 of the west M4 pins lie
   on the same track as an east M4 pin and would touch. The parent therefore needs a channel
   between slices for the stream wires, and a channel that is a multiple of 1.728 um wide keeps the
   first rule.
@@ -74,11 +75,11 @@ them, because the block's own M7 wires and supply pins sit on the neighbouring t
 Pins
 ====
 
-Pins are read from eco2.def of run r08. Positions are pin centres along the edge, from the die's
+Pins are read from eco2.def of run r12. Positions are pin centres along the edge, from the die's
 south-west corner. M4 pins are 0.084 um deep and 0.024 um wide, and M5 pins 0.024 um wide and
 0.084 um deep. No pin is on the north edge, and no signal pin is on M7.
 
-.. list-table:: Signal pins by side (run r08, eco2.def)
+.. list-table:: Signal pins by side (run r12, eco2.def)
    :header-rows: 1
    :widths: 10 8 24 8 10 40
 
@@ -175,13 +176,13 @@ pin, and the macros' clock pins are on the tree of ``core_clk``.
 
 The insertion delay below is the clock arrival at each register's clock pin, taken midway between
 its early and late latency, which is how the SDCs' mean-arrival helper takes it. The mean is the
-reference of every port budget (see `Port budgets`_). It was measured on run r08 in one OpenSTA
+reference of every port budget (see `Port budgets`_). It was measured on run r12 in one OpenSTA
 session per corner, reading eco2.odb, the corner's SPEF from build/flow/eco2 and
-constraints/func.sdc. The means equal the clock arrivals in sign-off's report of r08. The last
+constraints/func.sdc. The means equal the clock arrivals in sign-off's report of r12. The last
 column is the earliest and latest latency that ``report_clock_latency`` gives in the same
 sessions, with the 5% OCV derate applied.
 
-.. list-table:: Clock insertion delay and skew (run r08, ps)
+.. list-table:: Clock insertion delay and skew (run r12, ps)
    :header-rows: 1
    :widths: 12 8 12 20 10 18 20
 
@@ -194,51 +195,51 @@ sessions, with the 5% OCV derate applied.
      - With OCV, early to late
    * - ``core_clk``
      - SS
-     - 436.5
-     - 384.2 to 526.5
-     - 142.3
-     - 433.3 to 470.9
-     - 354.2 to 561.9
+     - 442.5
+     - 388.9 to 530.1
+     - 141.3
+     - 434.1 to 468.9
+     - 358.7 to 565.8
    * - ``core_clk``
      - TT
-     - 312.7
-     - 270.9 to 381.3
-     - 110.4
-     - 321.1 to 346.9
-     - 250.3 to 406.3
+     - 317.5
+     - 274.8 to 385.3
+     - 110.5
+     - 320.9 to 349.9
+     - 253.9 to 410.8
    * - ``core_clk``
      - FF
-     - 244.0
-     - 208.2 to 300.5
-     - 92.4
-     - 256.1 to 279.7
-     - 192.8 to 319.9
+     - 247.9
+     - 211.4 to 304.8
+     - 93.4
+     - 257.5 to 282.0
+     - 195.8 to 324.5
    * - ``cfg_clk``
      - SS
-     - 173.1
-     - 163.6 to 175.2
+     - 172.9
+     - 163.3 to 174.8
      - 11.6
      -
-     - 153.1 to 188.8
+     - 152.7 to 188.4
    * - ``cfg_clk``
      - TT
-     - 122.1
-     - 116.4 to 123.6
-     - 7.3
+     - 122.0
+     - 116.1 to 123.4
+     - 7.2
      -
-     - 109.1 to 132.9
+     - 108.8 to 132.6
    * - ``cfg_clk``
      - FF
-     - 94.2
-     - 90.3 to 95.5
+     - 94.1
+     - 90.2 to 95.2
      - 5.1
      -
-     - 84.8 to 102.4
+     - 84.6 to 102.1
 
 The registers on port paths are held close to the mean, within 5% of the period, so that the
 parent sees one arrival for all of them.
 
-.. list-table:: Sinks and port registers (run r08, sign-off clocks)
+.. list-table:: Sinks and port registers (run r12, sign-off clocks)
    :header-rows: 1
    :widths: 12 14 14 14 30 16
 
@@ -252,13 +253,13 @@ parent sees one arrival for all of them.
      - 4,701
      - 18
      - 322
-     - 57.4 / 47.2 / 41.9 ps (``u_rx_ingress.drain_wait``)
+     - 37.7 / 33.1 / 30.2 ps (``u_tx_egress.tx_tdata[125]``, before the mean)
      - 58.8 ps
    * - ``cfg_clk``
      - 57
      -
      - 53
-     - 9.4 / 5.7 / 3.8 ps (``u_reg_bridge.bridge_req``)
+     - 9.5 / 5.8 / 3.8 ps (``u_reg_bridge.bridge_req``)
      - 250 ps
 
 Port budgets
@@ -267,7 +268,7 @@ Port budgets
 Every data port is registered at the boundary. The budgets are the specification's and are counted
 from the mean clock arrival at the slice's registers, not from the clock pin. An input delay of 470
 ps on ``rx_tdata`` thus means that the data must be at the pin at most 470 ps after the ``core_clk``
-edge reaches the slice's registers on average, which at SS on r08 is 436.5 + 470 = 906.5 ps after
+edge reaches the slice's registers on average, which at SS on r12 is 442.5 + 470 = 912.5 ps after
 the edge at the ``core_clk`` pin. A parent register that drives or samples a slice port should
 therefore be clocked at the slice's mean arrival. A parent register clocked later than that loses
 setup margin on a path into the slice and hold margin on a path out of it, and one clocked earlier
@@ -342,7 +343,7 @@ The slack that the slice leaves at each port group shows how far the parent may 
 It was measured in the same sessions as the clock table, setup at SS and hold at FF, which are the
 smallest of the three corners for each group.
 
-.. list-table:: Slack left at the ports (run r08, ps)
+.. list-table:: Slack left at the ports (run r12, ps)
    :header-rows: 1
    :widths: 22 12 12 54
 
@@ -351,36 +352,37 @@ smallest of the three corners for each group.
      - Hold, FF
      - Worst setup path at SS
    * - ``rx_`` inputs
-     - +14.4
-     - +16.3
-     - ``rx_tdata[30]`` through the header check into ``u_rx_ingress.e0_ok``
+     - +19.9
+     - +17.6
+     - ``rx_tdata[13]`` through the header check into ``u_rx_ingress.rx_tready``, the block's
+       worst setup path
    * - ``rx_tready``
-     - +320.2
-     - +165.3
+     - +345.2
+     - +149.6
      - from the ``u_rx_ingress.rx_tready`` flop
    * - ``tx_tready``
-     - +13.3
-     - +53.7
-     - into ``u_tx_egress.tx_tdata[103]``, the block's worst setup path
+     - +27.5
+     - +58.8
+     - into ``u_tx_egress.tx_tdata[12]``
    * - ``tx_`` outputs
-     - +173.7
-     - +80.0
+     - +199.6
+     - +83.9
      - from the ``u_tx_egress.tx_tdata`` flops
    * - ``reg_`` inputs
-     - +2,450.9
-     - +30.1
+     - +2,450.8
+     - +30.0
      - ``reg_req`` into the bridge's request gate
    * - ``reg_`` outputs
-     - +2,434.5
+     - +2,435.9
      - +83.1
      - from the ``u_reg_bridge.reg_rdata`` flops
    * - ``scan_in``
-     - +321.2
-     - +21.7
+     - +334.7
+     - +26.3
      - into a scan flop of lane pair 2
    * - ``scan_out``
-     - +105.5
-     - +88.5
+     - +121.5
+     - +81.6
      - from ``u_reg_file.core_rdata[3]`` to ``scan_out[0]``
 
 The receive inputs and ``tx_tready`` have almost nothing to spare at SS, so the parent must meet
@@ -450,7 +452,7 @@ Scan is full. Every flop is a scan flop, and the chains are stitched by location
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, chains 0 to 7 on ``core_clk`` and chain 8 on
 ``cfg_clk``. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains (run r08, make scan-shift on eco2.odb)
+.. list-table:: Scan chains (run r12, make scan-shift on eco2.odb)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -467,10 +469,10 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, chains 0 to 7 on ``core_clk
      - ``cfg_clk``
      - 57
 
-The scan-shift simulation on r08 passed on all nine chains and found all 4,758 scan flops in them.
+The scan-shift simulation on r12 passed on all nine chains and found all 4,758 scan flops in them.
 A full load or unload takes 588 shift cycles, or 5.88 us at 100 MHz.
 
-.. list-table:: Shift mode timing (run r08, sign-off slack)
+.. list-table:: Shift mode timing (run r12, sign-off slack)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -478,14 +480,14 @@ A full load or unload takes 588 shift cycles, or 5.88 us at 100 MHz.
      - Slack
      - Worst path
    * - setup at SS
-     - +1,027.9 ps
+     - +1,032.3 ps
      - the bridge path from ``u_reg_file.core_ack`` to the acknowledge synchronizer
    * - output setup at SS
-     - +7,519.5 ps
+     - +7,535.5 ps
      - ``u_reg_file.core_rdata[3]`` to ``scan_out[0]``
    * - hold at FF
-     - +10.2 ps
-     - into an undo macro, as in the functional mode
+     - +9.4 ps
+     - into an accumulation-buffer macro's write data, as in the functional mode
 
 Power
 =====
@@ -494,7 +496,7 @@ The supply pins are the block's M7 straps. They are single-track wires, because 
 would reach a host-bus track, and they run over the core from y = 2.151 um to 112.329 um. The parent
 feeds them from M8, which crosses the slice freely.
 
-.. list-table:: Supply pins (run r08, eco2.def)
+.. list-table:: Supply pins (run r12, eco2.def)
    :header-rows: 1
    :widths: 10 10 14 20 46
 
@@ -536,7 +538,7 @@ Static IR drop is limited to 2% per rail, and the drops of the slice and of the 
 measured the slice's drop at its workload power, with each net held ideal at its 33 M7 pins, so
 the parent's grid may drop what remains between its supply and those pins.
 
-.. list-table:: Static IR drop (run r08, sign-off ir, TT, 0.70 V)
+.. list-table:: Static IR drop (run r12, sign-off ir, TT, 0.70 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -545,15 +547,15 @@ the parent's grid may drop what remains between its supply and those pins.
      - VSS
    * - drop in the slice
      - 7.11 mV (1.02%)
-     - 7.33 mV (1.05%)
+     - 7.36 mV (1.05%)
    * - worst place
      - clkbuf_macro_5 at (104.328, 109.890) um
      - clkbuf_macro_6 at (66.258, 33.480) um
    * - left to the parent, of 2% (14.0 mV)
      - 6.89 mV (0.98%)
-     - 6.67 mV (0.95%)
+     - 6.64 mV (0.95%)
 
-.. list-table:: Power of one slice at TT (run r08)
+.. list-table:: Power of one slice at TT (run r12)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -567,14 +569,14 @@ the parent's grid may drop what remains between its supply and those pins.
      - 56.3 mW
      - sign-off power
    * - standard cells at full load
-     - 16.725 mW
-     - make power-share
+     - 16.733 mW
+     - make power
    * - standard cells at partial load
-     - 7.445 mW
-     - make power-share
+     - 7.447 mW
+     - make power
    * - standard cells in idle
-     - 0.980 mW
-     - make power-share
+     - 0.972 mW
+     - make power
 
 Figures on typical-only macro models
 ====================================
@@ -583,7 +585,7 @@ The ten macros have a typical Liberty view only, and sign-off derates them by 10
 depends on them is an estimate.
 
 * Timing of the paths into and out of the macros, at each corner. The worst hold path at FF ends
-  at an undo macro's write-data pin. The worst setup path and the port paths touch no macro, and
+  at an accumulation-buffer macro's write-data pin. The worst setup path and the port paths touch no macro, and
   neither do the clock arrivals above.
 * The macro power, and so the workload power of the whole block.
 * The static IR drop, which rests on that power and on the specification's 1.4 mW per two-port and
@@ -594,7 +596,7 @@ The idle and partial-load shares and the standard-cell power figures do not incl
 Known limits
 ============
 
-.. list-table:: Smallest margins (run r08)
+.. list-table:: Smallest margins (run r12)
    :header-rows: 1
    :widths: 34 20 16 30
 
@@ -602,39 +604,39 @@ Known limits
      - Measured
      - Limit
      - Source
-   * - port registers about the mean arrival, ``core_clk`` at SS
-     - 57.4 ps (``u_rx_ingress.drain_wait``)
-     - 58.8 ps
-     - sign-off clocks
    * - partial-load power of full load
      - 44.5%
      - 45%
-     - make power-share
-   * - setup at SS, ``tx_tready`` into ``u_tx_egress.tx_tdata[103]``
-     - +13.3 ps
+     - make power
+   * - hold at FF, into an accumulation-buffer macro (estimate)
+     - +9.4 ps
      - 0 ps
      - sign-off slack
-   * - setup at SS, ``rx_tdata[30]`` into ``u_rx_ingress.e0_ok``
-     - +14.4 ps
+   * - setup at SS, ``rx_tdata[13]`` into ``u_rx_ingress.rx_tready``
+     - +19.9 ps
+     - 0 ps
+     - sign-off slack
+   * - setup at SS, ``tx_tready`` into ``u_tx_egress.tx_tdata[12]``
+     - +27.5 ps
      - 0 ps
      - OpenSTA on eco2.odb
-   * - hold at FF, into an undo macro (estimate)
-     - +10.2 ps
-     - 0 ps
-     - sign-off slack
+   * - port registers about the mean arrival, ``core_clk`` at SS
+     - 37.7 ps (``u_tx_egress.tx_tdata[125]``)
+     - 58.8 ps
+     - sign-off clocks
 
-The port skew comes from the registers behind the header check into ``rx_tready``, which the clock
-tree clocks late on purpose for the header check. A change of the parent's
-clock arrival at the slice does not move it, but a new run of the block can.
+The header-check registers into ``rx_tready`` sit 30.2 ps after the mean at SS, late on purpose
+for the header check, and the transmit output registers up to 37.7 ps before it. A change of the
+parent's clock arrival at the slice does not move them, but a new run of the block can.
 
 Three control mutants survive sign-off's mutant check. Each only adds macro reads that no port
 shows: the bank select and the half select of a received beat's read stuck at 1, and
 ``window_armed`` stuck at 1. The testbench cannot count macro reads, so such a fault would show as
 extra macro power, not as a wrong result at a port.
 
-The flow was rebuilt by ``make signoff`` from a clean checkout through the first ECO round, with
-the same figures. The second ECO round, which gave r08, was started by its stage command and has
-not run from a clean checkout. The RTL builds only LANES = 8.
+``make signoff`` built r12 from a clean checkout through both ECO rounds and sign-off, though it
+was started three times in the same clone after fixes to the flow (see run r12's record). The RTL
+builds only LANES = 8.
 
 Two limits belong to the hand-off rather than to a run. Slices cannot touch edge to edge, because
 their stream pins face each other (see `Outline and layers`_), and the SDCs read only where the

@@ -371,7 +371,7 @@ Power at three loads
 measured window of three bench workloads, and splits them by unit. The macros' figures come from
 their typical-only Liberty and are estimates.
 
-.. list-table:: Standard-cell power on the database of run r08 (measured in run r09)
+.. list-table:: Standard-cell power on the signed-off database of run r12
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -381,25 +381,25 @@ their typical-only Liberty and are estimates.
      - Further seeds
      - Macros (estimate)
    * - full, BF16 on every cycle
-     - 16.726 mW
+     - 16.733 mW
      - 100%
      -
      - 42.620 mW
    * - partial, FP32 on half the cycles
-     - 7.445 mW
+     - 7.447 mW
      - 44.5%
-     - 44.6%, 44.5%
+     - 44.5%, 44.5%
      - 42.539 mW
    * - idle, clocks running
-     - 0.980 mW
-     - 5.9%
-     - 5.9%, 5.9%
+     - 0.972 mW
+     - 5.8%
+     - 5.8%, 5.8%
      - 42.462 mW
 
 The lanes scale with their beats (34% of full load at partial, where each half-row gets a beat
 every fourth cycle), and the clock gates follow them. What stays at every load is the clock
-distribution above the gates, about 0.83 mW, of which the tree builder's delay buffers take
-0.463 mW, and the macros' clock pins, which no gate stops. These set the partial share, so they
+distribution above the gates, about 0.83 mW on r08's database (run r09), of which the tree
+builder's delay buffers take 0.463 mW, and the macros' clock pins, which no gate stops. These set the partial share, so they
 are where it comes down. A gate on the drain's read data cut full load by 0.17 mW and left
 partial load as it was, which raised the share to 45.1% (run r11), and it was taken out.
 

@@ -117,3 +117,12 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 0 at final, 1,199 after ECO round 1
      - 42,285 cells, 5,668.7 um2, 55.0% at final
+   * - `r12 <r12_clean_signoff.rst>`_
+     - clean make signoff, SIGNOFF PASS with the release bars (release 1.0)
+     - a345707 (frozen)
+     - +7.5 at final, +19.9 signed off
+     - 0.0
+     - +2.9 at final, +9.4 signed off
+     - 0
+     - 0
+     - 41,988 cells, 5,632.3 um2, 55.5%

@@ -10,33 +10,29 @@ ports and registers, doc/plan.rst the design with its floorplan and clocking,
 doc/design_review.rst the review table and doc/integration.rst the notes for the engineer who
 places the block.
 
-![Cells by unit, macros named, after the second ECO round of run r08](runs/img/r08_units_small.png)
+![Cells by unit, macros named, on the signed-off database of run r12](runs/img/r12_units_small.png)
 
-The routed layout of the same database is [runs/img/r08_eco2_small.png](runs/img/r08_eco2_small.png).
+The routed layout of the same database is [runs/img/r12_eco2_small.png](runs/img/r12_eco2_small.png).
 
-## Status
+## Release 1.0
 
-**The block at this commit is not signed off, and release 1.0 has not been made.** The last
-SIGNOFF PASS is run r08 (RTL a345707, database of commit fa5f3c0's flow), whose second ECO round
-was started by its stage command and read parasitics that an earlier sign-off run had left in
-build/, so `make` does not rebuild it. The flow has since been changed so that every stage reads
-only committed files and make's own stages, with both ECO rounds inside `make signoff`, no
-skew buffers on the header-check registers and no port-skew trim. No clean-checkout run of it has
-finished yet:
+**Release 1.0 is signed off: SIGNOFF PASS.** It is the commit tagged `v1.0`. Its RTL, constraints,
+flow scripts and sign-off configuration are those of commit 465df12; the release commit adds only
+run records and documents. Run r12 (runs/r12_clean_signoff.rst) built it with `make signoff` in
+a fresh clone with an empty build folder: synthesis through both ECO rounds, then
+`signoff run --release` (SIGNOFF PASS, 28 checks passed, none open), a second whole run with
+`--record`, which wrote runs/signoff.csv (SIGNOFF PASS), and the project's own checks (power
+shares, gated and SLVT shares, scan shift, four-state reset, CRC buffer, clock slew at every tree
+pin and the whole floorplan check), which all passed. The lock check had nothing to compare in the
+clone, which has no locked limits beside it; `signoff run --only lock` in the working checkout
+passed. `make views`, `make check-views` and `make power` then built and checked the hand-off
+views and the power reports from the same database.
 
-- r10 (frozen RTL) repeated r06 to the tree stage and was stopped in detailed routing to give
-  r11 the machine.
-- r11 (frozen RTL with a drain change, since reverted) failed. Its first ECO round met two pins
-  without an access point, restarted the router in the same session and ended with 1,199 router
-  markers, and its second round crashed in OpenROAD's setup repair. Its partial-load share was
-  45.1% with the drain change.
-
-flow/eco.tcl now fails on a pin without an access point instead of restarting the router, takes
-the wires near every changed cell again as r07 and r08 did, and skips buffer removal in its setup
-repair. Tried on r11's final stage, it stopped at the same scan input
-(`u_tx_egress.tx_tdata[26]`, pin SI) in its third routing pass, so the cause lies in that pin's
-surroundings after the repair and is still open. A clean-checkout `make signoff` of this commit
-(the frozen RTL, placed as in r10) can stop at such a pin too. runs/r11_release_attempt.rst gives the details.
+The clone started at commit 4505365. The run met three faults of the flow (a clock sink over the
+slew limit at the final stage, the ECO router stopping at scan inputs without an access point,
+and the sign-off step asking for `--release` and `--record` in one run); each was fixed in a
+commit and pulled into the clone before the stage that reads it, and no stage ran on inputs other
+than 465df12's. r12 gives the details. signoff/pending is empty.
 
 ## RTL freeze and outline
 
@@ -49,40 +45,38 @@ written in its commit. The one such change so far, a gate on the drain's read da
 
 ## Targets and results
 
-The figures come from run r08, the second ECO round on the routed database of run r06 (RTL of
-commit a345707), and from a whole `signoff run` on that database, which ended **SIGNOFF PASS**
-(28 checks passed, none open; again with `--release` and the outline goal of the current locked
-limits: 29 passed). They describe that database, not one that this commit's flow has built.
-runs/index.rst lists every run.
+Every figure comes from run r12: the sign-off run with the release bars on the second ECO round's
+database ("signoff", with the check group), the project's own checks inside `make signoff`
+("make"), and the stages of the same run. runs/index.rst lists every run.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (r12) | Source |
 |---|---|---|---|
-| Receive throughput (bench_rx_gbps) | at least 108.8 Gb/s | 108.91 Gb/s | test=workload |
-| Setup at SS, func | slack at least 0 | +13.3 ps (TT +149.4, FF +218.2) | signoff slack, r08 |
-| Hold at FF and SS, func and shift | slack at least 0 | FF +10.2 ps, TT +16.0 ps, SS +22.0 ps | signoff slack, r08 |
-| Setup at SS, shift | slack at least 0 | +1,027.9 ps | signoff slack, r08 |
-| Placed setup at SS before the tree | within about 5% of 1.176 ns (-59 ps) | -1.9 ps | r06 |
-| Clock-pin slew at TT | at most 60 ps | 35.6 ps | signoff clocks, r08 |
-| Clock slew at every tree pin, each corner and mode | sinks at most 60 ps at TT and SS, Liberty limits elsewhere | worst sink 50.7 ps (SS), 36.2 ps (TT), 33.2 ps (FF); no tree pin over its limit | make check-clock-slew, r08 |
-| Port registers about the mean arrival | 5% of the period (58.8 ps) | 57.4 ps at SS (`drain_wait`) | signoff clocks, r08 |
-| Static IR drop | at most 2% per rail | VDD 1.02%, VSS 1.05% | signoff ir, r08 |
-| DRC, LVS | no marker, every pin on its net | 0 violations, pass (0 opens, 0 shorts) | signoff decks, r08 |
-| Routing, antennas | no violation | 0 router violations, 0 antenna violations | signoff routing, r08 |
-| Slew, capacitance, port buffers | within Liberty limits, a buffer at every port | pass | signoff electrical, r08 |
-| Gate-level bench, equivalence, RTL match, crossings | pass | pass | signoff gatesim, logic, r08 |
-| Cells | about 50,000 placed | 41,857 with taps and hold buffers (synthesis 39,212) | r06, r08 |
-| Utilization at the floorplan | 52% | 52.0% (55.4% routed) | r06, r08 |
-| Outline, width to height | 1.6:1 | core 177.120 x 110.160 um (1.608:1), die 181.440 x 114.480 um, frozen | r06 |
-| SLVT share of cells | at most 35% | 12.1% | make slvt-share, r08 |
-| Flops behind clock gates | at least 90% | 99.6% of 4,758 | make gated-share, r08 |
-| Idle power | at most 15% of full load | 5.9% of 16.725 mW (standard cells, TT, extracted parasitics) | make power-share, r08 |
-| Partial-load power | at most 45% of full load | 44.5% | make power-share, r08 |
-| Power in the workload run | (no target) | 73.2 mW at TT, of which 56.3 mW in the macros | signoff power, r08 |
-| CRC-failure run on the netlist | buffer bit-identical to the model | 2,304 words, 0 mismatches | make crc-buffer, r08 |
-| Scan chains | 8 on core_clk, 1 on cfg_clk, complete | 9 of 9 shift, 587 to 588 and 57 flops | make scan-shift, r08 |
-| Four-state reset | no unknown control output after reset | pass | make reset-x, r08 |
+| Receive throughput (bench_rx_gbps) | at least 108.8 Gb/s | 108.91 Gb/s | signoff bench, test=workload |
+| Setup at SS, func | slack at least 0 | +19.9 ps, `rx_tdata[13]` to `rx_tready` (TT +161.1, FF +231.2) | signoff slack |
+| Hold at FF, TT and SS, func and shift | slack at least 0 | FF +9.4 ps, TT +19.6 ps, SS +26.5 ps | signoff slack |
+| Setup at SS, shift | slack at least 0 | +1,032.3 ps | signoff slack |
+| Placed setup at SS before the tree | within about 5% of 1.176 ns (-59 ps) | -1.9 ps | place stage |
+| Clock-pin slew at TT | at most 60 ps | 46.1 ps | signoff clocks |
+| Clock slew at every tree pin, each corner and mode | sinks at most 60 ps at TT and SS, Liberty limits elsewhere | worst sink 52.3 ps (SS), 46.1 ps (TT), 43.5 ps (FF); no tree pin over its limit | make check-clock-slew |
+| Port registers about the mean arrival | 5% of the period (58.8 ps) | 37.7 ps at SS (`tx_tdata[125]`, before the mean); header-check registers 30.2 ps after, with no skew buffer or trim | signoff clocks, make clock-report |
+| Static IR drop | at most 2% per rail | VDD 1.02%, VSS 1.05% | signoff ir |
+| DRC, LVS | no marker, every pin on its net | 0 violations; 0 opens, 0 shorts of 42,529 nets | signoff drc, lvs |
+| Routing | no violation | 0 router violations; flow's antenna check 0 (sign-off: the kit has no antenna rules) | signoff routing, ECO round 2 |
+| Slew, capacitance, port buffers | within Liberty limits, a buffer at every port | pass | signoff electrical |
+| Gate-level bench, equivalence, RTL match, crossings | pass | pass | signoff gatesim, equiv, rtl, crossings |
+| Cells | about 50,000 placed | 41,988 with taps and hold buffers (synthesis 39,212) | signoff size, placement figures |
+| Utilization at the floorplan | 52% | 51.2% placed, 55.5% routed | place stage, signoff figures |
+| Outline, width to height | 1.6:1, die at most 20,771.3 um2 | core 177.120 x 110.160 um (1.608:1), die 20,771.3 um2 | signoff goals |
+| SLVT share of cells | at most 35% | 12.2% of 41,988 cells | make slvt-share |
+| Flops behind clock gates | at least 90% | 99.6% of 4,758 | make gated-share |
+| Idle power | at most 15% of full load | 5.8% of 16.733 mW (seeds 5.8%, 5.8%) | make power |
+| Partial-load power | at most 45% of full load | 44.5% (seeds 44.5%, 44.5%) | make power |
+| Power in the workload run | (no target) | 73.2 mW at TT, of which 56.3 mW in the macros | signoff power |
+| CRC-failure run on the netlist | buffer bit-identical to the model | 2,304 words, 0 mismatches | make crc-buffer |
+| Scan chains | 8 on core_clk, 1 on cfg_clk, complete | 9 of 9 shift, 587 to 588 and 57 flops, 4,758 of 4,758 flops in chains | make scan-shift |
+| Four-state reset | no unknown control output after reset | pass (1,630 core_clk and 186 cfg_clk edge checks) | make reset-x |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | signoff mutants |
+| Mutants | 85% of all, 70% of control | 100% (30 of 30), 85% (17 of 20) | signoff mutants |
 
 Figures that involve the ten macros rest on their typical-only Liberty (derated by 10%) and are
 estimates.
@@ -91,20 +85,20 @@ estimates.
 
 `make power` gives standard-cell power at TT with the extracted parasitics, from the activity of
 the gate-level bench's measured window, by unit and kind, with the macros apart (their Liberty
-is typical only, so their figures are estimates). On r08's database (run r09):
+is typical only, so their figures are estimates). On r12's database:
 
 | Load | Standard cells | Share of full load | Limit | Seeds 2 and 3 | Macros (estimate) |
 |---|---|---|---|---|---|
-| full, BF16 on every cycle | 16.726 mW | 100% | | | 42.620 mW |
-| partial, FP32 on half the cycles | 7.445 mW | 44.5% | 45% | 44.6%, 44.5% | 42.539 mW |
-| idle, clocks running | 0.980 mW | 5.9% | 15% | 5.9%, 5.9% | 42.462 mW |
+| full, BF16 on every cycle | 16.733 mW | 100% | | | 42.620 mW |
+| partial, FP32 on half the cycles | 7.447 mW | 44.5% | 45% | 44.5%, 44.5% | 42.539 mW |
+| idle, clocks running | 0.972 mW | 5.8% | 15% | 5.8%, 5.8% | 42.462 mW |
 
 The margin at partial load (0.5 points) exceeds the spread between seeds (0.1 points), but it is
-small. About 0.83 mW of clock distribution stays at every load (the shared trunk and the
-ungated branch to the macros, with 0.463 mW in the tree builder's 137 delay buffers), and the
-macros' clock pins are never gated. Those are the next changes for the partial share
-(runs/r09_studies_on_r08.rst). A gate on the drain's read data saved 0.17 mW at full load and
-nothing at partial, which raised the share to 45.1% in r11, so it was reverted.
+small. About 0.83 mW of clock distribution stays at every load on r08's database (run r09): the
+shared trunk and the ungated branch to the macros, with 0.463 mW in the tree builder's delay
+buffers, and the macros' clock pins are never gated. Those are the next changes for the partial
+share. A gate on the drain's read data saved 0.17 mW at full load and nothing at partial, which
+raised the share to 45.1% in r11, so it was reverted.
 
 ## Hand-off views
 
@@ -114,38 +108,26 @@ functional mode at SS, TT and FF (late and early clock-to-output, each corner in
 session and corrected to the block's signed-off port timing), the Verilog netlist with and
 without taps and fillers, SPEF at each corner and the SDC of each mode. `make check-views` reads
 one instance in a parent design and times it, compares the Liberty port timing with the block's
-own, the LEF pins with the routed DEF, and looks for LEF shapes on host-bus tracks; on r08 it
-passed its 18 items (run r09). build/views/README.txt says what a parent must provide.
+own, the LEF pins with the routed DEF, and looks for LEF shapes on host-bus tracks; on r12's
+views it passed every item. build/views/README.txt says what a parent must provide, and
+doc/integration.rst is the note for the engineer who places four slices.
 
-## What is closed and what is open
+## What is open
 
-Closed: the specification, the reference model, the two Murphi models (`make model`, the
-pipeline model now reading drain beats in pairs as the RTL does), the full RTL (frozen), the
-self-checking testbench (all twelve runs pass, with coverage and the mutant bars), the own
-checks with their failure runs, the hand-off views and their check, and a routed, filled and
-signed-off layout of the frozen RTL (r08) that the current flow does not rebuild.
-
-Open:
-
-- A clean-checkout `make signoff` of this commit, with the whole `signoff run --release
-  --record` and every own check, and the figures of the README taken from it (r11 failed, see
-  Status).
-- The port registers of the header check should sit within 45 ps of the mean with no trim. The
-  current flow gives them no skew buffer (35 ps after the mean at the tree stage in r10 and r11),
-  but r11's final stage then read -13.2 ps into `rx_tready` and -11.8 ps into `drain_wait`
-  before the ECO, whose repair brought the block to -0.1 ps. Whether the ECO holds them
-  at zero or better in sign-off is not known yet.
-- The worst setup path of r11's final stage is `tx_tready` into the transmit output register
-  (-33.9 ps at SS, an OA211x2 mux driving a 24 fF wire to its flop at the east edge). A register
-  slice does not remove that fanout, because every output must come straight from a flop and
-  each output flop must hold or load on `tx_tready` in the same cycle. The ECO repairs it.
-- The clock tree's skew (142.3 ps at SS on r08) comes from the tree builder's delay buffers
-  above the one-gate subtrees (runs/r09_studies_on_r08.rst). A trial that removes the excess
-  buffers took the tree stage's skew from 124.9 to 77.8 ps but has not been taken into the flow.
-- The ECO's reroute of fewer nets saved no time in r11, because the router passes over the
-  whole block whatever the number of nets, and two pins then had no access point. The script
-  is back to r07's selection.
-- The integration notes carry r08's figures.
+- The ECO router stopped at scan inputs without an access point (DRT-1231) on nets that had kept
+  their wires; the ECO now routes every net on a scan input again whenever it routes anything,
+  which removed the stop in r12 at little cost, but why the router lost those access points was
+  not found.
+- Partial-load power is 44.5% against 45%. The power that stays at every load (the tree's delay
+  buffers, the ungated macro clock pins) is measured but not yet reduced; a trial that trims the
+  delay buffers took the tree stage's skew from 124.9 to 77.8 ps and is not in the flow.
+- The clock tree's skew is 141.3 ps at SS (sign-off), from the tree builder's delay buffers above
+  the one-gate subtrees (runs/r09_studies_on_r08.rst).
+- The ECO routes more nets than before (5,519 in r12's first round), so it does not meet the wish
+  to reroute only what a change touches; the router passes over the whole block either way, and
+  a round takes about 55 minutes on 8 threads.
+- `make signoff` ran three times in r12's clone, each after a fix that was pulled into it; an
+  uninterrupted clean-checkout run of 465df12 has not been made.
 
 Three control mutants survive, and each only adds macro reads that no port shows: the bank
 select and the half select of a received beat's read stuck at 1, and `window_armed` stuck at 1.
@@ -180,8 +162,8 @@ and numpy. `make model` needs Debian's rumur and runs outside CI.
 |---|---|
 | `make bench` | regenerates the case files and runs the bench in signoff |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow, each stage saving a database in build/flow |
-| `make eco`, `make eco2` | two ECO rounds on the routed database (timing and electrical repair on the stage's extracted parasitics, incremental routing of what changed); the second round's database, DEF, netlist and GDS are the ones signed off |
-| `make signoff` | every stage from a clean checkout to GDS, both ECO rounds, `signoff run --release --record` and the project's own checks (hours, outside CI) |
+| `make eco`, `make eco2` | two ECO rounds on the routed database (clock sinks over the slew limit moved to a nearer leaf, timing and electrical repair on the stage's extracted parasitics, incremental global routing, then detailed routing in up to three sessions of its own); the second round's database, DEF, netlist and GDS are the ones signed off |
+| `make signoff` | every stage from a clean checkout to GDS, both ECO rounds, `signoff run --release`, `signoff run --record` and the project's own checks (about 2.5 hours on 8 threads, outside CI) |
 | `make checks` | the project's own checks: power shares, gated and SLVT shares, scan shift, four-state reset, CRC buffer on the netlist |
 | `make check-clock-slew` | the slew at every clock-tree pin, at each corner and mode |
 | `make views`, `make check-views` | the hand-off views in build/views and their check |
