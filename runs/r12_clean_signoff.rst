@@ -182,6 +182,9 @@ passed, ``PASSED: 0 failures in build/views``), ``make clock-report`` and ``make
 ran on the second round's database. The clock report puts the header-check registers 30.2 ps
 after the mean of 442.5 ps at SS and the flops' skew at 141.3 ps; the delay buffers above the
 one-gate subtrees explain it as on r08 (run r09). The figures of doc/integration.rst were measured
-on this database.
+on this database. ``make check-views-fault`` and ``make check-floorplan-faults-routed`` on this
+database ended with status 0: each damaged view and each bad database failed its check at the item
+named (for example ``FAIL lef_pins ... rx_tvalid LEF [('M3', 'west')] DEF [('M4', 'west')]`` and
+``FAIL slvt_share 36.0% of 41988 logic cells, at most 35%``).
 
 .. image:: img/r12_eco2_small.png
