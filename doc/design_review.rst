@@ -157,6 +157,51 @@ Findings
        register is not reset and is loaded only when an access is performed.
      - test=reset_min (core reset in each cycle of a register transfer) and test=core_reset
        pass
+   * - S5
+     - Review of C3. With the gates in the wrappers, each macro clock pin's net is a gate output.
+       The tree stage stopped at the first macro because the pin's net is not ``core_clk``, and
+       without that check it would hang the pins on a new buffer net, bypass the gates and join
+       the read and write clocks.
+     - high
+     - The tree stage finds each macro pin's gate, places it beside the pin and hangs the gate's
+       clock input on the register tree. It aims the arrival at the macro pin, with the gate and
+       its driver counted, and reports each pin.
+     - tree stage of run r13
+   * - S6
+     - Review of C3. An ICGx1 that drives a 25 fF macro clock pin gives about 400 ps of rising
+       slew at SS, against the 60 ps limit at clock pins and the macro's 0.227 ns maximum
+       transition (Liberty interpolation, not a run).
+     - high
+     - Each macro gate drives its pin through a BUFx4 of its own.
+     - clock slew check at three corners in both modes on run r13
+   * - S7
+     - Review of C3. The gate's enable setup is checked ahead of the macro pin. Gated by the
+       read enable, which comes out of the port arbitration, the read gate missed setup by
+       118 ps at the tree stage before repair (SS, placement parasitics). A later macro clock
+       would cost hold at every macro input.
+     - high
+     - Each gate's enable is formed from the requests for its half-bank, a superset of the
+       port's enable that is still zero in idle (C3). The write clocks stand 40 ps before the
+       register mean and the read clocks at it (plan, Floorplan).
+     - sign-off STA at SS and FF in both modes on run r13, assertions
+       ``a_read_gate_open`` and ``a_write_gate_open`` in the testbench runs
+   * - S8
+     - Review of C3. A macro gate whose enable sticks high changes nothing that the testbench
+       sees, and sign-off's mutation check sets such a mutant aside, so a gate that never closes
+       would pass every check.
+     - medium
+     - A unit bench of the wrappers counts the edges at every macro pin, none in an idle window
+       of 1,999 cycles and one per access otherwise. It fails on wrappers with an enable stuck at
+       1, a test enable stuck at 0 or an inverted clock. A check on the gate-level activity of the
+       power runs was asked for and is not made.
+     - ``make unit`` (macro bench)
+   * - S9
+     - Review of C3. The gates stop only the nets behind them. The taps and wires to the gates
+       still switch on every edge, so the standard-cell saving is well under the branch's
+       0.326 mW.
+     - low
+     - The saving is quoted from ``make power`` on a database with the gates.
+     - ``make power`` on run r13
 
 Two further cases were raised in the first review without a worked example: a core reset in the
 cycle in which the bridge captures read data, and a buffer-window read during the initialisation
@@ -167,9 +212,11 @@ test=reset_min, which pass.
 Changes after the review
 ========================
 
-Two changes were made to the reviewed plan. C1 came in two steps, when the units' shared
+Three changes were made to the reviewed plan. C1 came in two steps, when the units' shared
 decisions were fixed and when the pipeline model showed a fault in its first form (M1 below). C2
 came when the testbench measured a drain over its bound. Neither has had an independent review.
+C3 came after release 1.0, from the power study of run r09, and was reviewed before it went in
+(rows S5 to S9 above).
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +253,14 @@ came when the testbench measured a drain over its bound. Neither has had an inde
        buffer, four slots with the output register.
      - test=backpressure passes (64 to 65 cycles against 80). The pipeline model reads in
        pairs as the RTL does and passes.
+   * - C3
+     - The macros' clock pins ran on every edge (1,999 edges per pin in the idle window, run
+       r09), and the ungated branch to them took 0.326 mW at every load.
+     - design change
+     - Each macro wrapper has a clock gate per clock pin, opened by the requests for its port
+       (read or write) or, on the undo macro, by its chip enable, with ``scan_en`` as test
+       enable. A macro clock pin sees an edge only in a cycle that requests it, or in shift.
+     - the testbench (16 runs), mutants and coverage on the new RTL, the macro unit bench
 
 Found by the Murphi models
 ==========================

@@ -350,7 +350,7 @@ At least 90% of flops sit behind clock gates, which the RTL instantiates through
 wrapper around the kit's ``ICGx1_ASAP7_75t_R``. Gating is in two levels. The first level has one
 gate per lane pair and per unit, and the second has gates per register group (an operand half-row,
 an adder stage of a half-row, a context entry, a counter). Every gate's test enable is ``scan_en``,
-and its enable is its function enable OR the domain's synchronized reset, with the one exception
+and its enable is its function enable OR the domain's synchronized reset, with the exceptions
 below. The flops left ungated are the synchronizers, ``rx_tready`` and a few control flops that
 change in most cycles. In idle, only the clock up to the gates, the control and the synchronizers
 toggle. Operand isolation follows from the lane rule above, because lanes of an untouched half-row
@@ -363,6 +363,18 @@ capturing it (case S4 of the inr_slice design review), so a read that completes 
 returns the data from before it. The command registers sample the bridge's fields only while the
 synchronized request qualifies them. On the ``cfg_clk`` side the bridge's request field registers
 and ``reg_rdata`` are loaded the same way, without reset.
+
+The macros' clock pins are gated inside their wrappers. ``acc_macro`` has one gate on ``rclk`` and
+one on ``wclk``, and ``undo_macro`` has one on ``clk``, enabled by its chip enable. The register
+file's gates open on a request for their port rather than on its enable, because the enables come
+out of the port arbitration too late for a gate that stands ahead of the macro. The read gate takes
+the receive read and the drain's and the window's requests for that half-bank, and the write gate
+takes the sweep, restore and receive writes and the clear requests. A request is implied by its
+grant, and assertions in ``acc_buffer`` check that each gate is open whenever its port is used. A
+macro acts only on an edge at which its own enable is high, so the gates remove only edges that it
+ignores, and a macro with no request sees no edge at all. These gates have no reset term, because a
+macro holds no state that a reset must reach. In scan shift ``scan_en`` opens them like every other
+gate, so the macros then see every edge.
 
 Power at three loads
 --------------------
@@ -399,7 +411,7 @@ their typical-only Liberty and are estimates.
 The lanes scale with their beats (34% of full load at partial, where each half-row gets a beat
 every fourth cycle), and the clock gates follow them. What stays at every load is the clock
 distribution above the gates, about 0.83 mW on r08's database (run r09), of which the tree
-builder's delay buffers take 0.463 mW, and the macros' clock pins, which no gate stops. These set the partial share, so they
+builder's delay buffers take 0.463 mW, and the macros' clock pins, which r12's RTL does not gate. These set the partial share, so they
 are where it comes down. A gate on the drain's read data cut full load by 0.17 mW and left
 partial load as it was, which raised the share to 45.1% (run r11), and it was taken out.
 
@@ -774,6 +786,18 @@ tracks to the host bus. Each clock has one tree from its south-edge pin. The mac
 on the register tree of ``core_clk`` rather than a tree of their own, the clock gates are placed
 next to their registers, and the port registers are held within the sign-off port skew window of
 the mean arrival.
+
+The tree builder balances the subtrees behind one gate level against those behind two with
+chains of BUFx12, on its own delay estimate, which overshot by up to 90 ps at the slow corner and
+took 0.46 mW at every load (run r09). The tree stage takes those chains out and balances each gate
+level bottom-up on the timer's arrivals, with HB4xp67 and BUFx2 delay cells placed behind each
+gate, where they switch only while the gate is open. The ungated registers of the header check
+are set 30 ps after the other registers, which gives ``rx_tready`` its setup at the input ports.
+The macros' write clocks stand 40 ps before the register mean, since their data inputs need about
+50 ps of hold and have over 300 ps of setup slack, and their read clocks stand at the mean, where
+the read address (about 40 ps of slack at the tree stage) and the 256-bit read path (about 130)
+keep their setup. After the tree, the scan chains are stitched again leaf by leaf, so that nearly
+every shift path joins two registers of one leaf buffer and needs no hold buffer.
 
 LANES sizing
 ============

@@ -34,17 +34,31 @@ close $gate_report
 flow_metric clock_gate_outside_sinks_um [format %.1f $farthest]
 
 # Macro clock pins
-# The tree builder would give the macros a tree of their own, clocked well apart from the registers.
-# Their clock pins leave the clock net for the build and are hung on the register tree afterwards.
-set macro_clock_pins {}
+# The tree builder would give the macros a tree of their own, clocked well apart from the registers. Each
+# macro clock pin has a gate of its own beside the macro, whose clock input leaves the clock net for the
+# build and is hung on the register tree afterwards.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![string match *clk [[$iterm getMTerm] getName]]} continue
-    dict lappend macro_clock_pins [$inst getName] [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set gate ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} { set gate [$other getInst] }
+    }
+    if {$gate eq ""} { error "[$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own" }
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {[$clock_net getName] ne "core_clk"} {
+      error "[$gate getName] takes its clock from [$clock_net getName], not from core_clk"
+    }
+    set box [$iterm getBBox]
+    set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    $gate setLocation [expr {[$box xMin] + $side * 3000}] [expr {[$box yMin]}]
+    [$gate findITerm CLK] disconnect
+    dict lappend macro_gates [$inst getName] [list $gate "[$inst getName]/[[$iterm getMTerm] getName]"]
   }
 }
+detailed_placement
 
 # Trees
 # LVT buffers up to BUFx12, with clock wires estimated on M5 (set_placement_parasitics). The trees are
@@ -118,7 +132,7 @@ proc ungated_tree_nets {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]] || [string match clkdelay_* [$inst getName]]} continue
     set output [$inst findITerm Y]
     if {[$output getNet] eq "NULL"} continue
     lappend found [list [$output getNet] $inst]
@@ -127,10 +141,40 @@ proc ungated_tree_nets {net} {
   return $found
 }
 
+# Latency balancing
+# The builder pads the subtrees behind one gate with chains of BUFx12 on its own delay estimate, which
+# overshot by up to 90 ps at the slow corner and took 0.46 mW at every load. Its chains come out, and each
+# gate level is balanced bottom-up on the timer's arrivals, with delay cells behind each gate, where they
+# only switch while it is open. The ungated registers at the root, which take the header check, are set
+# 30 ps after the rest.
+source flow/clock_balance.tcl
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+flow_metric builder_delay_buffers_removed $removed
+estimate_parasitics -placement
+set header_offset 30.0
+flow_metric clock_delay_cells [balance_tree BUFx2_ASAP7_75t_L 17.0 HB4xp67_ASAP7_75t_L 55.0]
+detailed_placement
+estimate_parasitics -placement
+
+# Scan chains by clock leaf
+# Shift paths between flops of one leaf need no hold buffer, and those across gates needed about 1,300.
+source flow/scan_restitch.tcl
+
 # Ungated registers
-# The tree builder delays the registers that no gate stops (rx_tready, the synchronizers) to match the
-# latest gated ones, which puts these port registers about 60 ps after the mean arrival at the slow
-# corner. Whole delay buffers come out of their chain until their mean is at most a stage after the mean.
 proc ungated_registers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -139,72 +183,21 @@ proc ungated_registers {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
       lappend found [$inst getName]/CLK
-    } elseif {[regexp {^(BUF|CKINV|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+    } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
       lappend found {*}[ungated_registers [[$inst findITerm Y] getNet]]
     }
   }
   return $found
 }
 
-proc chain_above {pin} {
-  set block [ord::get_db_block]
-  set chain {}
-  set inst [$block findInst [file dirname $pin]]
-  set net [[$inst findITerm CLK] getNet]
-  while {[llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} break
-    set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
-    if {[string match delaybuf_* [$driver getName]] && $loads == 1} { lappend chain $driver }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $chain
-}
-
 set ungated [ungated_registers [[$block findBTerm core_clk] getNet]]
-set ungated_mean 0.0
-foreach pin $ungated { set ungated_mean [expr {$ungated_mean + [arrival $pin] / [llength $ungated]}] }
-set excess [expr {$ungated_mean - [mean_register_arrival core_clk]}]
-set chain [chain_above [lindex $ungated 0]]
-if {[llength $chain] > 1} {
-  set stage_delay [expr {([arrival [[lindex $chain 0] getName]/Y] - [arrival [[lindex $chain end] getName]/Y])
-                         / ([llength $chain] - 1)}]
-  set removed 0
-  foreach buffer [lrange $chain 0 [expr {min([llength $chain], int($excess / $stage_delay)) - 1}]] {
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    incr removed
-  }
-  flow_metric ungated_delay_buffers_removed $removed
-}
-estimate_parasitics -placement
-puts [format "ungated registers %.1f ps from the mean before, %.1f after" $excess \
-  [expr {[tcl::mathop::+ {*}[lmap pin $ungated {arrival $pin}]] / [llength $ungated] - [mean_register_arrival core_clk]}]]
-
-# Port registers of the header check
-# rx_tready and drain_wait take the header check on the stream inputs, the deepest input paths of the block,
-# and their input budget counts from the mean arrival. They need about 30 ps of useful skew in sign-off, which
-# the ungated branch already gives them: on the frozen RTL they sit 9 ps after the mean here, 30 ps once the
-# macros hang on the tree and repair has run, and routing added about 17 ps on run r06. A buffer of their
-# own took them past 52 ps in sign-off, so they get none.
 
 # Hanging the macros
-# Each macro gets a BUFx12 beside its clock pins (25 fF each), fed from the ungated core_clk net at which
-# the macro's arrival best meets the registers' mean arrival at the slow corner. The first choice takes
-# the buffer and its wire as 40 ps. Later rounds move a macro to another tap when the arrival measured
-# predicts a gain of over 5 ps there, counting the feed wire's own delay. A micron of feed wire costs
-# 0.1 ps in the choice, so nearby taps win among similar arrivals.
+# Each macro gets a BUFx4 beside its gates, fed from the ungated core_clk net at which the macro's arrival
+# best meets the registers' mean arrival at the slow corner. The first choice takes the buffer and the gate
+# as 70 ps. Later rounds move a macro to another tap when the arrival measured predicts a gain of over 5 ps
+# there, counting the feed wire's own delay. A micron of feed wire costs 0.1 ps in the choice, so nearby
+# taps win among similar arrivals.
 set target [mean_register_arrival core_clk]
 set candidates [ungated_tree_nets [[$block findBTerm core_clk] getNet]]
 
@@ -242,28 +235,20 @@ proc tap_driver {net} {
 
 set macro_buffers {}
 set index 0
-dict for {macro pins} $macro_clock_pins {
-  foreach entry $pins {
-    if {[[lindex $entry 1] getName] ne "core_clk"} {
-      error "$macro takes its clock from [[lindex $entry 1] getName], not from core_clk"
-    }
-  }
-
-  # The buffer stands on the channel side of the pins, a little below them
-  set box [[lindex $pins 0 0] getBBox]
-  set side [expr {[[$block findInst $macro] getOrient] eq "MY" ? 1 : -1}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_macro_$index]
-  $buffer setLocation [expr {[$box xMin] + $side * 1500}] [expr {[$box yMin] - 500}]
+dict for {macro gates} $macro_gates {
+  lassign [[lindex $gates 0 0] getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_macro_$index]
+  $buffer setLocation $x [expr {$y - 1000}]
   $buffer setPlacementStatus PLACED
   set macro_net [odb::dbNet_create $block clk_macro_$index]
   $macro_net setSigType CLOCK
   [$buffer findITerm Y] connect $macro_net
-  foreach entry $pins {
-    [lindex $entry 0] connect $macro_net
+  foreach entry $gates {
+    [[lindex $entry 0] findITerm CLK] connect $macro_net
   }
   lassign [$buffer getLocation] x y
-  [$buffer findITerm A] connect [lindex [best_tap $x $y 40.0] 0]
-  dict set macro_buffers $macro [list $buffer "$macro/[[[lindex $pins 0 0] getMTerm] getName]"]
+  [$buffer findITerm A] connect [lindex [best_tap $x $y 70.0] 0]
+  dict set macro_buffers $macro [list $buffer [lindex $gates 0 1]]
   incr index
 }
 
@@ -289,6 +274,82 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
 }
+
+# Macro delay
+# The latest taps of the ungated tree still leave the macros about 180 ps ahead of the registers. Delay cells
+# go ahead of each macro's buffer, so that its gates are clocked late with the macro and their enables keep
+# their time. Each gate gets a BUFx4 to drive its pin (25 fF, which an ICGx1 would drive with several hundred
+# ps of slew). Long cells take the bulk of the distance, then short ones are added or taken out.
+set driver_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+dict for {macro gates} $macro_gates {
+  foreach entry $gates {
+    lassign $entry gate pin
+    set pin_iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+    set driver [odb::dbInst_create $block $driver_master clkbuf_macro_pin_$index]
+    set net [odb::dbNet_create $block clk_macro_pin_$index]
+    $net setSigType CLOCK
+    lassign [$gate getLocation] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect [[$gate findITerm GCLK] getNet]
+    $pin_iterm disconnect
+    $pin_iterm connect $net
+    [$driver findITerm Y] connect $net
+    incr index
+  }
+}
+estimate_parasitics -placement
+set short_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set long_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+
+# One step of delay towards a goal: long cells for the bulk in the first round, then short ones either way
+proc macro_step {child error round} {
+  global short_master long_master
+  set long [expr {$round == 0 ? int(floor(($error - 17.0) / 55.0)) : 0}]
+  set count [expr {int(round($error / 17.0))}]
+  if {$long > 0} {
+    delay_child $child $long $long_master
+    return $long
+  } elseif {$count > 0} {
+    delay_child $child $count $short_master
+    return $count
+  } elseif {$count < 0} {
+    return [undelay_child $child]
+  }
+  return 0
+}
+
+# Macro arrival
+# The write ports' inputs (wdata_in, wd_in) have over 300 ps of setup slack and need about 50 ps of hold, so
+# the write clocks and the undo RAMs' clocks come 40 ps before the register mean. The read clocks stay at the
+# mean: the read address has about 40 ps of setup slack, and the 256-bit read path about 130. The chain ahead
+# of each macro's buffer sets the write clock; the read gate's own delay cells, behind it, add the rest.
+set write_goal [expr {$target - 40.0}]
+set read_goal $target
+for {set round 0} {$round < 4} {incr round} {
+  set moves 0
+  dict for {macro entry} $macro_buffers {
+    set buffer [lindex $entry 0]
+    set pins [lmap gate [dict get $macro_gates $macro] { if {[file tail [lindex $gate 1]] eq "rclk"} continue; lindex $gate 1 }]
+    set error [expr {$write_goal - [tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
+    incr moves [macro_step $buffer $error $round]
+  }
+  estimate_parasitics -placement
+  if {!$moves} break
+}
+for {set round 0} {$round < 4} {incr round} {
+  set moves 0
+  dict for {macro gates} $macro_gates {
+    foreach entry $gates {
+      lassign $entry gate pin
+      if {[file tail $pin] ne "rclk"} continue
+      incr moves [macro_step $gate [expr {$read_goal - [arrival $pin]}] $round]
+    }
+  }
+  estimate_parasitics -placement
+  if {!$moves} break
+}
 estimate_parasitics -placement
 dict for {macro entry} $macro_buffers {
   puts [format "%s on %s, %.1f ps from the register mean" $macro \
@@ -312,14 +373,16 @@ report_clock_skew -hold -scenes fast
 
 set report [open $stage_dir/macro_clocks.txt w]
 set mean [mean_register_arrival core_clk]
-dict for {macro pins} $macro_clock_pins {
-  foreach entry $pins {
-    set name "$macro/[[[lindex $entry 0] getMTerm] getName]"
+dict for {macro gates} $macro_gates {
+  foreach entry $gates {
+    set name [lindex $entry 1]
     puts $report [format "%7.1f ps from the register mean  %s" [expr {[arrival $name] - $mean}] $name]
   }
 }
 close $report
 flow_metric core_clk_mean_arrival_slow_ps [format %.1f $mean]
+
+write_db $stage_dir/tree.odb
 
 # Repair
 # Setup and hold at both corners, with 10 ps margins for routing and the flat sign-off views

@@ -56,8 +56,12 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
 }
 
 # Clock sinks over the slew limit
@@ -140,8 +144,10 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+# Only the cells locked above go back to PLACED. Taps and other cells that the final stage holds LOCKED stay so.
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 flow_metric changed_cells [llength $changed]
 
@@ -152,9 +158,8 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] 1 }
   }
 }
-# The wires of cells beside a changed one go too: the router can otherwise find no access to their pins
-# (DRT-1231) on nets that the repair never touched. Run r11 took only the changed cells' same-row neighbours
-# and met two such pins.
+# The wires of cells beside a changed one go too, so that their pin access is laid out again next to the new or
+# resized cell
 set near {}
 foreach inst $changed {
   set box [$inst getBBox]
@@ -173,21 +178,62 @@ foreach inst [$block getInsts] {
     break
   }
 }
-# Nets on scan inputs lose their wires too whenever the round routes anything. The router stopped at a scan input
-# without an access point (DRT-1231) on a net that had kept its wire: on run r11 at two flops, and on run r12 at
-# one flop in each of two attempts, each time a different one. After its wire was taken up, a net on such a pin
-# routed again (r11's final stage, second attempt).
-if {[dict size $marked]} {
-  set scan_nets 0
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm SI] getNet]
-    if {$net ne "NULL" && ![dict exists $marked [$net getName]]} {
-      dict set marked [$net getName] 1
-      incr scan_nets
+# Kept wires that break on a pin
+# The detailed router cuts its wires where its work regions meet, at gcell edges. Where such a cut lies on a pin
+# of the net, as when a wire leaves an SDFH scan input east on M2 a few nm before the edge, the ECO router's region
+# beyond the edge takes the pin as its own terminal, finds none of the pin's access points inside, and stops
+# with DRT-1231. Such nets are routed again. On r12's final stage there were 22, among them the two scan inputs
+# at which the r12 ECO had stopped.
+proc pin_breaks {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set ends {}
+  set vias {}
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $last ne $point} {
+        dict incr ends "$layer $last"
+        dict incr ends "$layer $point"
+      }
+      set last $point
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      dict set vias $last 1
+      set layer [[$decoder getLayer] getName]
     }
   }
-  flow_metric scan_input_nets_added $scan_nets
+  set pins {}
+  dict for {end count} $ends {
+    lassign $end layer x y
+    if {$count < 2 || [dict exists $vias "$x $y"]} continue
+    foreach iterm [$net getITerms] {
+      foreach shape [$iterm getGeometries] {
+        lassign $shape shape_layer box
+        if {[$shape_layer getName] eq $layer && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin]
+            && $y <= [$box yMax]} {
+          lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+if {[dict size $marked]} {
+  set broken 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $marked [$net getName]]} continue
+    set pins [pin_breaks $net]
+    if {![llength $pins]} continue
+    puts "wire of [$net getName] breaks on $pins"
+    dict set marked [$net getName] 1
+    incr broken
+  }
+  flow_metric pin_break_nets $broken
 }
 proc destroy_wires {names} {
   foreach name $names {

@@ -9,6 +9,7 @@ stage=$2
 dir=build/flow/$stage
 rm -f "$dir/access_pins.txt"
 touch "$dir/access_pins.txt"
+rm -rf "$dir"/route_[0-9]*
 for attempt in 1 2 3; do
   echo "eco_route_attempt $attempt" >> "$dir/metrics.txt"
   status=0

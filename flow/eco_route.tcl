@@ -1,9 +1,10 @@
 # Detailed routing of an ECO round, fill and the round's outputs, from the database that flow/eco.tcl wrote
 # after incremental global routing. flow/eco_route.sh runs it once for each attempt, in a new session.
 #
-# A pin without an access point (DRT-1231) stops the router, on nets that the round never touched: on run r11
-# the scan inputs of two flops that kept their wires. An attempt after such a stop also takes up the wires of
-# every net on the named pins' cells, which are listed in access_pins.txt, one 'instance/pin' a line.
+# A pin without an access point (DRT-1231) stops the router. The four stops of runs r11 and r12 were at kept
+# wires that break on a pin, which flow/eco.tcl now takes up. Should another stop occur, the next attempt also
+# takes up the wires of every net on the named pins' cells, which are listed in access_pins.txt, one
+# 'instance/pin' a line.
 source flow/common.tcl
 set eco_stage $::env(FLOW_ECO_STAGE)
 set eco_dir build/flow/$eco_stage

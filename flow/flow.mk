@@ -54,7 +54,8 @@ $(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/scan/scan.odb flow/floorpla
 	$(FLOW_STAGE) floorplan flow/floorplan.tcl
 
 # Global placement and scan stitching
-$(FLOW_BUILD)/gplace/gplace.odb: $(FLOW_BUILD)/floorplan/floorplan.odb flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl constraints/func.sdc
+$(FLOW_BUILD)/gplace/gplace.odb: $(FLOW_BUILD)/floorplan/floorplan.odb flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl \
+  flow/scan_common.tcl constraints/func.sdc
 	$(FLOW_STAGE) gplace flow/global_place.tcl
 
 # Repair at both corners
@@ -143,7 +144,8 @@ $(FLOW_BUILD)/final/timing_%/metrics.txt: $(FLOW_BUILD)/final/final.odb $(FLOW_T
 # Clock trees, repair at both corners, detailed placement
 cts: $(FLOW_BUILD)/cts/cts.odb $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/cts/timing_$(mode)/metrics.txt)
 
-$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/place/place.odb flow/cts.tcl flow/common.tcl constraints/func.sdc
+$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/place/place.odb flow/cts.tcl flow/clock_balance.tcl flow/scan_restitch.tcl \
+  flow/scan_common.tcl flow/common.tcl constraints/func.sdc
 	$(FLOW_STAGE) cts flow/cts.tcl
 
 # Global route, antennas, fill, detailed route. The floorplan check runs on the routed block, which must keep

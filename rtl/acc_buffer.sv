@@ -86,6 +86,8 @@ module acc_buffer (
   logic [3:0] drain_read;
   logic [3:0] drain_next_read;
   logic [3:0] window_read;
+  logic [3:0] drain_read_wanted;
+  logic [3:0] drain_next_read_wanted;
   logic [1:0] rx_read_in_drain_bank;
   logic [1:0] rx_read_in_next_bank;
   logic       window_armed;
@@ -99,6 +101,9 @@ module acc_buffer (
       assign drain_next_read[2*b+h] = drain_next_read_grant & (drain_next_read_row[0] == b[0])
                                     & drain_next_read_halves[h];
       assign window_read[2*b+h] = window_grant & (window_slot == 2'(2*b+h));
+      assign drain_read_wanted[2*b+h] = drain_read_request & (drain_read_row[0] == b[0]) & drain_read_halves[h];
+      assign drain_next_read_wanted[2*b+h] = drain_next_read_request & (drain_next_read_row[0] == b[0])
+                                           & drain_next_read_halves[h];
     end
   end
 
@@ -119,6 +124,8 @@ module acc_buffer (
   logic [3:0] restore_write;
   logic [3:0] clear_write;
   logic [3:0] next_clear_write;
+  logic [3:0] clear_wanted;
+  logic [3:0] next_clear_wanted;
   logic [1:0] rx_write_in_clear_bank;
   logic [1:0] rx_write_in_next_clear_bank;
 
@@ -128,6 +135,8 @@ module acc_buffer (
       assign restore_write[2*b+h] = restore_write_valid & restore_write_halves[h] & (restore_write_row[0] == b[0]);
       assign clear_write[2*b+h] = clear_grant & clear_halves[h] & (clear_row[0] == b[0]);
       assign next_clear_write[2*b+h] = next_clear_grant & next_clear_halves[h] & (next_clear_row[0] == b[0]);
+      assign clear_wanted[2*b+h] = clear_request & clear_halves[h] & (clear_row[0] == b[0]);
+      assign next_clear_wanted[2*b+h] = next_clear_request & next_clear_halves[h] & (next_clear_row[0] == b[0]);
     end
   end
 
@@ -147,9 +156,13 @@ module acc_buffer (
       logic [6:0]  write_address;
       logic [63:0] macro_write_data;
       logic        window_here;
+      logic        read_clock_enable;
+      logic        write_clock_enable;
 
       assign window_here = window_read[SLOT] & (window_element[1] == k[0]);
       assign read_enable = rx_read[SLOT] | drain_read[SLOT] | drain_next_read[SLOT] | window_here;
+      assign read_clock_enable = rx_read[SLOT] | drain_read_wanted[SLOT] | drain_next_read_wanted[SLOT]
+                               | (window_req & (window_slot == 2'(SLOT)) & (window_element[1] == k[0]));
       assign read_address = ({7{rx_read[SLOT]}} & rx_read_row[7:1])
                           | ({7{drain_read[SLOT]}} & drain_read_row[7:1])
                           | ({7{drain_next_read[SLOT]}} & drain_next_read_row[7:1])
@@ -157,6 +170,8 @@ module acc_buffer (
 
       assign write_enable = sweep_write | restore_write[SLOT] | rx_write[SLOT] | clear_write[SLOT]
                           | next_clear_write[SLOT];
+      assign write_clock_enable = sweep_write | restore_write[SLOT] | rx_write[SLOT] | clear_wanted[SLOT]
+                                | next_clear_wanted[SLOT];
       assign write_address = ({7{sweep_write}} & sweep_word)
                            | ({7{restore_write[SLOT]}} & restore_write_row[7:1])
                            | ({7{rx_write[SLOT]}} & write_row[7:1])
@@ -166,14 +181,17 @@ module acc_buffer (
                               | ({64{restore_write[SLOT]}} & restore_data[64*k +: 64]);
 
       acc_macro u_macro (
-        .clk           (clk),
-        .read_enable   (read_enable),
-        .read_address  (read_address),
-        .read_data     (bank_read_data[256*b + 64*k +: 64]),
-        .write_enable  (write_enable),
-        .write_address (write_address),
-        .write_data    (macro_write_data),
-        .write_mask    ({64{1'b1}})
+        .clk                (clk),
+        .scan_en            (scan_en),
+        .read_enable        (read_enable),
+        .read_clock_enable  (read_clock_enable),
+        .read_address       (read_address),
+        .read_data          (bank_read_data[256*b + 64*k +: 64]),
+        .write_enable       (write_enable),
+        .write_clock_enable (write_clock_enable),
+        .write_address      (write_address),
+        .write_data         (macro_write_data),
+        .write_mask         ({64{1'b1}})
       );
 
       // one source per port and cycle
@@ -181,6 +199,10 @@ module acc_buffer (
         @(posedge clk) disable iff (reset)
         $onehot0({rx_read[SLOT], drain_read[SLOT], drain_next_read[SLOT], window_here})
       );
+
+      // each port's gate is open whenever the port is used
+      a_read_gate_open : assert property (@(posedge clk) disable iff (reset) read_enable |-> read_clock_enable);
+      a_write_gate_open : assert property (@(posedge clk) disable iff (reset) write_enable |-> write_clock_enable);
 
       a_write_one_source : assert property (
         @(posedge clk) disable iff (reset)

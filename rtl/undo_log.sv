@@ -113,6 +113,7 @@ module undo_log (
 
     undo_macro u_macro (
       .clk          (clk),
+      .scan_en      (scan_en),
       .enable       (log_halves[h] | copy_read),
       .write_enable (log_halves[h]),
       .address      (log_halves[h] ? log_row : copy_row),

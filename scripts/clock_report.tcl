@@ -71,7 +71,7 @@ proc cell_kind {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} { return gate }
-  foreach {pattern kind} {clkbuf_skew_* skew clkbuf_macro_* macro delaybuf_* delay clkbuf_regs_* regs clkbuf_* tree} {
+  foreach {pattern kind} {clkbuf_skew_* skew clkbuf_macro_* macro delaybuf_* delay clkdelay_* delay clkbuf_regs_* regs clkbuf_* tree} {
     if {[string match $pattern $name]} { return $kind }
   }
   return other
@@ -274,7 +274,7 @@ dict for {clock pins} $sinks {
     foreach cell $cells { dict incr counts [cell_kind $cell] }
     dict lappend by_level $gates $counts
   }
-  say "$clock cells on the clock path of a flop, mean by gate level (tree: the builder's buffers, delay: its delay buffers):"
+  say "$clock cells on the clock path of a flop, mean by gate level (tree: the builder's buffers, delay: delay buffers and cells):"
   foreach level [lsort -integer [dict keys $by_level]] {
     set entries [dict get $by_level $level]
     set line [format "  %d gates, %4d flops:" $level [llength $entries]]

@@ -1,12 +1,12 @@
-# unit bench of the FP32 lane and the BF16 rounding
+# unit benches of the FP32 lane with the BF16 rounding, and of the macro wrappers
 UNIT_BUILD := build/arith/unit
 UNIT_SOURCES := tests/unit/icg_model.sv rtl/clock_gate.sv rtl/fp32_lane.sv rtl/bf16_round.sv tests/unit/lane_tb.sv
 UNIT_VECTORS := tests/cases/fp32_lane.hex tests/cases/fp32_bf16.hex
 UNIT_JOBS ?= 2
 
-.PHONY: unit unit-vectors unit-vectors-check
+.PHONY: unit unit-vectors unit-vectors-check unit-macros
 
-unit: unit-vectors-check $(UNIT_BUILD)/obj/Vlane_tb
+unit: unit-vectors-check unit-macros $(UNIT_BUILD)/obj/Vlane_tb
 	$(UNIT_BUILD)/obj/Vlane_tb +verilator+rand+reset+2 +verilator+seed+7 +lane_vectors=tests/cases/fp32_lane.hex +round_vectors=tests/cases/fp32_bf16.hex
 
 # The committed vectors must be what the generator writes today
@@ -22,3 +22,17 @@ unit-vectors:
 $(UNIT_BUILD)/obj/Vlane_tb: $(UNIT_SOURCES)
 	verilator --binary --timing -j $(UNIT_JOBS) --x-assign unique --x-initial unique -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
 	  --top-module lane_tb -Mdir $(UNIT_BUILD)/obj -o Vlane_tb $(UNIT_SOURCES)
+
+# Macro wrappers. MACRO_WRAPPERS can name a modified copy, so the bench can be run against a faulty gate.
+MACRO_UNIT_BUILD ?= build/macros/unit
+MACRO_WRAPPERS ?= rtl/acc_macro.sv rtl/undo_macro.sv
+MACRO_UNIT_SOURCES := tests/unit/icg_model.sv rtl/clock_gate.sv rtl/macros/fakeregfile_128x64.sv \
+  rtl/macros/fakeram_256x128.sv $(MACRO_WRAPPERS) tests/unit/macro_tb.sv
+
+unit-macros: $(MACRO_UNIT_BUILD)/obj/Vmacro_tb
+	$(MACRO_UNIT_BUILD)/obj/Vmacro_tb +verilator+rand+reset+2 +verilator+seed+7
+
+$(MACRO_UNIT_BUILD)/obj/Vmacro_tb: $(MACRO_UNIT_SOURCES)
+	mkdir -p $(MACRO_UNIT_BUILD)
+	verilator --binary --timing -j $(UNIT_JOBS) --x-assign unique --x-initial unique -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  --top-module macro_tb -Mdir $(MACRO_UNIT_BUILD)/obj -o Vmacro_tb $(MACRO_UNIT_SOURCES)

@@ -1,0 +1,216 @@
+# Latency balancing of the clock trees on measured arrivals
+
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+proc is_flop {inst} {
+  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+}
+
+# Children of a clock net: the gates and register buffers that hang in its ungated tree, and the flops
+# that hang there directly. Returns {gates buffers flops}; each entry an instance.
+proc net_children {net} {
+  set gates {}
+  set regs {}
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} continue
+    if {[is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates $inst
+    } elseif {[is_flop $inst]} {
+      lappend flops $inst
+    } elseif {[is_tree_buffer $inst]} {
+      if {[string match clkbuf_regs_* [$inst getName]]} {
+        lappend regs $inst
+      } else {
+        lassign [net_children [[$inst findITerm Y] getNet]] g r f
+        lappend gates {*}$g
+        lappend regs {*}$r
+        lappend flops {*}$f
+      }
+    }
+  }
+  return [list $gates $regs $flops]
+}
+
+# Flops below a net, through buffers and gates
+proc flops_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend found $inst
+    } elseif {[is_gate $inst]} {
+      lappend found {*}[flops_below [[$inst findITerm GCLK] getNet]]
+    } elseif {[is_tree_buffer $inst] && ![string match clkload* [$inst getName]]} {
+      lappend found {*}[flops_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {flops} {
+  set total 0.0
+  foreach flop $flops { set total [expr {$total + [arrival [$flop getName]/CLK]}] }
+  return [expr {$total / [llength $flops]}]
+}
+
+# A chain of delay cells fed from a net, taking over some of its loads
+set delay_index 0
+proc insert_delay {net loads x y count master} {
+  global delay_index
+  set block [ord::get_db_block]
+  set feed $net
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [odb::dbInst_create $block $master clkdelay_$delay_index]
+    set out [odb::dbNet_create $block clkdelay_net_$delay_index]
+    incr delay_index
+    $out setSigType CLOCK
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $out
+    set feed $out
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+}
+
+# Delay ahead of a child: behind a gate's output, or ahead of a register buffer's input
+proc delay_child {child count master} {
+  lassign [$child getLocation] x y
+  if {[is_gate $child]} {
+    set net [[$child findITerm GCLK] getNet]
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  } else {
+    set net [[$child findITerm A] getNet]
+    set loads [list [$child findITerm A]]
+  }
+  insert_delay $net $loads $x $y $count $master
+}
+
+# Remove the last delay cell ahead of a child, if it has one
+proc undelay_child {child} {
+  if {[is_gate $child]} {
+    set net [[$child findITerm GCLK] getNet]
+    set cell ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clkdelay_* [[$iterm getInst] getName]]} { set cell [$iterm getInst] }
+    }
+    if {$cell eq "" || [llength [lmap i [$net getITerms] { if {![$i isInputSignal]} continue; set i }]] != 1} { return 0 }
+    set out [[$cell findITerm Y] getNet]
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $net }
+    }
+  } else {
+    set out [[$child findITerm A] getNet]
+    set cell ""
+    foreach iterm [$out getITerms] {
+      if {[$iterm isOutputSignal] && [string match clkdelay_* [[$iterm getInst] getName]]} { set cell [$iterm getInst] }
+    }
+    if {$cell eq ""} { return 0 }
+    set net [[$cell findITerm A] getNet]
+    [$child findITerm A] disconnect
+    [$child findITerm A] connect $net
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out
+  return 1
+}
+
+# Gates above a gate
+proc gate_depth {gate} {
+  set depth 0
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} break
+    if {[is_gate $driver]} { incr depth; set net [[$driver findITerm CLK] getNet] } else { set net [[$driver findITerm A] getNet] }
+  }
+  return $depth
+}
+
+proc child_output {child} {
+  return [[$child findITerm [expr {[is_gate $child] ? "GCLK" : "Y"}]] getNet]
+}
+
+# Children of a net with their goals: the latest sibling's mean arrival, and the header-check offset on
+# top for the register buffers at the root of core_clk. Returns a list of {child goal}.
+proc net_goals {net depth} {
+  global header_offset
+  lassign [net_children $net] gates regs flops
+  set children [concat $gates $regs]
+  if {[llength $children] + ([llength $flops] > 0) < 2} { return {} }
+  set root_regs [expr {$depth < 0 && [$net getName] eq "core_clk"}]
+  set peers {}
+  set offsets {}
+  foreach child $children {
+    set below [flops_below [child_output $child]]
+    if {![llength $below]} continue
+    set offset [expr {$root_regs && [string match clkbuf_regs_* [$child getName]] ? $header_offset : 0.0}]
+    if {$offset == 0.0} { lappend peers [mean_arrival $below] }
+    lappend offsets $child $offset
+  }
+  if {[llength $flops]} { lappend peers [mean_arrival $flops] }
+  set target [tcl::mathfunc::max {*}$peers]
+  return [lmap {child offset} $offsets { list $child [expr {$target + $offset}] }]
+}
+
+# Bottom-up over the gate levels. The nets of one level are disjoint, so they are measured and corrected
+# together: the first round puts in long cells for the bulk of each distance, later rounds add or take out
+# short ones. Units are each cell's delay in a chain at the slow corner.
+proc balance_tree {cell unit big_cell big_unit} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $cell]
+  set big_cell [[ord::get_db] findMaster $big_cell]
+  set levels {}
+  foreach inst [$block getInsts] {
+    if {[is_gate $inst]} { dict lappend levels [gate_depth $inst] [child_output $inst] }
+  }
+  foreach port {core_clk cfg_clk} { dict lappend levels -1 [[$block findBTerm $port] getNet] }
+  set added 0
+  foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+    set goals {}
+    foreach net [dict get $levels $depth] { lappend goals {*}[net_goals $net $depth] }
+    for {set round 0} {$round < 4} {incr round} {
+      set worst 0.0
+      set moves 0
+      foreach entry $goals {
+        lassign $entry child goal
+        set error [expr {$goal - [mean_arrival [flops_below [child_output $child]]]}]
+        set worst [expr {max($worst, abs($error))}]
+        set count [expr {int(round($error / $unit))}]
+        set big [expr {$round == 0 ? int(floor(($error - $unit) / $big_unit)) : 0}]
+        if {$big > 0} {
+          delay_child $child $big $big_cell
+          incr added $big
+          incr moves $big
+        } elseif {$count > 0} {
+          delay_child $child $count $cell
+          incr added $count
+          incr moves $count
+        } else {
+          for {set index 0} {$index < -$count} {incr index} {
+            set gone [undelay_child $child]
+            incr added -$gone
+            incr moves $gone
+          }
+        }
+      }
+      estimate_parasitics -placement
+      puts [format "balance level %d round %d: %d children, worst %.1f ps off before, %d cells moved" \
+        $depth $round [llength $goals] $worst $moves]
+      if {!$moves} break
+    }
+  }
+  return $added
+}

@@ -172,5 +172,5 @@ and numpy. `make model` needs Debian's rumur and runs outside CI.
 | `make unit-picture` | the layout picture with cells coloured by unit |
 | `make ci-flow` | synthesis through global placement with the CI checks |
 | `make model`, `make model-mutants` | both Murphi models (rumur), and the planted faults that each must catch |
-| `make unit`, `make unit-regs` | the unit benches of the FP32 lane and the register path |
+| `make unit`, `make unit-regs` | the unit benches of the FP32 lane, the macro wrappers (accesses and the clock edges at each macro pin) and the register path |
 | `make checks-faults`, `make check-floorplan-faults`, `make check-floorplan-faults-routed`, `make check-clock-slew-faults`, `make check-views-fault`, `make power-fault` | each own check failing on a bad input |
