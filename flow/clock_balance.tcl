@@ -97,32 +97,53 @@ proc delay_child {child count master} {
   insert_delay $net $loads $x $y $count $master
 }
 
-# Remove the last delay cell ahead of a child, if it has one
-proc undelay_child {child} {
+# Delay cells of a child's chain: behind a gate's output, or ahead of a register buffer's input
+proc delay_chain {child} {
+  set cells {}
   if {[is_gate $child]} {
     set net [[$child findITerm GCLK] getNet]
-    set cell ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match clkdelay_* [[$iterm getInst] getName]]} { set cell [$iterm getInst] }
-    }
-    if {$cell eq "" || [llength [lmap i [$net getITerms] { if {![$i isInputSignal]} continue; set i }]] != 1} { return 0 }
-    set out [[$cell findITerm Y] getNet]
-    foreach iterm [$out getITerms] {
-      if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $net }
+    while 1 {
+      set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+      if {[llength $loads] != 1 || ![string match clkdelay_* [[[lindex $loads 0] getInst] getName]]} break
+      set cell [[lindex $loads 0] getInst]
+      lappend cells $cell
+      set net [[$cell findITerm Y] getNet]
     }
   } else {
-    set out [[$child findITerm A] getNet]
-    set cell ""
-    foreach iterm [$out getITerms] {
-      if {[$iterm isOutputSignal] && [string match clkdelay_* [[$iterm getInst] getName]]} { set cell [$iterm getInst] }
+    set net [[$child findITerm A] getNet]
+    while 1 {
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
+      lappend cells $driver
+      set net [[$driver findITerm A] getNet]
     }
-    if {$cell eq ""} { return 0 }
-    set net [[$cell findITerm A] getNet]
-    [$child findITerm A] disconnect
-    [$child findITerm A] connect $net
+  }
+  return $cells
+}
+
+# Take one cell of a child's chain out: a short one where the chain has one, a long one only when the child
+# runs late by more than half of it. Returns the number of cells taken out.
+proc undelay_child {child error short_unit long_unit} {
+  set short {}
+  set long {}
+  foreach cell [delay_chain $child] {
+    if {[string match BUF* [[$cell getMaster] getName]]} { lappend short $cell } else { lappend long $cell }
+  }
+  if {[llength $short] && $error < -$short_unit / 2} {
+    set cell [lindex $short 0]
+  } elseif {[llength $long] && $error < -$long_unit / 2} {
+    set cell [lindex $long 0]
+  } else {
+    return 0
+  }
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $input }
   }
   odb::dbInst_destroy $cell
-  odb::dbNet_destroy $out
+  odb::dbNet_destroy $output
   return 1
 }
 
@@ -143,10 +164,10 @@ proc child_output {child} {
   return [[$child findITerm [expr {[is_gate $child] ? "GCLK" : "Y"}]] getNet]
 }
 
-# Children of a net with their goals: the latest sibling's mean arrival, and the header-check offset on
-# top for the register buffers at the root of core_clk. Returns a list of {child goal}.
+# Children of a net with their goals: the latest sibling's mean arrival, or for the register buffers at the
+# root of core_clk, "header", which balance_tree takes as the mean of the other flops plus the offset.
+# Returns a list of {child goal}.
 proc net_goals {net depth} {
-  global header_offset
   lassign [net_children $net] gates regs flops
   set children [concat $gates $regs]
   if {[llength $children] + ([llength $flops] > 0) < 2} { return {} }
@@ -156,13 +177,13 @@ proc net_goals {net depth} {
   foreach child $children {
     set below [flops_below [child_output $child]]
     if {![llength $below]} continue
-    set offset [expr {$root_regs && [string match clkbuf_regs_* [$child getName]] ? $header_offset : 0.0}]
+    set offset [expr {$root_regs && [string match clkbuf_regs_* [$child getName]] ? $::header_offset : 0.0}]
     if {$offset == 0.0} { lappend peers [mean_arrival $below] }
     lappend offsets $child $offset
   }
   if {[llength $flops]} { lappend peers [mean_arrival $flops] }
   set target [tcl::mathfunc::max {*}$peers]
-  return [lmap {child offset} $offsets { list $child [expr {$target + $offset}] }]
+  return [lmap {child offset} $offsets { list $child [expr {$offset == 0.0 ? $target : "header"}] }]
 }
 
 # Bottom-up over the gate levels. The nets of one level are disjoint, so they are measured and corrected
@@ -186,7 +207,13 @@ proc balance_tree {cell unit big_cell big_unit} {
       set moves 0
       foreach entry $goals {
         lassign $entry child goal
-        set error [expr {$goal - [mean_arrival [flops_below [child_output $child]]]}]
+        set below [flops_below [child_output $child]]
+        if {$goal eq "header"} {
+          set others [flops_below [[$block findBTerm core_clk] getNet]]
+          set others [lmap flop $others { if {$flop in $below} continue; set flop }]
+          set goal [expr {[mean_arrival $others] + $::header_offset}]
+        }
+        set error [expr {$goal - [mean_arrival $below]}]
         set worst [expr {max($worst, abs($error))}]
         set count [expr {int(round($error / $unit))}]
         set big [expr {$round == 0 ? int(floor(($error - $unit) / $big_unit)) : 0}]
@@ -199,11 +226,9 @@ proc balance_tree {cell unit big_cell big_unit} {
           incr added $count
           incr moves $count
         } else {
-          for {set index 0} {$index < -$count} {incr index} {
-            set gone [undelay_child $child]
-            incr added -$gone
-            incr moves $gone
-          }
+          set gone [undelay_child $child $error $unit $big_unit]
+          incr added -$gone
+          incr moves $gone
         }
       }
       estimate_parasitics -placement

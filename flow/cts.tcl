@@ -315,7 +315,7 @@ proc macro_step {child error round} {
     delay_child $child $count $short_master
     return $count
   } elseif {$count < 0} {
-    return [undelay_child $child]
+    return [undelay_child $child $error 17.0 55.0]
   }
   return 0
 }
