@@ -612,4 +612,17 @@ if {[info exists ::env(CLOCK_BESIDE)] && $::env(CLOCK_BESIDE) ne ""} {
     say [format "  %-56s %+9.1f %+9.1f %+8.1f" [file dirname $pin] $before $after $moved]
   }
 }
+# Clock power
+# The tree's own estimate: clock nets at their clock's rate with every gate open, data at 10% activity
+set_power_activity -global -activity 0.1
+set power_file $out_dir/power_${stage}_$corner.txt
+report_power > $power_file
+set clock_power ""
+foreach line [split [read [set power_channel [open $power_file]]] \n] {
+  if {[lindex $line 0] eq "Clock"} { set clock_power [lindex $line 4] }
+}
+close $power_channel
+if {![string is double -strict $clock_power]} { error "no Clock group in $power_file" }
+say
+say [format "clock group power at %s, every gate open, data at 10%% activity: %.3f mW" $corner [expr {$clock_power * 1e3}]]
 close $report
