@@ -166,14 +166,16 @@ Findings
      - The tree stage finds each macro pin's gate, places it beside the pin and hangs the gate's
        clock input on the register tree. It aims the arrival at the macro pin, with the gate and
        its driver counted, and reports each pin.
-     - tree stage of run r13
+     - tree stage of run r13 and of the trials after it
    * - S6
      - Review of C3. An ICGx1 that drives a 25 fF macro clock pin gives about 400 ps of rising
        slew at SS, against the 60 ps limit at clock pins and the macro's 0.227 ns maximum
        transition (Liberty interpolation, not a run).
      - high
-     - Each macro gate drives its pin through a BUFx4 of its own.
-     - clock slew check at three corners in both modes on run r13
+     - Each macro gate drives its pin through a BUFx12 of its own. A BUFx4 gave 64 to 66 ps at SS
+       on the final stage of run r13, and a BUFx12 28 to 30 ps on the same wires.
+     - clock slew check at three corners in both modes (run r13 with BUFx4 failed at SS; not yet
+       run with BUFx12 on a routed block)
    * - S7
      - Review of C3. The gate's enable setup is checked ahead of the macro pin. Gated by the
        read enable, which comes out of the port arbitration, the read gate missed setup by
@@ -183,8 +185,9 @@ Findings
      - Each gate's enable is formed from the requests for its half-bank, a superset of the
        port's enable that is still zero in idle (C3). The write clocks stand 40 ps before the
        register mean and the read clocks at it (plan, Floorplan).
-     - sign-off STA at SS and FF in both modes on run r13, assertions
-       ``a_read_gate_open`` and ``a_write_gate_open`` in the testbench runs
+     - tree-stage timing of run r13 (worst gate enable +185.6 ps at SS before repair), assertions
+       ``a_read_gate_open`` and ``a_write_gate_open`` in the testbench runs; sign-off STA not yet
+       run
    * - S8
      - Review of C3. A macro gate whose enable sticks high changes nothing that the testbench
        sees, and sign-off's mutation check sets such a mutant aside, so a gate that never closes
@@ -201,7 +204,7 @@ Findings
        0.326 mW.
      - low
      - The saving is quoted from ``make power`` on a database with the gates.
-     - ``make power`` on run r13
+     - ``make power`` on a release 1.1 database (not yet run)
 
 Two further cases were raised in the first review without a worked example: a core reset in the
 cycle in which the bridge captures read data, and a buffer-window read during the initialisation

@@ -122,8 +122,9 @@ proc delay_chain {child} {
   return $cells
 }
 
-# Take one cell of a child's chain out: a short one where the chain has one, a long one only when the child
-# runs late by more than half of it. Returns the number of cells taken out.
+# Take one cell of a child's chain out, a short one where the chain has one. A long one goes where the child
+# runs late by half a short cell and no short one is left, and short ones come back in the next round.
+# Returns the number of cells taken out.
 proc undelay_child {child error short_unit long_unit} {
   set short {}
   set long {}
@@ -132,7 +133,7 @@ proc undelay_child {child error short_unit long_unit} {
   }
   if {[llength $short] && $error < -$short_unit / 2} {
     set cell [lindex $short 0]
-  } elseif {[llength $long] && $error < -$long_unit / 2} {
+  } elseif {[llength $long] && $error < -$short_unit / 2} {
     set cell [lindex $long 0]
   } else {
     return 0
@@ -202,7 +203,7 @@ proc balance_tree {cell unit big_cell big_unit} {
   foreach depth [lsort -integer -decreasing [dict keys $levels]] {
     set goals {}
     foreach net [dict get $levels $depth] { lappend goals {*}[net_goals $net $depth] }
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 6} {incr round} {
       set worst 0.0
       set moves 0
       foreach entry $goals {

@@ -141,12 +141,76 @@ proc ungated_tree_nets {net} {
   return $found
 }
 
+# Hanging the macros
+# Each macro gets a BUFx4 beside its gates, fed from the nearest net of the ungated core_clk tree. Delay cells
+# ahead of it set its arrival after the balancing below, so the feed wire is kept short: taps chosen for their
+# arrival left 100 um feeds on one leaf and 135 ps of slew at the gates beside them on run r13.
+set candidates [ungated_tree_nets [[$block findBTerm core_clk] getNet]]
+
+proc tap_distance {driver x y} {
+  lassign [$driver getLocation] driver_x driver_y
+  return [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+}
+
+set macro_buffers {}
+set index 0
+dict for {macro gates} $macro_gates {
+  lassign [[lindex $gates 0 0] getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_macro_$index]
+  $buffer setLocation $x [expr {$y - 1000}]
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block clk_macro_$index]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  foreach entry $gates {
+    [[lindex $entry 0] findITerm CLK] connect $macro_net
+  }
+  set nearest ""
+  foreach candidate $candidates {
+    lassign $candidate net driver
+    set distance [tap_distance $driver $x $y]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  [$buffer findITerm A] connect $nearest
+  dict set macro_buffers $macro [list $buffer [lindex $gates 0 1]]
+  incr index
+}
+
+# Macro pin drivers
+# Each gate drives its pin (25 fF) through a BUFx12: an ICGx1 alone would give several hundred ps of slew, and
+# a BUFx4 3 um away gave 66 ps at SS on run r13, over the 60 ps limit.
+set driver_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+dict for {macro gates} $macro_gates {
+  foreach entry $gates {
+    lassign $entry gate pin
+    set pin_iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+    set driver [odb::dbInst_create $block $driver_master clkbuf_macro_pin_$index]
+    set net [odb::dbNet_create $block clk_macro_pin_$index]
+    $net setSigType CLOCK
+    lassign [$gate getLocation] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect [[$gate findITerm GCLK] getNet]
+    $pin_iterm disconnect
+    $pin_iterm connect $net
+    [$driver findITerm Y] connect $net
+    incr index
+  }
+}
+estimate_parasitics -placement
+set short_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set long_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+
 # Latency balancing
 # The builder pads the subtrees behind one gate with chains of BUFx12 on its own delay estimate, which
 # overshot by up to 90 ps at the slow corner and took 0.46 mW at every load. Its chains come out, and each
 # gate level is balanced bottom-up on the timer's arrivals, with delay cells behind each gate, where they
-# only switch while it is open. The ungated registers at the root, which take the header check, are set
-# 30 ps after the rest.
+# only switch while it is open. The ungated registers at the root, which take the header check, are aimed
+# 36 ps after the rest: a step of 17 ps leaves each level within 8.5 ps of its goal, and they need about 30 ps.
 source flow/clock_balance.tcl
 set removed 0
 foreach inst [$block getInsts] {
@@ -165,7 +229,7 @@ foreach inst [$block getInsts] {
 }
 flow_metric builder_delay_buffers_removed $removed
 estimate_parasitics -placement
-set header_offset 30.0
+set header_offset 36.0
 flow_metric clock_delay_cells [balance_tree BUFx2_ASAP7_75t_L 17.0 HB4xp67_ASAP7_75t_L 55.0]
 detailed_placement
 estimate_parasitics -placement
@@ -192,117 +256,6 @@ proc ungated_registers {net} {
 
 set ungated [ungated_registers [[$block findBTerm core_clk] getNet]]
 
-# Hanging the macros
-# Each macro gets a BUFx4 beside its gates, fed from the ungated core_clk net at which the macro's arrival
-# best meets the registers' mean arrival at the slow corner. The first choice takes the buffer and the gate
-# as 70 ps. Later rounds move a macro to another tap when the arrival measured predicts a gain of over 5 ps
-# there, counting the feed wire's own delay. A micron of feed wire costs 0.1 ps in the choice, so nearby
-# taps win among similar arrivals.
-set target [mean_register_arrival core_clk]
-set candidates [ungated_tree_nets [[$block findBTerm core_clk] getNet]]
-
-proc wire_delay {distance} {
-  return [expr {0.0017 * $distance * $distance}]
-}
-
-proc tap_distance {driver x y} {
-  lassign [$driver getLocation] driver_x driver_y
-  return [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
-}
-
-# The tap with the least cost for a buffer at x y, whose arrival past its tap's driver, wire aside, is offset
-proc best_tap {x y offset} {
-  global candidates target
-  set best_cost 1e9
-  foreach candidate $candidates {
-    lassign $candidate net driver
-    set distance [tap_distance $driver $x $y]
-    set expected [expr {[arrival [$driver getName]/Y] + $offset + [wire_delay $distance]}]
-    set cost [expr {abs($expected - $target) + 0.1 * $distance}]
-    if {$cost < $best_cost} {
-      set best [list $net $expected $cost]
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
-proc tap_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-}
-
-set macro_buffers {}
-set index 0
-dict for {macro gates} $macro_gates {
-  lassign [[lindex $gates 0 0] getLocation] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_macro_$index]
-  $buffer setLocation $x [expr {$y - 1000}]
-  $buffer setPlacementStatus PLACED
-  set macro_net [odb::dbNet_create $block clk_macro_$index]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm Y] connect $macro_net
-  foreach entry $gates {
-    [[lindex $entry 0] findITerm CLK] connect $macro_net
-  }
-  lassign [$buffer getLocation] x y
-  [$buffer findITerm A] connect [lindex [best_tap $x $y 70.0] 0]
-  dict set macro_buffers $macro [list $buffer [lindex $gates 0 1]]
-  incr index
-}
-
-proc macro_offset {macro} {
-  global macro_buffers target
-  lassign [dict get $macro_buffers $macro] buffer pin
-  return [expr {[arrival $pin] - $target}]
-}
-
-for {set round 0} {$round < 3} {incr round} {
-  dict for {macro entry} $macro_buffers {
-    lassign $entry buffer pin
-    estimate_parasitics -placement
-    set input [$buffer findITerm A]
-    set driver [tap_driver [$input getNet]]
-    lassign [$buffer getLocation] x y
-    set error [macro_offset $macro]
-    set offset [expr {[arrival $pin] - [arrival [$driver getName]/Y] - [wire_delay [tap_distance $driver $x $y]]}]
-    lassign [best_tap $x $y $offset] tap expected
-    if {$tap ne [$input getNet] && abs($expected - $target) < abs($error) - 5} {
-      $input disconnect
-      $input connect $tap
-    }
-  }
-}
-
-# Macro delay
-# The latest taps of the ungated tree still leave the macros about 180 ps ahead of the registers. Delay cells
-# go ahead of each macro's buffer, so that its gates are clocked late with the macro and their enables keep
-# their time. Each gate gets a BUFx4 to drive its pin (25 fF, which an ICGx1 would drive with several hundred
-# ps of slew). Long cells take the bulk of the distance, then short ones are added or taken out.
-set driver_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set index 0
-dict for {macro gates} $macro_gates {
-  foreach entry $gates {
-    lassign $entry gate pin
-    set pin_iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
-    set driver [odb::dbInst_create $block $driver_master clkbuf_macro_pin_$index]
-    set net [odb::dbNet_create $block clk_macro_pin_$index]
-    $net setSigType CLOCK
-    lassign [$gate getLocation] x y
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
-    [$driver findITerm A] connect [[$gate findITerm GCLK] getNet]
-    $pin_iterm disconnect
-    $pin_iterm connect $net
-    [$driver findITerm Y] connect $net
-    incr index
-  }
-}
-estimate_parasitics -placement
-set short_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set long_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-
 # One step of delay towards a goal: long cells for the bulk in the first round, then short ones either way
 proc macro_step {child error round} {
   global short_master long_master
@@ -321,39 +274,60 @@ proc macro_step {child error round} {
 }
 
 # Macro arrival
-# The write ports' inputs (wdata_in, wd_in) have over 300 ps of setup slack and need about 50 ps of hold, so
-# the write clocks and the undo RAMs' clocks come 40 ps before the register mean. The read clocks stay at the
-# mean: the read address has about 40 ps of setup slack, and the 256-bit read path about 130. The chain ahead
-# of each macro's buffer sets the write clock; the read gate's own delay cells, behind it, add the rest.
-set write_goal [expr {$target - 40.0}]
-set read_goal $target
-for {set round 0} {$round < 4} {incr round} {
-  set moves 0
-  dict for {macro entry} $macro_buffers {
-    set buffer [lindex $entry 0]
-    set pins [lmap gate [dict get $macro_gates $macro] { if {[file tail [lindex $gate 1]] eq "rclk"} continue; lindex $gate 1 }]
-    set error [expr {$write_goal - [tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
-    incr moves [macro_step $buffer $error $round]
-  }
-  estimate_parasitics -placement
-  if {!$moves} break
-}
-for {set round 0} {$round < 4} {incr round} {
-  set moves 0
-  dict for {macro gates} $macro_gates {
-    foreach entry $gates {
-      lassign $entry gate pin
-      if {[file tail $pin] ne "rclk"} continue
-      incr moves [macro_step $gate [expr {$read_goal - [arrival $pin]}] $round]
+# The nearest taps leave the macros about 200 ps ahead of the registers. Delay cells go ahead of each macro's
+# buffer, so that its gates are clocked late with the macro and their enables keep their time. Long cells take
+# the bulk of the distance, then short ones are added or taken out. The write ports' inputs (wdata_in,
+# wd_in) have over 300 ps of setup slack and need about 50 ps of hold, so the write clocks and the undo RAMs'
+# clocks come 40 ps before the register mean. The read clocks stay at the mean: the read address has about
+# 40 ps of setup slack, and the 256-bit read path about 130. The chain ahead of each macro's buffer sets the
+# write clock; the read gate's own delay cells, behind it, add the rest.
+proc set_macro_arrival {} {
+  global macro_buffers macro_gates target
+  set target [mean_register_arrival core_clk]
+  set write_goal [expr {$target - 40.0}]
+  set read_goal $target
+  for {set round 0} {$round < 4} {incr round} {
+    set moves 0
+    dict for {macro entry} $macro_buffers {
+      set buffer [lindex $entry 0]
+      set pins [lmap gate [dict get $macro_gates $macro] {
+        if {[file tail [lindex $gate 1]] eq "rclk"} continue
+        lindex $gate 1
+      }]
+      set error [expr {$write_goal - [tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
+      incr moves [macro_step $buffer $error $round]
     }
+    estimate_parasitics -placement
+    if {!$moves} break
   }
-  estimate_parasitics -placement
-  if {!$moves} break
+  for {set round 0} {$round < 4} {incr round} {
+    set moves 0
+    dict for {macro gates} $macro_gates {
+      foreach entry $gates {
+        lassign $entry gate pin
+        if {[file tail $pin] ne "rclk"} continue
+        incr moves [macro_step $gate [expr {$read_goal - [arrival $pin]}] $round]
+      }
+    }
+    estimate_parasitics -placement
+    if {!$moves} break
+  }
 }
+set_macro_arrival
+detailed_placement
 estimate_parasitics -placement
-dict for {macro entry} $macro_buffers {
-  puts [format "%s on %s, %.1f ps from the register mean" $macro \
-    [[[[lindex $entry 0] findITerm A] getNet] getName] [macro_offset $macro]]
+
+# Second balancing
+# The macro chains load the taps and legalisation moves the delay cells, so the levels are measured and
+# mended once more, and the macros follow the new mean.
+flow_metric clock_delay_cells_mended [balance_tree BUFx2_ASAP7_75t_L 17.0 HB4xp67_ASAP7_75t_L 55.0]
+set_macro_arrival
+detailed_placement
+estimate_parasitics -placement
+dict for {macro gates} $macro_gates {
+  foreach entry $gates {
+    puts [format "%s %.1f ps from the register mean" [lindex $entry 1] [expr {[arrival [lindex $entry 1]] - $target}]]
+  }
 }
 global_connect
 

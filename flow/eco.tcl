@@ -127,12 +127,15 @@ repair_design
 # tx_tready into the transmit output register (+13.3 ps at SS on r08). The second round mends only what the
 # first round's routing left below its smaller margins, so that a round with nothing to mend routes nothing.
 # Buffer removal is skipped: its slew estimate crashed OpenROAD in the second round of run r11
-# (UnbufferMove, signal 11).
+# (UnbufferMove, signal 11). Buffering and cloning are skipped too: rebuffering builds its trees from the
+# global routes, and on run r13 a net whose incremental route reached one of its two pins stopped it
+# (RSZ-0074).
 set setup_margin [expr {$source_stage eq "final" ? 20 : 5}]
 set hold_margin [expr {$source_stage eq "final" ? 10 : 5}]
 flow_metric setup_margin_ps $setup_margin
 flow_metric hold_margin_ps $hold_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering \
+  -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 
 set changed {}

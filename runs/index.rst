@@ -126,3 +126,13 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 0
      - 41,988 cells, 5,632.3 um2, 55.5%
+   * - `r13 <r13_release_1_1_attempt.rst>`_
+     - two clean make signoff runs of the release 1.1 candidates: the first stopped in routing,
+       the second at ECO round 1 (RSZ-0074)
+     - 0842165, 556e0bb (macro clock gates)
+     - -28.4 at final
+     - -156.3
+     - +3.6 at final
+     - 0
+     - 0 router markers
+     - 40,544 cells, 5,426.2 um2, 53.7% at final
