@@ -4,6 +4,7 @@ import sys
 import klayout.lay as lay
 
 gds, image = sys.argv[1], sys.argv[2]
+width, height = (int(sys.argv[3]), int(sys.argv[4])) if len(sys.argv) > 4 else (2400, 1560)
 
 # GDS layer, colour and dither pattern (0 solid, 1 hollow), bottom layer first
 styles = [
@@ -30,5 +31,5 @@ for source, color, pattern in styles:
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, 2400, 1560)
+view.save_image(image, width, height)
 print(f"wrote {image}")

@@ -111,6 +111,11 @@ Second clean run (commit 556e0bb)
 after 2 hours 0 minutes with ``make signoff failed: eco signoff signoff_record check-clock-slew
 check_floorplan``.
 
+.. figure:: img/r13_final_small.png
+
+   Final stage of the second clean run (556e0bb), drawn by ``flow/layout_picture.py final.gds
+   r13_final_small.png 640 416``.
+
 What went wrong
 ---------------
 
@@ -132,7 +137,7 @@ Three faults showed on the routed database.
 Fixes and their trial
 ---------------------
 
-The commit after this record's first version makes the macros hang on the nearest tap of the
+Commit 76a1656 makes the macros hang on the nearest tap of the
 ungated tree before the balancing, with BUFx12 pin drivers (28 to 30 ps at SS on r13's final
 wires, timed on its SPEF). A second balancing runs after the macro delay and legalisation, and
 the macros follow the new mean. A chain gives up a long cell when its child runs late by more than
