@@ -209,8 +209,8 @@ set long_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 # The builder pads the subtrees behind one gate with chains of BUFx12 on its own delay estimate, which
 # overshot by up to 90 ps at the slow corner and took 0.46 mW at every load. Its chains come out, and each
 # gate level is balanced bottom-up on the timer's arrivals, with delay cells behind each gate, where they
-# only switch while it is open. The ungated registers at the root, which take the header check, are aimed
-# 36 ps after the rest: a step of 17 ps leaves each level within 8.5 ps of its goal, and they need about 30 ps.
+# only switch while it is open. The ungated registers at the root, which take the header check, are set
+# 30 ps after the rest.
 source flow/clock_balance.tcl
 set removed 0
 foreach inst [$block getInsts] {
@@ -229,7 +229,7 @@ foreach inst [$block getInsts] {
 }
 flow_metric builder_delay_buffers_removed $removed
 estimate_parasitics -placement
-set header_offset 36.0
+set header_offset 30.0
 flow_metric clock_delay_cells [balance_tree BUFx2_ASAP7_75t_L 17.0 HB4xp67_ASAP7_75t_L 55.0]
 detailed_placement
 estimate_parasitics -placement
@@ -324,12 +324,6 @@ flow_metric clock_delay_cells_mended [balance_tree BUFx2_ASAP7_75t_L 17.0 HB4xp6
 set_macro_arrival
 detailed_placement
 estimate_parasitics -placement
-dict for {macro gates} $macro_gates {
-  foreach entry $gates {
-    puts [format "%s %.1f ps from the register mean" [lindex $entry 1] [expr {[arrival [lindex $entry 1]] - $target}]]
-  }
-}
-global_connect
 
 # The tree as built
 detailed_placement
@@ -362,6 +356,42 @@ write_db $stage_dir/tree.odb
 # Setup and hold at both corners, with 10 ps margins for routing and the flat sign-off views
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
+
+# Header trim
+# Whole cells leave the ungated registers up to 8.5 ps from their goal, and setup repair moves the others
+# (it swapped three tree buffers near the root to SLVT on a trial, 14 ps on the flop mean). The ungated
+# registers set the skew and the port skew, so after repair the cell next to their buffer becomes whichever
+# buffer or delay cell brings them nearest their goal.
+set core_net [[$block findBTerm core_clk] getNet]
+foreach child [lindex [net_children $core_net] 1] {
+  set chain [delay_chain $child]
+  if {![llength $chain]} continue
+  set cell [lindex $chain 0]
+  set below [flops_below [child_output $child]]
+  set others [lmap flop [flops_below $core_net] { if {$flop in $below} continue; set flop }]
+  set best_error ""
+  foreach name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
+    $cell swapMaster $master
+    estimate_parasitics -placement
+    set error [expr {[mean_arrival $others] + $header_offset - [mean_arrival $below]}]
+    if {$best_error eq "" || abs($error) < abs($best_error)} {
+      set best_error $error
+      set best $master
+    }
+  }
+  $cell swapMaster $best
+  puts [format "header trim: %s is %s, %.1f ps from the goal" [$cell getName] [$best getName] $best_error]
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {macro gates} $macro_gates {
+  foreach entry $gates {
+    puts [format "%s %.1f ps from the register mean" [lindex $entry 1] [expr {[arrival [lindex $entry 1]] - $target}]]
+  }
+}
+global_connect
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -137,41 +137,61 @@ Three faults showed on the routed database.
 Fixes and their trial
 ---------------------
 
-Commit 76a1656 makes the macros hang on the nearest tap of the
-ungated tree before the balancing, with BUFx12 pin drivers (28 to 30 ps at SS on r13's final
-wires, timed on its SPEF). A second balancing runs after the macro delay and legalisation, and
-the macros follow the new mean. A chain gives up a long cell when its child runs late by more than
-half a short cell and it has no short one left, and the header goal is 36 ps after the mean of
-the others. The ECO's setup repair no longer buffers or clones.
+Commit 76a1656 makes the macros hang on the nearest tap of the ungated tree before the balancing,
+with BUFx12 pin drivers (28 to 30 ps at SS on r13's final wires, timed on its SPEF). A second
+balancing runs after the macro delay and legalisation, and the macros follow the new mean. A
+chain gives up a long cell when its child runs late by more than half a short cell and it has no
+short one left. The ECO's setup repair no longer buffers or clones. The commit after it adds a
+header trim after the tree stage's repair: the delay cell next to the ungated registers' buffer
+becomes the buffer or delay cell that brings them nearest their goal, 30 ps after the mean. On
+the first trial the setup repair had swapped three tree buffers near the root to SLVT, which moved
+the flop mean 14 ps against the ungated registers and left them 48.8 ps after it.
 
-The tree stage with these fixes was run on the second clean run's placement (8 threads, 656 s)
-and read with ``make clock-report``'s script:
+Both were run as the tree stage on the second clean run's placement (placement parasitics, SS,
+read with ``make clock-report``'s script):
 
-.. list-table:: Tree stage on 556e0bb's placement, SS, placement parasitics
+.. list-table:: Tree stage on 556e0bb's placement, SS
    :header-rows: 1
 
    * - Figure
      - r13 (556e0bb)
-     - with the fixes
+     - 76a1656
+     - with the header trim
    * - core_clk skew over the flops
      - 73.3 ps
-     - 72.1 ps (the gated flops span 41.0 ps)
-   * - header-check registers from the mean
-     - 42.5 ps after
-     - 48.8 ps after (synchronizers 54.5 ps)
-   * - hold buffers after the stage's repair
-     - 675
-     - 423
+     - 72.1 ps
+     - 49.9 ps
+   * - gated flops, spread
+     - 54.0 ps
+     - 41.0 ps
+     - 39.0 ps
+   * - header-check registers, synchronizers from the mean
+     - 42.5 ps, 48.2 ps after
+     - 48.8 ps, 54.5 ps after
+     - 26.5 ps, 32.1 ps after
    * - macro write clocks, read clocks from the mean
      - -22 to -50 ps (undo -29), -2 to -12 ps
      - -35 to -52 ps (undo -33 and -51), -8 to +1 ps
+     - -35 to -52 ps (undo -33 and -51), -8 to +1 ps
+   * - hold buffers after the stage's repair
+     - 675
+     - 423
+     - 410
+   * - setup at SS after the stage's repair
+     - not measured at this stage
+     - not measured at this stage
+     - -22.8 ps (2 endpoints)
    * - clock group power estimate
      - 7.010 mW
      - 7.180 mW
+     - 7.180 mW
 
-The gated flops now sit within 41 ps, and what is left of the skew is the ungated group, which a
-step of 17 ps per delay cell leaves up to 8.5 ps from its goal at each level. Its goal went from
-30 to 36 ps, and it landed at 48.8 ps, so the step needs a finer last cell.
+The last trial still misses setup at the tree stage: the enable of ``u_context_table.u_queue_gate``
+(-22.8 ps, from ``u_rx_ingress.verdict_context[0]``) and ``rx_tdata[27]`` into ``rx_tready``
+(-0.4 ps). Delay cells behind a gate clock the gate early by their own delay, so its enable loses
+that much of its cycle; on the earlier trials the repair had mended the same path by speeding up
+the tree above it. A gate with a tight enable needs its cells ahead of it instead. The route from
+76a1656's tree stage was started and did not finish in this session.
 
 ECO trial on r12's final stage
 ------------------------------
@@ -220,5 +240,7 @@ Not run
 -------
 
 Sign-off, ``make power``, ``make views`` and the project's checks did not run on a release 1.1
-database. The partial and idle shares, the routed skew, hold buffers in a signed-off netlist and
-an ECO round on the new tree are therefore not measured.
+database. The partial and idle shares, the routed skew with the fixes, hold buffers in a
+signed-off netlist and an ECO round on the new tree are therefore not measured. The first ECO
+round of the release commit has not run on the new tree, and its fix for RSZ-0074 (no buffering
+or cloning) is untried.

@@ -414,10 +414,16 @@ set hold_buffers [lmap inst [$block getInsts] {
   set inst
 }]
 set buffer_delays {}
+set untimed_buffers 0
 foreach buffer $hold_buffers {
   set name [$buffer getName]
-  lappend buffer_delays [expr {[get_property [get_pins $name/Y] arrival_min_rise] -
-                               [get_property [get_pins $name/A] arrival_min_rise]}]
+  set input [get_property [get_pins $name/A] arrival_min_rise]
+  set output [get_property [get_pins $name/Y] arrival_min_rise]
+  if {![string is double -strict $input] || ![string is double -strict $output] || abs($input) > 1e6 || abs($output) > 1e6} {
+    incr untimed_buffers
+    continue
+  }
+  lappend buffer_delays [expr {$output - $input}]
 }
 set buffer_delay [expr {[llength $buffer_delays] ? [tcl::mathop::+ {*}$buffer_delays] / [llength $buffer_delays] : 0.0}]
 
@@ -486,6 +492,7 @@ dict for {endpoint entry} $endpoints {
 say
 say [format "hold buffers at %s: %d, %.1f ps each on average, on the worst hold paths of %d endpoints (%d by a search of their own)" \
   $corner [llength $hold_buffers] $buffer_delay [dict size $endpoints] $searched]
+if {$untimed_buffers} { say "  $untimed_buffers hold buffers have no arrival at this corner" }
 say "by the skew of the worst hold path through them (capture less launch arrival):"
 say [format "  %-14s %9s %8s" "skew, ps" endpoints buffers]
 foreach label [concat $bin_labels [list "port path"]] {

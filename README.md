@@ -45,16 +45,17 @@ the second (commit 556e0bb) the tree stage measured 73.3 ps of skew against r12'
 hold buffers against 2,200, and the final stage 104.1 ps of skew against 142.1. Its macro feeds
 overloaded one leaf of the tree, which put setup at the input ports 28 ps short at the final
 stage, its macro pin drivers gave 66 ps of clock slew at SS, and the first ECO round stopped in
-OpenROAD's rebuffering (RSZ-0074). The commits after it fix all three, and the release run is
-still to be made.
+OpenROAD's rebuffering (RSZ-0074). The commits after it address all three and trim the
+header-check registers after repair; they have been run only as far as the tree stage, and the
+release run is still to be made.
 
 | Figure | 1.0 (r12) | 1.1 target | 1.1 so far |
 |---|---|---|---|
 | partial-load share, each of three seeds | 44.5% | at most 43.0% | not measured |
 | idle share, each of three seeds | 5.8% | at most 4.0% | not measured |
-| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 73.3 ps at the tree stage, 104.1 ps at the final stage (r13) |
+| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 104.1 ps at the final stage of r13; 49.9 ps at the tree stage of the last trial |
 | port registers from the mean at SS | 37.7 ps | at most 45 ps | 55.2 ps at the final stage (r13) |
-| hold buffers in the signed-off netlist | 3,178 | at most 2,118 | 1,204 at the final stage (r13), before any ECO round |
+| hold buffers in the signed-off netlist | 3,178 | at most 2,118 | 1,204 at the final stage of r13, before any ECO round; 410 at the tree stage of the last trial |
 | nets routed by an ECO round for r12's 25 changed cells | 5,519 | under 1,000, 0 markers | 950, 0 markers (trial on r12's final stage) |
 
 ## Targets and results
@@ -132,9 +133,12 @@ doc/integration.rst is the note for the engineer who places four slices.
   release bars and the record, the project's checks, views and power in one uninterrupted
   `make signoff` of a fresh clone) is still to be made with the fixes that r13 led to, and the
   fixes themselves have been judged only at the tree stage.
-- The skew target (70 ps at SS) was met at the tree stage (73.3 ps on r13, 39.2 ps on the trial
-  after it) but not after routing (104.1 ps on r13). The balancing works on placement
-  parasitics, and the macro feeds and wires that routing lengthens move the subtrees apart.
+- The skew target (70 ps at SS) is met at the tree stage (49.9 ps on the last trial on r13's
+  placement) but has not been measured after routing with the fixes (104.1 ps on r13's final
+  stage, whose macro feeds overloaded one leaf). The balancing works on placement parasitics.
+- Delay cells behind a gate clock it early, so its enable loses their delay: on the last trial the
+  enable of the context queue gate missed setup by 22.8 ps at the tree stage. Such a gate needs
+  its cells ahead of it, which the flow does not yet do.
 - The ECO's detailed routing still passes over the whole block, so a round with 950 nets took as
   long as one with 5,519 (about 50 minutes on 8 threads).
 - Partial-load power (44.5% against 45%) and idle power are not yet measured with the macro
