@@ -190,8 +190,12 @@ The last trial still misses setup at the tree stage: the enable of ``u_context_t
 (-22.8 ps, from ``u_rx_ingress.verdict_context[0]``) and ``rx_tdata[27]`` into ``rx_tready``
 (-0.4 ps). Delay cells behind a gate clock the gate early by their own delay, so its enable loses
 that much of its cycle; on the earlier trials the repair had mended the same path by speeding up
-the tree above it. A gate with a tight enable needs its cells ahead of it instead. The route from
-76a1656's tree stage was started and did not finish in this session.
+the tree above it. A gate with a tight enable needs its cells ahead of it instead. A trial that
+moved the chains of every gate with under 20 ps of enable slack ahead of the gate (40 gates),
+after the balancing and without balancing again, took the skew to 97.3 ps and setup to -12.8 ps
+(23 endpoints), so it is not in the flow: each moved chain changes its subtree's delay, and the
+move has to come before the last balancing. The route from 76a1656's tree stage was started and
+did not finish in this session.
 
 ECO trial on r12's final stage
 ------------------------------
