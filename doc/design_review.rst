@@ -195,9 +195,12 @@ Findings
      - medium
      - A unit bench of the wrappers counts the edges at every macro pin, none in an idle window
        of 1,999 cycles and one per access otherwise. It fails on wrappers with an enable stuck at
-       1, a test enable stuck at 0 or an inverted clock. A check on the gate-level activity of the
-       power runs was asked for and is not made.
-     - ``make unit`` (macro bench)
+       1, a test enable stuck at 0 or an inverted clock. The own check ``macro_clock_idle``
+       simulates the three idle cases on the routed netlist and counts the toggles at the 18 clock
+       pins of the ten macros, which must all be 0. Its failure run gives it the full-load window
+       and a window with one pin cut out.
+     - ``make unit`` (macro bench), ``make macro-clock-idle`` (0 toggles in all three idle
+       windows on r13's final stage), ``make macro-clock-idle-fault``
    * - S9
      - Review of C3. The gates stop only the nets behind them. The taps and wires to the gates
        still switch on every edge, so the standard-cell saving is well under the branch's

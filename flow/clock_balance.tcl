@@ -240,3 +240,24 @@ proc balance_tree {cell unit big_cell big_unit} {
   }
   return $added
 }
+
+# Move the first delay cell behind a gate ahead of its clock input. The gate then drives the next cell, as it
+# drove this one, so the flops below keep their arrival while the gate is clocked later by the cell's delay.
+# Returns 0 where the chain has a single cell left, which drives the loads.
+proc move_delay_ahead {gate} {
+  set chain [delay_chain $gate]
+  if {[llength $chain] < 2} { return 0 }
+  set cell [lindex $chain 0]
+  set gated [[$gate findITerm GCLK] getNet]
+  set delayed [[$cell findITerm Y] getNet]
+  foreach iterm [$delayed getITerms] {
+    if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $gated }
+  }
+  set clock_pin [$gate findITerm CLK]
+  set feed [$clock_pin getNet]
+  [$cell findITerm A] disconnect
+  [$cell findITerm A] connect $feed
+  $clock_pin disconnect
+  $clock_pin connect $delayed
+  return 1
+}

@@ -385,6 +385,27 @@ foreach child [lindex [net_children $core_net] 1] {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Gates with a tight enable
+# Delay cells behind a gate clock it early by their own delay, and its enable loses that time (the context
+# queue gate's enable missed setup by 22.8 ps after repair on r13's placement). Where the enable is under the
+# repair margin, delay cells move one by one from behind the gate to ahead of it. The flops keep their
+# arrival, and the moved cells switch on every edge, so only as many move as the enable needs.
+set moved_cells 0
+foreach inst [$block getInsts] {
+  if {![is_gate $inst] || ![llength [flops_below [child_output $inst]]]} continue
+  set pin [get_pins [$inst getName]/ENA]
+  set before [get_property $pin slack_max]
+  if {$before >= 10.0} continue
+  while {[get_property $pin slack_max] < 10.0 && [move_delay_ahead $inst]} {
+    incr moved_cells
+    estimate_parasitics -placement
+  }
+  puts [format "tight enable: %s from %.1f to %.1f ps" [$inst getName] $before [get_property $pin slack_max]]
+}
+flow_metric delay_cells_ahead_of_gates $moved_cells
+detailed_placement
+estimate_parasitics -placement
 dict for {macro gates} $macro_gates {
   foreach entry $gates {
     puts [format "%s %.1f ps from the register mean" [lindex $entry 1] [expr {[arrival [lindex $entry 1]] - $target}]]

@@ -12,8 +12,9 @@ check_run = mkdir -p $(CHECK_BUILD); start=$$(date +%s); \
   echo "$(1): $$(( $$(date +%s) - start )) s" > $(CHECK_BUILD)/$(1).seconds; exit $$status
 check_openroad = CHECK_NETLIST=$(1) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(2)
 
-.PHONY: checks power-share gated-share slvt-share scan-shift reset-x crc-buffer checks-faults \
-  power-share-fault gated-share-fault slvt-share-fault scan-shift-fault reset-x-fault crc-buffer-fault
+.PHONY: checks power-share gated-share slvt-share scan-shift reset-x crc-buffer macro-clock-idle checks-faults \
+  power-share-fault gated-share-fault slvt-share-fault scan-shift-fault reset-x-fault crc-buffer-fault \
+  macro-clock-idle-fault
 
 power-share:
 	@$(call check_run,power_share,python3 scripts/power_share.py $(CHECK_NETLIST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)))
@@ -33,8 +34,11 @@ reset-x:
 crc-buffer:
 	@$(call check_run,crc_buffer,python3 scripts/crc_buffer.py $(CHECK_NETLIST))
 
+macro-clock-idle:
+	@$(call check_run,macro_clock_idle,python3 scripts/macro_clock_idle.py $(CHECK_NETLIST))
+
 # Every check runs, and the target fails at the end if any of them failed
-CHECKS := power-share gated-share slvt-share scan-shift reset-x crc-buffer
+CHECKS := power-share gated-share slvt-share scan-shift reset-x crc-buffer macro-clock-idle
 checks:
 	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
@@ -47,6 +51,8 @@ fault_db = mkdir -p $(CHECK_FAULTS); CHECK_FAULT=$(1) CHECK_FAULT_DB=$(CHECK_FAU
   || { echo "could not make the $(1) database"; exit 1; }
 expect_fail = if $(2) > $(CHECK_FAULTS)/$(1).log 2>&1; then echo "$(1): the check passed a bad input"; exit 1; fi; \
   echo "$(1): failed as it should: $$(grep -E '^FAIL [a-z_]+: ' $(CHECK_FAULTS)/$(1).log)"
+expect_reason = grep -qE '^FAIL [a-z_]+: .*$(2)' $(CHECK_FAULTS)/$(1).log \
+  || { echo "$(1): failed, but not on $(2)"; exit 1; }
 
 power-share-fault:
 	@mkdir -p $(CHECK_FAULTS); $(call expect_fail,power_share_idle_as_full,python3 scripts/power_share.py \
@@ -76,4 +82,18 @@ crc-buffer-fault:
 	@$(call fault_db,buffer_bit); \
 	$(call expect_fail,crc_buffer_bit,python3 scripts/crc_buffer.py $(CHECK_FAULTS)/buffer_bit.odb)
 
-checks-faults: power-share-fault gated-share-fault slvt-share-fault scan-shift-fault reset-x-fault crc-buffer-fault
+# The full-load workload stands in for the first idle case. Then one macro clock pin is cut from an idle window,
+# which is given for every case.
+macro-clock-idle-fault:
+	@mkdir -p $(CHECK_FAULTS); $(call expect_fail,macro_clock_idle_workload,python3 scripts/macro_clock_idle.py \
+	  $(CHECK_FAULT_SOURCE) --run idle=test=workload --out $(CHECK_FAULTS)/macro_clock_idle); \
+	$(call expect_reason,macro_clock_idle_workload,toggling: idle u_); \
+	sed '0,/^      (wclk /{//d}' $(CHECK_FAULTS)/macro_clock_idle/idle_seed2.saif > $(CHECK_FAULTS)/no_wclk.saif \
+	  || { echo "no idle window to cut a pin from"; exit 1; }; \
+	$(call expect_fail,macro_clock_idle_no_pin,python3 scripts/macro_clock_idle.py $(CHECK_FAULT_SOURCE) \
+	  $(foreach case,idle idle_seed2 idle_seed3,--saif $(case)=$(CHECK_FAULTS)/no_wclk.saif) \
+	  --out $(CHECK_FAULTS)/macro_clock_idle_no_pin); \
+	$(call expect_reason,macro_clock_idle_no_pin,not in the activity: idle u_)
+
+checks-faults: power-share-fault gated-share-fault slvt-share-fault scan-shift-fault reset-x-fault crc-buffer-fault \
+  macro-clock-idle-fault
