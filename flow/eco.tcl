@@ -246,7 +246,10 @@ proc destroy_wires {names} {
 }
 destroy_wires [dict keys $marked]
 flow_metric rerouted_nets [dict size $marked]
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+# The incremental route may leave a few overflows beside the changed cells, which detailed routing clears: run
+# r14's first round had 3 on M2 among 205 nets and stopped at GRT-0116. The router's markers and sign-off's
+# routing check decide.
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
 
 # Detailed routing, fill and the round's outputs follow in flow/eco_route.tcl, in sessions of their own that
 # start from this database: a pin without an access point (DRT-1231) stops the router, and a new session is
