@@ -791,8 +791,15 @@ The tree builder balances the subtrees behind one gate level against those behin
 chains of BUFx12, on its own delay estimate, which overshot by up to 90 ps at the slow corner and
 took 0.46 mW at every load (run r09). The tree stage takes those chains out and balances each gate
 level bottom-up on the timer's arrivals, with HB4xp67 and BUFx2 delay cells placed behind each
-gate, where they switch only while the gate is open. The ungated registers of the header check
-are set 30 ps after the other registers, which gives ``rx_tready`` its setup at the input ports.
+gate, where they switch only while the gate is open. A delay cell behind a gate clocks the gate
+early by its own delay, and the gate's enable loses that time. After the tree stage's repair, the
+first cells behind a gate whose enable has under 10 ps of setup slack therefore move ahead of its
+clock input, one at a time, until it has 10 ps, and the flops below keep their arrival. On run
+r14 six cells moved, on the context queue gate and four context gates. The ungated registers of
+the header check are set 30 ps after the other registers, which gives ``rx_tready`` its setup at
+the input ports. The balancing works on placement parasitics, and on r14 routing moved the
+subtrees on two long leaves up to 80 ps apart, so the skew it reaches at the tree stage does not
+survive routing yet.
 The macros' write clocks stand 40 ps before the register mean, since their data inputs need about
 50 ps of hold and have over 300 ps of setup slack, and their read clocks stand at the mean, where
 the read address (about 40 ps of slack at the tree stage) and the 256-bit read path (about 130)

@@ -136,3 +136,13 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 0 router markers
      - 40,544 cells, 5,426.2 um2, 53.7% at final
+   * - `r14 <r14_release_1_1_run.rst>`_
+     - release run of 253b83e (ECO fix 425b09d pulled in): SIGNOFF FAIL on setup at SS and
+       port skew, power targets met
+     - 0842165 (macro clock gates)
+     - -33.5 at final, -22.4 signed off
+     - -112.7 at final
+     - -10.4 at final, +8.7 in sign-off
+     - 0
+     - 0
+     - 40,739 cells, 5,446.9 um2, 54.5%

@@ -26,37 +26,42 @@ PASS), and the project's own checks, which all passed. The clone started at comm
 three faults of the flow were fixed in commits and pulled into it before the stage that reads
 them; r12 gives the details. The tables below are release 1.0's.
 
-## Release 1.1 (in progress, not signed off)
+## Release 1.1 (not signed off)
 
 Release 1.1 keeps the outline, pins, locked limits and function of release 1.0 and works on the
 clock tree, the hold buffers and the power that stays at every load:
 
 - Each macro clock pin has a clock gate in its wrapper, opened by the requests for its port
   (design review C3, S5 to S9; commit 0842165), so that a macro with no access sees no clock edge.
+  The own check `macro_clock_idle` counts the toggles at the 18 macro clock pins in the three idle
+  windows of the gate-level bench.
 - The tree stage takes out the tree builder's BUFx12 delay chains and balances each gate level on
-  measured arrivals with small delay cells behind the gates (flow/clock_balance.tcl), and it
-  chooses the macros' arrival: write clocks 40 ps before the register mean, read clocks at it.
+  measured arrivals with small delay cells behind the gates (flow/clock_balance.tcl). It chooses
+  the macros' arrival (write clocks 40 ps before the register mean, read clocks at it), trims the
+  header-check registers to 30 ps after the mean after repair, and moves delay cells ahead of a
+  gate whose enable misses the repair margin.
 - The scan chains are stitched again by clock leaf after the tree (flow/scan_restitch.tcl).
 - The ECO routes again only the nets that a change touches and the few kept wires that break on
   a pin, which was the cause of the router's stops at scan inputs (DRT-1231).
 
-Run r13 (runs/r13_release_1_1_attempt.rst) made two clean runs, and neither reached sign-off. On
-the second (commit 556e0bb) the tree stage measured 73.3 ps of skew against r12's 124.9 and 675
-hold buffers against 2,200, and the final stage 104.1 ps of skew against 142.1. Its macro feeds
-overloaded one leaf of the tree, which put setup at the input ports 28 ps short at the final
-stage, its macro pin drivers gave 66 ps of clock slew at SS, and the first ECO round stopped in
-OpenROAD's rebuffering (RSZ-0074). The commits after it address all three and trim the
-header-check registers after repair; they have been run only as far as the tree stage, and the
-release run is still to be made.
+Run r14 (runs/r14_release_1_1_run.rst) is the release run of commit 253b83e in a fresh clone. Its
+first ECO round stopped at an overflow of the incremental global route (GRT-0116), and commit
+425b09d, pulled into the clone, let the rounds finish, so the run is not an uninterrupted one.
+Its `signoff run --release` on the second ECO round's database gave SIGNOFF FAIL with 26
+checks passed and two failed: setup at SS (-22.4 ps, `rx_tdata[24]` into `drain_wait`) and the
+port skew at SS (66.5 ps against 58.8 ps). Both come from routing, which moved the subtrees that
+the tree stage had balanced on placement parasitics (49.9 ps of skew there, 120.2 ps after
+routing). Hold at FF (+8.7 ps), clock-pin slew at TT (26.4 ps), IR drop (0.72%), cells (40,739),
+DRC, LVS and routing pass, and the power targets are met.
 
-| Figure | 1.0 (r12) | 1.1 target | 1.1 so far |
+| Figure | 1.0 (r12) | 1.1 target | 1.1 best so far |
 |---|---|---|---|
-| partial-load share, each of three seeds | 44.5% | at most 43.0% | not measured |
-| idle share, each of three seeds | 5.8% | at most 4.0% | not measured |
-| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 104.1 ps at the final stage of r13; 49.9 ps at the tree stage of the last trial |
-| port registers from the mean at SS | 37.7 ps | at most 45 ps | 55.2 ps at the final stage (r13) |
-| hold buffers in the signed-off netlist | 3,178 | at most 2,118 | 1,204 at the final stage of r13, before any ECO round; 410 at the tree stage of the last trial |
-| nets routed by an ECO round for r12's 25 changed cells | 5,519 | under 1,000, 0 markers | 950, 0 markers (trial on r12's final stage) |
+| partial-load share, each of three seeds | 44.5% | at most 43.0% | 42.0%, 42.0%, 41.9% (r14, second ECO round) |
+| idle share, each of three seeds | 5.8% | at most 4.0% | 2.6%, 2.6%, 2.6% (r14, second ECO round) |
+| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 120.2 ps (r14, second ECO round); 49.9 ps at r14's tree stage. Missed, listed in signoff/pending |
+| port registers from the mean at SS | 37.7 ps | at most 45 ps | 66.5 ps (r14, second ECO round). Missed, listed in signoff/pending |
+| hold buffers in the signed-off netlist | 3,178 | at most 2,118 | 1,194 (r14, second ECO round, not signed off) |
+| nets routed by an ECO round for r12's 25 changed cells | 5,519 | under 1,000, 0 markers | 950 nets, 0 markers, 2 h 8 min of detailed routing on 4 threads (r14, on r12's final stage) |
 
 ## Targets and results
 
@@ -109,11 +114,12 @@ is typical only, so their figures are estimates). On r12's database:
 | idle, clocks running | 0.972 mW | 5.8% | 15% | 5.8%, 5.8% | 42.462 mW |
 
 The margin at partial load (0.5 points) exceeds the spread between seeds (0.1 points), but it is
-small. About 0.83 mW of clock distribution stays at every load on r08's database (run r09): the
-shared trunk and the ungated branch to the macros, with 0.463 mW in the tree builder's delay
-buffers, and the macros' clock pins, which release 1.0 does not gate. Release 1.1 gates the
-macro clocks and replaces the delay buffers; its power is not yet measured. A gate on the drain's read data saved 0.17 mW at full load and nothing at partial, which
-raised the share to 45.1% in r11, so it was reverted.
+small. Release 1.1 gates the macro clocks and replaces the tree builder's delay buffers. On the
+final stage of run r14, before its ECO rounds, `make power` gives 16.162 mW at full load, 42.0%
+at partial load (seeds 42.0% and 41.9%) and 2.6% at idle (seeds 2.6% and 2.6%). The shared
+clock trunk fell from 0.443 to 0.145 mW and the accumulation buffer's idle power from 0.333 to
+0.088 mW; r14's record has the table by unit. A gate on the drain's read data saved 0.17 mW at
+full load and nothing at partial, which raised the share to 45.1% in r11, so it was reverted.
 
 ## Hand-off views
 
@@ -129,20 +135,17 @@ doc/integration.rst is the note for the engineer who places four slices.
 
 ## What is open
 
-- Release 1.1 is not signed off: its release run (every stage, both ECO rounds, sign-off with the
-  release bars and the record, the project's checks, views and power in one uninterrupted
-  `make signoff` of a fresh clone) is still to be made with the fixes that r13 led to, and the
-  fixes themselves have been judged only at the tree stage.
-- The skew target (70 ps at SS) is met at the tree stage (49.9 ps on the last trial on r13's
-  placement) but has not been measured after routing with the fixes (104.1 ps on r13's final
-  stage, whose macro feeds overloaded one leaf). The balancing works on placement parasitics.
-- Delay cells behind a gate clock it early, so its enable loses their delay: on the last trial the
-  enable of the context queue gate missed setup by 22.8 ps at the tree stage. Such a gate needs
-  its cells ahead of it, which the flow does not yet do.
-- The ECO's detailed routing still passes over the whole block, so a round with 950 nets took as
-  long as one with 5,519 (about 50 minutes on 8 threads).
-- Partial-load power (44.5% against 45%) and idle power are not yet measured with the macro
-  gates and the new tree.
+- Release 1.1 is not signed off. Run r14's sign-off fails on setup at SS and on the port skew at SS,
+  both listed in signoff/pending with their figures and cause, as are the skew and port-register
+  targets of release 1.1.
+- Routing moves the balanced subtrees apart. The tree stage balances on placement parasitics
+  (49.9 ps of skew on r14), and on r14's routed final stage the skew is 120.3 ps and the port
+  registers stand up to 65.4 ps from the mean, over sign-off's 58.8 ps. Most of it sits on two
+  leaves of the ungated tree that stretch from their drivers to delay chains beside the macros
+  (the undo RAMs' chains at about 85 um), where the estimate misses most of the routed delay. A
+  trial that puts each macro's chain and clock buffer beside its tap instead is described in r14.
+- The ECO's detailed routing still passes over the whole block, so a round with 950 nets took
+  about as long as one with 5,519.
 - The sign-off configuration's reason for the inserted scan ports still says the chains are
   stitched by location; they are now stitched again by clock leaf after the tree.
 
@@ -181,7 +184,7 @@ and numpy. `make model` needs Debian's rumur and runs outside CI.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow, each stage saving a database in build/flow |
 | `make eco`, `make eco2` | two ECO rounds on the routed database (clock sinks over the slew limit moved to a nearer leaf, timing and electrical repair on the stage's extracted parasitics, incremental global routing, then detailed routing in up to three sessions of its own); the second round's database, DEF, netlist and GDS are the ones signed off |
 | `make signoff` | every stage from a clean checkout to GDS, both ECO rounds, `signoff run --release`, `signoff run --record` and the project's own checks (about 2.5 hours on 8 threads, outside CI) |
-| `make checks` | the project's own checks: power shares, gated and SLVT shares, scan shift, four-state reset, CRC buffer on the netlist |
+| `make checks` | the project's own checks: power shares, gated and SLVT shares, scan shift, four-state reset, CRC buffer on the netlist, and no clock toggle at the macros in the idle windows |
 | `make check-clock-slew` | the slew at every clock-tree pin, at each corner and mode |
 | `make views`, `make check-views` | the hand-off views in build/views and their check |
 | `make power` | standard-cell power by unit at full, partial and idle load, with two further seeds of the partial and idle cases |
