@@ -139,9 +139,15 @@ the same clone and rebuilt everything from the first ECO round on.
        pin swaps; 33 nets routed again; markers 728, 609, 600, 4 and 0; detailed routing
        44 min 21 s
    * - ``signoff run --release``
-     - SIGNOFF FAIL, 26 checks passed, failed: slack, clocks
+     - SIGNOFF FAIL, 26 checks passed, failed: slack, clocks, record
+   * - ``signoff run --record``
+     - SIGNOFF FAIL, 26 checks passed, failed: slack, clocks; it rewrote runs/signoff.csv in the
+       clone, which is not committed, so the file keeps release 1.0's figures
 
-The sign-off run with the release bars passes every check but two::
+The sign-off run with the release bars passes every check but three. Its record check reports
+``12 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2,
+die_area_um2, excepted_endpoints, exceptions and 7 more``, although the clone's file lists them
+all; this was not looked into. The other two are::
 
     fail setup/func/SS: -0.022415 ns (at least 0), rx_tdata[24] to u_rx_ingress.drain_wait$_SDFF_PN0_/D; 11 of 10588 endpoints miss
     fail port_skew/func/SS/core_clk: 0.066516 ns (at most 0.0588), u_tx_egress.tx_tdata[36]$_DFFE_PP_/CLK at 0.644, mean 0.5775; 44 of 320 port registers over
@@ -182,8 +188,24 @@ flow's own setup measure, which takes the latest arrival, gave +5.1 ps on the sa
 The second ECO round's database also passes ``make power`` (full load 16.182 mW, partial
 42.0% with seeds 42.0% and 41.9%, idle 2.6% with seeds 2.6% and 2.6%) and
 ``make macro-clock-idle`` (0 toggles at the 18 macro clock pins in all three idle windows), both
-run outside ``make signoff`` on that database. The ``--record`` run and the project's
-checks that ``make signoff`` runs after it had not finished when this record was written.
+run outside ``make signoff`` on that database. The project's checks that ``make signoff`` ran
+after the two sign-off runs all passed::
+
+    PASS power_share: idle 2.6% (at most 15%), partial 42.0% (at most 45%) of full load 16.182 mW
+    PASS gated_share: 99.6% of 4758 flops are behind clock gates (at least 90%) in eco2.odb
+    PASS slvt_share: 13.6% of 40739 standard cells are SLVT (at most 35%) in eco2.odb
+    PASS scan_shift: 9 of 9 chains shift, 4758 of 4758 scan flops in chains, core_clk chains 587 to 588 flops, cfg_clk chain 57
+    PASS reset_x: 0 failures; 1630 core_clk and 186 cfg_clk edge checks, 190 beats accepted, 35 sent, 28 register accesses
+    PASS crc_buffer: crc_rollback on eco2.odb, 2304 buffer words to compare with the model, 0 window mismatches
+    PASS macro_clock_idle: idle 0, idle_seed2 0, idle_seed3 0 toggles at the 18 clock pins of 10 macros
+    PASS clock_slew func slow core_clk: worst sink 32.6 ps ..., 0 sinks over 60 ps, worst tree pin 221.3 ps
+    PASS clock_slew func typical core_clk: worst sink 26.4 ps ..., 0 sinks over 60 ps, worst tree pin 207.9 ps
+    PASSED: 0 failures in build/flow/eco2/eco2.odb   (floorplan check)
+
+``make signoff`` ended with ``make signoff failed: signoff signoff_record`` (exit 2 in the
+wrapper's log). ``make views`` and then ``make check-views``
+ran in the same clone on that database and passed every item (``PASSED: 0 failures in
+build/views``).
 
 ECO round on r12's final stage
 ------------------------------
@@ -313,7 +335,7 @@ finished when this record was written.
 Not run
 -------
 
-``make views`` and ``make check-views`` did not run on r14's database. The clock report's script
-was run by hand on the second round's database at each corner (skew 120.2 ps at SS, 100.2 ps at
-TT, 86.5 ps at FF). The ECO round on r12's final stage ran outside ``make`` with the stage's own
+``make clock-report`` as such did not run; its script was run by hand on the second round's
+database at each corner (skew 120.2 ps at SS, 100.2 ps at TT, 86.5 ps at FF), and on the tree
+stage and the final stage at SS only. The ECO round on r12's final stage ran outside ``make`` with the stage's own
 commands, so its stage timing reports were not made.

@@ -48,8 +48,9 @@ Run r14 (runs/r14_release_1_1_run.rst) is the release run of commit 253b83e in a
 first ECO round stopped at an overflow of the incremental global route (GRT-0116), and commit
 425b09d, pulled into the clone, let the rounds finish, so the run is not an uninterrupted one.
 Its `signoff run --release` on the second ECO round's database gave SIGNOFF FAIL with 26
-checks passed and two failed: setup at SS (-22.4 ps, `rx_tdata[24]` into `drain_wait`) and the
-port skew at SS (66.5 ps against 58.8 ps). Both come from routing, which moved the subtrees that
+checks passed and three failed: setup at SS (-22.4 ps, `rx_tdata[24]` into `drain_wait`), the
+port skew at SS (66.5 ps against 58.8 ps) and the record (12 figures reported as missing from
+runs/signoff.csv, which holds release 1.0's figures). The first two come from routing, which moved the subtrees that
 the tree stage had balanced on placement parasitics (49.9 ps of skew there, 120.2 ps after
 routing). Hold at FF (+8.7 ps), clock-pin slew at TT (26.4 ps), IR drop (0.72%), cells (40,739),
 DRC, LVS and routing pass, and the power targets are met.
@@ -137,7 +138,9 @@ doc/integration.rst is the note for the engineer who places four slices.
 
 - Release 1.1 is not signed off. Run r14's sign-off fails on setup at SS and on the port skew at SS,
   both listed in signoff/pending with their figures and cause, as are the skew and port-register
-  targets of release 1.1.
+  targets of release 1.1. Its record check also failed, saying that 12 figures are not in
+  runs/signoff.csv although the file lists them; this was not looked into, and the file still
+  holds release 1.0's figures.
 - Routing moves the balanced subtrees apart. The tree stage balances on placement parasitics
   (49.9 ps of skew on r14), and on r14's routed final stage the skew is 120.3 ps and the port
   registers stand up to 65.4 ps from the mean, over sign-off's 58.8 ps. Most of it sits on two
