@@ -10,6 +10,17 @@ proc is_flop {inst} {
   return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
 }
 
+# Clock arrival at a pin, late and slow
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Parasitics after each round of balancing: the placement estimate in the tree stage; the routing stage
+# redefines it to route the changed nets again and estimate on the global routes
+proc balance_parasitics {} {
+  estimate_parasitics -placement
+}
+
 # Children of a clock net: the gates and register buffers that hang in its ungated tree, and the flops
 # that hang there directly. Returns {gates buffers flops}; each entry an instance.
 proc net_children {net} {
@@ -232,7 +243,7 @@ proc balance_tree {cell unit big_cell big_unit} {
           incr moves $gone
         }
       }
-      estimate_parasitics -placement
+      balance_parasitics
       puts [format "balance level %d round %d: %d children, worst %.1f ps off before, %d cells moved" \
         $depth $round [llength $goals] $worst $moves]
       if {!$moves} break

@@ -110,10 +110,7 @@ flow_metric leaf_buffers_moved $moved
 detailed_placement
 estimate_parasitics -placement
 
-# Clock arrival at a pin, late and slow
-proc arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
+source flow/clock_balance.tcl
 
 proc mean_register_arrival {clock} {
   set total 0.0
@@ -142,9 +139,10 @@ proc ungated_tree_nets {net} {
 }
 
 # Hanging the macros
-# Each macro gets a BUFx4 beside its gates, fed from the nearest net of the ungated core_clk tree. Delay cells
-# ahead of it set its arrival after the balancing below, so the feed wire is kept short: taps chosen for their
-# arrival left 100 um feeds on one leaf and 135 ps of slew at the gates beside them on run r13.
+# Each macro gets a BUFx12 beside the driver of the nearest net of the ungated core_clk tree, which drives the
+# wire to the macro's gates. Delay cells ahead of it set its arrival after the balancing below. Taps chosen for
+# their arrival left 100 um feeds on one leaf on run r13, and on run r14 chains beside the macros stretched two
+# leaves to the macros, which made the gates on them up to 64 ps late after routing.
 set candidates [ungated_tree_nets [[$block findBTerm core_clk] getNet]]
 
 proc tap_distance {driver x y} {
@@ -156,23 +154,25 @@ set macro_buffers {}
 set index 0
 dict for {macro gates} $macro_gates {
   lassign [[lindex $gates 0 0] getLocation] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_macro_$index]
-  $buffer setLocation $x [expr {$y - 1000}]
-  $buffer setPlacementStatus PLACED
-  set macro_net [odb::dbNet_create $block clk_macro_$index]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm Y] connect $macro_net
-  foreach entry $gates {
-    [[lindex $entry 0] findITerm CLK] connect $macro_net
-  }
   set nearest ""
   foreach candidate $candidates {
     lassign $candidate net driver
     set distance [tap_distance $driver $x $y]
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $net
+      set nearest_driver $driver
       set nearest_distance $distance
     }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_macro_$index]
+  lassign [$nearest_driver getLocation] tap_x tap_y
+  $buffer setLocation $tap_x $tap_y
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block clk_macro_$index]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  foreach entry $gates {
+    [[lindex $entry 0] findITerm CLK] connect $macro_net
   }
   [$buffer findITerm A] connect $nearest
   dict set macro_buffers $macro [list $buffer [lindex $gates 0 1]]
@@ -211,7 +211,6 @@ set long_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 # gate level is balanced bottom-up on the timer's arrivals, with delay cells behind each gate, where they
 # only switch while it is open. The ungated registers at the root, which take the header check, are set
 # 30 ps after the rest.
-source flow/clock_balance.tcl
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} continue
@@ -297,7 +296,7 @@ proc set_macro_arrival {} {
       set error [expr {$write_goal - [tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
       incr moves [macro_step $buffer $error $round]
     }
-    estimate_parasitics -placement
+    balance_parasitics
     if {!$moves} break
   }
   for {set round 0} {$round < 4} {incr round} {
@@ -309,7 +308,7 @@ proc set_macro_arrival {} {
         incr moves [macro_step $gate [expr {$read_goal - [arrival $pin]}] $round]
       }
     }
-    estimate_parasitics -placement
+    balance_parasitics
     if {!$moves} break
   }
 }
@@ -417,9 +416,51 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# Balance on the global routes
+# Placement's estimate misses the long branch and leaf wires that routing gives some subtrees: on run r14 the
+# flops' skew at SS read 50.6 ps on it, 92.3 ps on the global routes and 120.2 ps after detailed routing, and
+# the pair gate of lane pair 3 came out latest. The levels and the macros are balanced once more on the global
+# routes, each round's changed nets routed again before the next is measured. The routing stage's hold repair
+# takes the paths that this moves. This comes last in the tree stage, since the resizer refuses to run on
+# global-route parasitics in a session where cells were added this way (EST-0104 on a trial of this step in
+# the routing stage), and the routing stage reads the database in a session of its own.
+proc flop_skew {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} { lappend arrivals [get_property $pin arrival_max_rise] }
+  }
+  return [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+proc balance_parasitics {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+source $::env(PLATFORM_DIR)/setRC.tcl
+pin_access
+global_route
+estimate_parasitics -global_routing
+flow_metric core_clk_skew_global_before_ps [flop_skew]
+global_route -start_incremental
+flow_metric clock_delay_cells_global [balance_tree BUFx2_ASAP7_75t_L 17.0 HB4xp67_ASAP7_75t_L 55.0]
+set_macro_arrival
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+flow_metric core_clk_skew_global_after_ps [flop_skew]
+check_placement -verbose
+dict for {macro gates} $macro_gates {
+  foreach entry $gates {
+    puts [format "%s %.1f ps from the register mean on the global routes" [lindex $entry 1] \
+      [expr {[arrival [lindex $entry 1]] - $target}]]
+  }
+}
+
 # Port registers against the mean as sign-off takes it: midway between early and late latency at the slow
-# corner, macros left out
-estimate_parasitics -placement
+# corner, macros left out, on the global routes
 set signoff_mean [mean_clock_arrival core_clk slow]
 foreach pin $ungated {
   set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]

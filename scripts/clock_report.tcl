@@ -18,7 +18,12 @@ if {![dict exists $corner_names $corner]} { error "CLOCK_CORNER is $corner, not 
 # One corner a session, since with several corners loaded the helper's arrivals can mix them.
 read_timing_views $corner
 read_db $database
-if {$spef_dir ne ""} {
+if {$spef_dir eq "global"} {
+  # Global routing's wires, for a database saved after global routing
+  set_placement_parasitics
+  estimate_parasitics -global_routing
+  set parasitics "global routing estimate"
+} elseif {$spef_dir ne ""} {
   set spef $spef_dir/$corner.spef
   if {![file exists $spef]} { error "no SPEF $spef" }
   read_spef -corner $corner $spef
