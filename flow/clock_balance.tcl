@@ -15,6 +15,17 @@ proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
 # Parasitics after each round of balancing: the placement estimate in the tree stage; the routing stage
 # redefines it to route the changed nets again and estimate on the global routes
 proc balance_parasitics {} {
@@ -271,4 +282,117 @@ proc move_delay_ahead {gate} {
   $clock_pin disconnect
   $clock_pin connect $delayed
   return 1
+}
+
+# Gates with a tight enable, in rounds: each round moves one delay cell ahead of every gate whose enable has
+# under the margin of setup slack, then measures again. Returns the number of cells moved.
+proc move_tight_enables {margin} {
+  set moved 0
+  for {set round 0} {$round < 8} {incr round} {
+    set moves 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![is_gate $inst] || ![llength [flops_below [child_output $inst]]]} continue
+      if {[get_property [get_pins [$inst getName]/ENA] slack_max] >= $margin} continue
+      incr moves [move_delay_ahead $inst]
+    }
+    balance_parasitics
+    puts [format "tight enables round %d: %d cells moved ahead" $round $moves]
+    incr moved $moves
+    if {!$moves} break
+  }
+  return $moved
+}
+
+# One step of delay towards a goal: long cells for the bulk in the first round, then short ones either way
+proc macro_step {child error round} {
+  set short_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set long_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+  set long [expr {$round == 0 ? int(floor(($error - 17.0) / 55.0)) : 0}]
+  set count [expr {int(round($error / 17.0))}]
+  if {$long > 0} {
+    delay_child $child $long $long_master
+    return $long
+  } elseif {$count > 0} {
+    delay_child $child $count $short_master
+    return $count
+  } elseif {$count < 0} {
+    return [undelay_child $child $error 17.0 55.0]
+  }
+  return 0
+}
+
+# Macro arrival
+# The nearest taps leave the macros about 200 ps ahead of the registers. Delay cells go ahead of each macro's
+# buffer, so that its gates are clocked late with the macro and their enables keep their time. Long cells take
+# the bulk of the distance, then short ones are added or taken out. The write ports' inputs (wdata_in,
+# wd_in) have over 300 ps of setup slack and need about 50 ps of hold, so the write clocks and the undo RAMs'
+# clocks come 40 ps before the register mean. The read clocks stay at the mean: the read address has about
+# 40 ps of setup slack, and the 256-bit read path about 130. The chain ahead of each macro's buffer sets the
+# write clock; the read gate's own delay cells, behind it, add the rest.
+proc set_macro_arrival {} {
+  global macro_buffers macro_gates target
+  set target [mean_register_arrival core_clk]
+  set write_goal [expr {$target - 40.0}]
+  set read_goal $target
+  for {set round 0} {$round < 4} {incr round} {
+    set moves 0
+    dict for {macro entry} $macro_buffers {
+      set buffer [lindex $entry 0]
+      set pins [lmap gate [dict get $macro_gates $macro] {
+        if {[file tail [lindex $gate 1]] eq "rclk"} continue
+        lindex $gate 1
+      }]
+      set error [expr {$write_goal - [tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
+      incr moves [macro_step $buffer $error $round]
+    }
+    balance_parasitics
+    if {!$moves} break
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set moves 0
+    dict for {macro gates} $macro_gates {
+      foreach entry $gates {
+        lassign $entry gate pin
+        if {[file tail $pin] ne "rclk"} continue
+        incr moves [macro_step $gate [expr {$read_goal - [arrival $pin]}] $round]
+      }
+    }
+    balance_parasitics
+    if {!$moves} break
+  }
+}
+
+# The macro tables of the tree stage, read back from the netlist: each macro's buffer (clkbuf_macro_N) and
+# its gates, each with the macro clock pin that it drives through its delay cells and pin buffer
+proc macro_pin_below {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} { return "[$inst getName]/[[$iterm getMTerm] getName]" }
+    if {[is_tree_buffer $inst]} {
+      set found [macro_pin_below [[$inst findITerm Y] getNet]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
+proc read_macro_tables {} {
+  global macro_buffers macro_gates
+  set macro_buffers {}
+  set macro_gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clkbuf_macro_\d+$} [$inst getName]]} continue
+    set gates {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![is_gate [$iterm getInst]]} continue
+      set pin [macro_pin_below [[[$iterm getInst] findITerm GCLK] getNet]]
+      if {$pin eq ""} { error "[[$iterm getInst] getName] drives no macro clock pin" }
+      lappend gates [list [$iterm getInst] $pin]
+    }
+    if {![llength $gates]} { error "[$inst getName] drives no macro clock gate" }
+    set macro [file dirname [lindex $gates 0 1]]
+    dict set macro_gates $macro $gates
+    dict set macro_buffers $macro [list $inst [lindex $gates 0 1]]
+  }
+  if {[dict size $macro_buffers] != 10} { error "[dict size $macro_buffers] macro clock buffers found, not 10" }
 }

@@ -112,16 +112,6 @@ estimate_parasitics -placement
 
 source flow/clock_balance.tcl
 
-proc mean_register_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[get_property $pin lib_pin_name] ne "CLK"} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
 
 # Nets of a clock's tree that no clock gate stops, with the driving pin of each
 proc ungated_tree_nets {net} {
@@ -202,8 +192,6 @@ dict for {macro gates} $macro_gates {
   }
 }
 estimate_parasitics -placement
-set short_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set long_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 
 # Latency balancing
 # The builder pads the subtrees behind one gate with chains of BUFx12 on its own delay estimate, which
@@ -255,63 +243,6 @@ proc ungated_registers {net} {
 
 set ungated [ungated_registers [[$block findBTerm core_clk] getNet]]
 
-# One step of delay towards a goal: long cells for the bulk in the first round, then short ones either way
-proc macro_step {child error round} {
-  global short_master long_master
-  set long [expr {$round == 0 ? int(floor(($error - 17.0) / 55.0)) : 0}]
-  set count [expr {int(round($error / 17.0))}]
-  if {$long > 0} {
-    delay_child $child $long $long_master
-    return $long
-  } elseif {$count > 0} {
-    delay_child $child $count $short_master
-    return $count
-  } elseif {$count < 0} {
-    return [undelay_child $child $error 17.0 55.0]
-  }
-  return 0
-}
-
-# Macro arrival
-# The nearest taps leave the macros about 200 ps ahead of the registers. Delay cells go ahead of each macro's
-# buffer, so that its gates are clocked late with the macro and their enables keep their time. Long cells take
-# the bulk of the distance, then short ones are added or taken out. The write ports' inputs (wdata_in,
-# wd_in) have over 300 ps of setup slack and need about 50 ps of hold, so the write clocks and the undo RAMs'
-# clocks come 40 ps before the register mean. The read clocks stay at the mean: the read address has about
-# 40 ps of setup slack, and the 256-bit read path about 130. The chain ahead of each macro's buffer sets the
-# write clock; the read gate's own delay cells, behind it, add the rest.
-proc set_macro_arrival {} {
-  global macro_buffers macro_gates target
-  set target [mean_register_arrival core_clk]
-  set write_goal [expr {$target - 40.0}]
-  set read_goal $target
-  for {set round 0} {$round < 4} {incr round} {
-    set moves 0
-    dict for {macro entry} $macro_buffers {
-      set buffer [lindex $entry 0]
-      set pins [lmap gate [dict get $macro_gates $macro] {
-        if {[file tail [lindex $gate 1]] eq "rclk"} continue
-        lindex $gate 1
-      }]
-      set error [expr {$write_goal - [tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
-      incr moves [macro_step $buffer $error $round]
-    }
-    balance_parasitics
-    if {!$moves} break
-  }
-  for {set round 0} {$round < 4} {incr round} {
-    set moves 0
-    dict for {macro gates} $macro_gates {
-      foreach entry $gates {
-        lassign $entry gate pin
-        if {[file tail $pin] ne "rclk"} continue
-        incr moves [macro_step $gate [expr {$read_goal - [arrival $pin]}] $round]
-      }
-    }
-    balance_parasitics
-    if {!$moves} break
-  }
-}
 set_macro_arrival
 detailed_placement
 estimate_parasitics -placement
@@ -416,51 +347,9 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Balance on the global routes
-# Placement's estimate misses the long branch and leaf wires that routing gives some subtrees: on run r14 the
-# flops' skew at SS read 50.6 ps on it, 92.3 ps on the global routes and 120.2 ps after detailed routing, and
-# the pair gate of lane pair 3 came out latest. The levels and the macros are balanced once more on the global
-# routes, each round's changed nets routed again before the next is measured. The routing stage's hold repair
-# takes the paths that this moves. This comes last in the tree stage, since the resizer refuses to run on
-# global-route parasitics in a session where cells were added this way (EST-0104 on a trial of this step in
-# the routing stage), and the routing stage reads the database in a session of its own.
-proc flop_skew {} {
-  set arrivals {}
-  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    if {[get_property $pin lib_pin_name] eq "CLK"} { lappend arrivals [get_property $pin arrival_max_rise] }
-  }
-  return [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
-}
-proc balance_parasitics {} {
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-source $::env(PLATFORM_DIR)/setRC.tcl
-pin_access
-global_route
-estimate_parasitics -global_routing
-flow_metric core_clk_skew_global_before_ps [flop_skew]
-global_route -start_incremental
-flow_metric clock_delay_cells_global [balance_tree BUFx2_ASAP7_75t_L 17.0 HB4xp67_ASAP7_75t_L 55.0]
-set_macro_arrival
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-flow_metric core_clk_skew_global_after_ps [flop_skew]
-check_placement -verbose
-dict for {macro gates} $macro_gates {
-  foreach entry $gates {
-    puts [format "%s %.1f ps from the register mean on the global routes" [lindex $entry 1] \
-      [expr {[arrival [lindex $entry 1]] - $target}]]
-  }
-}
-
 # Port registers against the mean as sign-off takes it: midway between early and late latency at the slow
-# corner, macros left out, on the global routes
+# corner, macros left out
+estimate_parasitics -placement
 set signoff_mean [mean_clock_arrival core_clk slow]
 foreach pin $ungated {
   set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]

@@ -38,8 +38,74 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 # (r05 had 6 pins over the 0.32 ns slew limit at SS after routing).
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -global_routing
+
+# Clock balance on the global routes
+# The tree stage balances the gate levels on placement's estimate, which misses the long branch and leaf
+# wires that routing gives some subtrees: on run r14 the flops' skew at SS read 50.6 ps on it, 92.3 ps on the
+# global routes and 120.2 ps after detailed routing, with the pair gate of lane pair 3 latest. Two global
+# routes of one placement differ too: lane pair 3's flops came out 44 ps apart on a trial, where two clock
+# nets behind its pair gate took detours. So the levels and the macros are balanced again here, on the
+# global routes that detailed routing follows, each round's changed nets routed again before the next is
+# measured.
+source flow/clock_balance.tcl
+set header_offset 30.0
+foreach inst [$block getInsts] {
+  if {[regexp {^clkdelay_(\d+)$} [$inst getName] -> number] && $number >= $delay_index} {
+    set delay_index [expr {$number + 1}]
+  }
+}
+proc flop_skew {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} { lappend arrivals [get_property $pin arrival_max_rise] }
+  }
+  return [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+proc balance_parasitics {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+read_macro_tables
+flow_metric core_clk_skew_global_before_ps [flop_skew]
+flow_metric core_clk_mean_global_before_ps [format %.1f [mean_register_arrival core_clk]]
+global_route -start_incremental
+flow_metric clock_delay_cells_global [balance_tree BUFx2_ASAP7_75t_L 17.0 HB4xp67_ASAP7_75t_L 55.0]
+set_macro_arrival
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+flow_metric core_clk_skew_global_after_ps [flop_skew]
+flow_metric core_clk_mean_global_after_ps [format %.1f [mean_register_arrival core_clk]]
+dict for {macro gates} $macro_gates {
+  foreach entry $gates {
+    puts [format "%s %.1f ps from the register mean on the global routes" [lindex $entry 1] \
+      [expr {[arrival [lindex $entry 1]] - $target}]]
+  }
+}
+# The resizer stops at EST-0104 (inconsistent parasitics state) on global-route parasitics after cells were
+# added this way; an estimate from placement first clears that state.
+proc global_parasitics {} {
+  set_placement_parasitics
+  estimate_parasitics -placement
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+}
+global_parasitics
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 15 -repair_tns 100
+
+# Gates with a tight enable
+# Delay cells added behind a gate clock it earlier against its flops, and its enable loses that time (a trial
+# of the balancing above left 15 gate enables up to 34 ps short after setup repair). As in the tree stage,
+# delay cells move ahead of each gate whose enable is under the repair margin, before hold repair.
+global_route -start_incremental
+flow_metric delay_cells_ahead_of_gates_global [move_tight_enables 15.0]
+detailed_placement
+global_route -end_incremental
+global_parasitics
+report_worst_slack -max
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
