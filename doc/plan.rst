@@ -797,9 +797,16 @@ first cells behind a gate whose enable has under 10 ps of setup slack therefore 
 clock input, one at a time, until it has 10 ps, and the flops below keep their arrival. On run
 r14 six cells moved, on the context queue gate and four context gates. The ungated registers of
 the header check are set 30 ps after the other registers, which gives ``rx_tready`` its setup at
-the input ports. The balancing works on placement parasitics, and on r14 routing moved the
-subtrees on two long leaves up to 80 ps apart, so the skew it reaches at the tree stage does not
-survive routing yet.
+the input ports. The tree stage balances on placement parasitics, and on r14 routing moved the
+subtrees on two long leaves up to 80 ps apart. Two changes follow from that run. Each macro's
+clock buffer stands at the driver of its nearest ungated tree net, with its delay chain there,
+so no leaf reaches out to the macros. And the routing stage balances the levels and the macros
+again on its own global routes, which detailed routing follows, routing each round's changed nets
+again before it measures the next. It then moves delay cells ahead of gates whose enable is under
+its 15 ps margin, as the tree stage does. A global route of the same placement in another session
+put lane pair 3's flops 44 ps from where the balancing had left them, so the balancing belongs to
+the session whose global routes are kept. On the trial of run r15 the extracted skew at SS after
+routing was 62.8 ps.
 The macros' write clocks stand 40 ps before the register mean, since their data inputs need about
 50 ps of hold and have over 300 ps of setup slack, and their read clocks stand at the mean, where
 the read address (about 40 ps of slack at the tree stage) and the 256-bit read path (about 130)

@@ -146,3 +146,13 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 0
      - 40,739 cells, 5,446.9 um2, 54.5%
+   * - `r15 <r15_global_route_balance.rst>`_
+     - trials of clock balancing on global routes on r14's placement; the routing-stage version
+       (ff90e5a) taken through both ECO rounds: SIGNOFF FAIL on 20 open nets and the record
+     - 0842165 (macro clock gates)
+     - -2.5 at final, +11.6 signed off
+     - -4.7 at final
+     - +0.9 at final, +6.5 in sign-off
+     - 0
+     - 0 router markers; 20 open nets in sign-off
+     - 5,447.9 um2 (sign-off)

@@ -147,7 +147,8 @@ the same clone and rebuilt everything from the first ECO round on.
 The sign-off run with the release bars passes every check but three. Its record check reports
 ``12 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2,
 die_area_um2, excepted_endpoints, exceptions and 7 more``, although the clone's file lists them
-all; this was not looked into. The other two are::
+all. (Found in r15: the first session's ``make signoff`` in the same clone had run ``--record``
+on its unfinished build and left 4 figures in the file.) The other two are::
 
     fail setup/func/SS: -0.022415 ns (at least 0), rx_tdata[24] to u_rx_ingress.drain_wait$_SDFF_PN0_/D; 11 of 10588 endpoints miss
     fail port_skew/func/SS/core_clk: 0.066516 ns (at most 0.0588), u_tx_egress.tx_tdata[36]$_DFFE_PP_/CLK at 0.644, mean 0.5775; 44 of 320 port registers over

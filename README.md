@@ -43,26 +43,39 @@ clock tree, the hold buffers and the power that stays at every load:
 - The scan chains are stitched again by clock leaf after the tree (flow/scan_restitch.tcl).
 - The ECO routes again only the nets that a change touches and the few kept wires that break on
   a pin, which was the cause of the router's stops at scan inputs (DRT-1231).
+- Each macro's clock buffer stands at the driver of its nearest ungated tree net, and the routing
+  stage balances the gate levels and the macros again on its own global routes, which detailed
+  routing then follows (commit ff90e5a, run r15).
 
 Run r14 (runs/r14_release_1_1_run.rst) is the release run of commit 253b83e in a fresh clone. Its
 first ECO round stopped at an overflow of the incremental global route (GRT-0116), and commit
 425b09d, pulled into the clone, let the rounds finish, so the run is not an uninterrupted one.
 Its `signoff run --release` on the second ECO round's database gave SIGNOFF FAIL with 26
 checks passed and three failed: setup at SS (-22.4 ps, `rx_tdata[24]` into `drain_wait`), the
-port skew at SS (66.5 ps against 58.8 ps) and the record (12 figures reported as missing from
-runs/signoff.csv, which holds release 1.0's figures). The first two come from routing, which moved the subtrees that
-the tree stage had balanced on placement parasitics (49.9 ps of skew there, 120.2 ps after
-routing). Hold at FF (+8.7 ps), clock-pin slew at TT (26.4 ps), IR drop (0.72%), cells (40,739),
-DRC, LVS and routing pass, and the power targets are met.
+port skew at SS (66.5 ps against 58.8 ps) and the record (an earlier, interrupted `make signoff`
+in the same clone had rewritten runs/signoff.csv with 4 figures). The first two come from
+routing, which moved the subtrees that the tree stage had balanced on placement parasitics
+(49.9 ps of skew there, 120.2 ps after routing).
 
-| Figure | 1.0 (r12) | 1.1 target | 1.1 best so far |
-|---|---|---|---|
-| partial-load share, each of three seeds | 44.5% | at most 43.0% | 42.0%, 42.0%, 41.9% (r14, second ECO round) |
-| idle share, each of three seeds | 5.8% | at most 4.0% | 2.6%, 2.6%, 2.6% (r14, second ECO round) |
-| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 120.2 ps (r14, second ECO round); 49.9 ps at r14's tree stage. Missed, listed in signoff/pending |
-| port registers from the mean at SS | 37.7 ps | at most 45 ps | 66.5 ps (r14, second ECO round). Missed, listed in signoff/pending |
-| hold buffers in the signed-off netlist | 3,178 | at most 2,118 | 1,194 (r14, second ECO round, not signed off) |
-| nets routed by an ECO round for r12's 25 changed cells | 5,519 | under 1,000, 0 markers | 950 nets, 0 markers, 2 h 8 min of detailed routing on 4 threads (r14, on r12's final stage) |
+Run r15 (runs/r15_global_route_balance.rst) traced that to the global routes and moved the
+balancing into the routing stage (commit ff90e5a). Its trial of that flow on r14's placement,
+stage by stage in a worktree and not a release run, reached sign-off with 62.5 ps of skew, the
+port registers within 37.7 ps of the mean, setup +11.6 ps at SS and hold +6.5 ps at FF, and gave
+SIGNOFF FAIL on 20 open nets (routing, LVS, parasitics) whose cause was not found, and on the
+record. No release run of ff90e5a has been made, so release 1.1 has no figures of its own yet.
+
+| Figure | 1.0 (r12) | 1.1 target | r14 (release run of 253b83e) | r15 (trial of ff90e5a) |
+|---|---|---|---|---|
+| partial-load share, each of three seeds | 44.5% | at most 43.0% | 42.0%, 42.0%, 41.9% | 42.3%, 42.3%, 42.3% |
+| idle share, each of three seeds | 5.8% | at most 4.0% | 2.6%, 2.6%, 2.6% | 3.0%, 3.0%, 3.0% |
+| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 120.2 ps | 62.5 ps |
+| port registers from the mean at SS | 37.7 ps | at most 45 ps | 66.5 ps | 37.7 ps |
+| hold buffers in the netlist | 3,178 | at most 2,118 | 1,194 | 1,053 |
+| setup at SS, hold at FF in sign-off | +19.9 ps, +9.4 ps | at least +15 ps, +8 ps | -22.4 ps, +8.7 ps | +11.6 ps, +6.5 ps |
+| nets routed by an ECO round for r12's 25 changed cells | 5,519 | under 1,000, 0 markers | 950 nets, 0 markers, 2 h 8 min of detailed routing on 4 threads (on r12's final stage) | not run again |
+
+Every figure of the r14 and r15 columns is from the second ECO round's database of that run; the
+misses are listed in signoff/pending.
 
 ## Targets and results
 
@@ -136,17 +149,12 @@ doc/integration.rst is the note for the engineer who places four slices.
 
 ## What is open
 
-- Release 1.1 is not signed off. Run r14's sign-off fails on setup at SS and on the port skew at SS,
-  both listed in signoff/pending with their figures and cause, as are the skew and port-register
-  targets of release 1.1. Its record check also failed, saying that 12 figures are not in
-  runs/signoff.csv although the file lists them; this was not looked into, and the file still
-  holds release 1.0's figures.
-- Routing moves the balanced subtrees apart. The tree stage balances on placement parasitics
-  (49.9 ps of skew on r14), and on r14's routed final stage the skew is 120.3 ps and the port
-  registers stand up to 65.4 ps from the mean, over sign-off's 58.8 ps. Most of it sits on two
-  leaves of the ungated tree that stretch from their drivers to delay chains beside the macros
-  (the undo RAMs' chains at about 85 um), where the estimate misses most of the routed delay. A
-  trial that puts each macro's chain and clock buffer beside its tap instead is described in r14.
+- Release 1.1 is not signed off, and no release run of the current flow (ff90e5a) has been made.
+  Run r15's trial of it fails sign-off on 20 open nets (routing, LVS and parasitics checks) whose
+  cause was not found, and its setup and hold margins at sign-off (+11.6 ps, +6.5 ps) are under
+  release 1.1's +15 ps and +8 ps. These and the record's figures are listed in signoff/pending.
+- runs/signoff.csv holds release 1.0's figures, so a release run of 1.1 fails the record check on
+  cell area and power until its own figures are recorded with `--record` and committed.
 - The ECO's detailed routing still passes over the whole block, so a round with 950 nets took
   about as long as one with 5,519.
 - The sign-off configuration's reason for the inserted scan ports still says the chains are
