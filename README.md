@@ -74,8 +74,8 @@ record. No release run of ff90e5a has been made, so release 1.1 has no figures o
 | setup at SS, hold at FF in sign-off | +19.9 ps, +9.4 ps | at least +15 ps, +8 ps | -22.4 ps, +8.7 ps | +11.6 ps, +6.5 ps |
 | nets routed by an ECO round for r12's 25 changed cells | 5,519 | under 1,000, 0 markers | 950 nets, 0 markers, 2 h 8 min of detailed routing on 4 threads (on r12's final stage) | not run again |
 
-Every figure of the r14 and r15 columns is from the second ECO round's database of that run; the
-misses are listed in signoff/pending.
+Except the ECO row, every figure of the r14 and r15 columns is from the second ECO round's
+database of that run; the misses are listed in signoff/pending.
 
 ## Targets and results
 
