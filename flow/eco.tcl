@@ -125,13 +125,16 @@ flow_metric clock_sinks_moved $moved_sinks
 repair_design
 # The first round's setup margin reaches the paths that sign-off's slack puts just above zero, such as
 # tx_tready into the transmit output register (+13.3 ps at SS on r08). The second round mends only what the
-# first round's routing left below its smaller margins, so that a round with nothing to mend routes nothing.
+# first round's routing left below its smaller setup margin, so that a round with nothing to mend routes
+# nothing. Its hold margin is the larger one, since its routing is the last: on run r15's trial the first
+# round's routing took a lane's path into an accumulator macro from the 10 ps margin down to 6.5 ps at FF,
+# and a second round at 5 ps left it there, under sign-off's 8 ps.
 # Buffer removal is skipped: its slew estimate crashed OpenROAD in the second round of run r11
 # (UnbufferMove, signal 11). Buffering and cloning are skipped too: rebuffering builds its trees from the
 # global routes, and on run r13 a net whose incremental route reached one of its two pins stopped it
 # (RSZ-0074).
 set setup_margin [expr {$source_stage eq "final" ? 20 : 5}]
-set hold_margin [expr {$source_stage eq "final" ? 10 : 5}]
+set hold_margin [expr {$source_stage eq "final" ? 10 : 12}]
 flow_metric setup_margin_ps $setup_margin
 flow_metric hold_margin_ps $hold_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering \
@@ -226,6 +229,28 @@ proc pin_breaks {net} {
   }
   return [lsort -unique $pins]
 }
+# Nets left without a wire
+# Repair moves that are tried and then undone take up the wires of the nets they touched, with no change left to
+# the netlist. On run r15's trial the second round kept no change, yet 20 nets on commutative inputs (pin swaps:
+# AND2 A, OR5 A and C) had lost their wires; with nothing marked that round routed nothing, and sign-off found
+# the 20 nets open. Every signal net with two or more pins and no wire is routed again.
+proc unwired_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
+set unwired 0
+foreach name [unwired_nets] {
+  if {[dict exists $marked $name]} continue
+  puts "net $name has no wire"
+  dict set marked $name 1
+  incr unwired
+}
+flow_metric unwired_nets $unwired
 if {[dict size $marked]} {
   set broken 0
   foreach net [$block getNets] {
@@ -245,11 +270,20 @@ proc destroy_wires {names} {
   }
 }
 destroy_wires [dict keys $marked]
-flow_metric rerouted_nets [dict size $marked]
 # The incremental route may leave a few overflows beside the changed cells, which detailed routing clears: run
 # r14's first round had 3 on M2 among 205 nets and stopped at GRT-0116. The router's markers and sign-off's
 # routing check decide.
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
+# Incremental global routing is checked the same way, since the list below is what detailed routing is given
+set late 0
+foreach name [unwired_nets] {
+  if {[dict exists $marked $name]} continue
+  puts "net $name has no wire after global routing"
+  dict set marked $name 1
+  incr late
+}
+flow_metric unwired_nets_after_global_route $late
+flow_metric rerouted_nets [dict size $marked]
 
 # Detailed routing, fill and the round's outputs follow in flow/eco_route.tcl, in sessions of their own that
 # start from this database: a pin without an access point (DRT-1231) stops the router, and a new session is

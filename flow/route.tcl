@@ -106,6 +106,12 @@ detailed_placement
 global_route -end_incremental
 global_parasitics
 report_worst_slack -max
+# The moves change those flops' and gates' clock arrivals after setup repair, so setup is repaired again, with
+# buffering still allowed, before hold: on run r15's trial the flow's worst setup slack read 4.46 ps after the
+# moves, under the 15 ps margin, and its routed block's sign-off setup at SS read 11.6 ps on an input-port path
+# (tx_tready to a transmit data register, through a long wire that only a buffer shortens).
+repair_timing -setup -setup_margin 15 -repair_tns 100
+report_worst_slack -max
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
