@@ -201,3 +201,31 @@ Next
 Find why the 20 nets stay open, then the release run of the flow. The setup margin at sign-off
 needs about 3.4 ps more and the hold margin 1.5 ps more; the second ECO round's margins (5 ps
 each, on the flow's own measure) are where that would go.
+
+Cause of the open nets, found after this record
+-----------------------------------------------
+
+A count of the signal nets with two or more pins and no wire, on each database of the trial,
+gives 0 on ``route/route.odb``, ``final/final.odb`` and ``eco/eco.odb``, and 20 on
+``eco2/eco2.odb``: exactly the 20 nets that sign-off found open. A rerun of the second round with
+the count in its script (below) finds the 20 already after the repairs, before any wire is taken
+up on purpose. Between reading the database and the count the round ran ``repair_design`` (no
+change), the setup repair, which reports 12 iterations and no kept change while its worst slack
+moves from -0.2 to +5.5 ps, the hold repair (nothing to repair) and detailed placement (no cell
+moved). So the setup repair's tried and undone moves took up the wires; the pins named are
+commutative inputs (AND2 A, OR5 A and C), which pin swaps exchange, and the slack rose because
+the nets without wires had no parasitics (an inference; the moves themselves are not logged).
+The round compared the cells' masters, found no change, marked no net, and so skipped detailed
+routing, which left the 20 nets with no wire. The flipped rows of the named cells are not needed
+to explain it.
+
+Commit 5f4f3c6 adds to each ECO round every signal net that has no wire after the repair, and
+again after the incremental global route, to the nets routed again. The trial's second round run
+again with it from the first round's database (6 threads, with the round's hold margin still at
+5 ps): 0 changed cells, 20 nets without a wire, 18 kept wires broken on a pin, 38 nets routed
+again, 0 nets without a wire after the global route; detailed routing 58 min 32 s with markers
+579, 499, 6 and 0. ``signoff run --only routing,lvs,parasitics`` on that database (LVS again
+after the round's GDS was streamed anew) passes all three: 0 open nets.
+
+The same count on r12's final stage with r12's 25 changed cells finds 0 nets without a wire, and
+the round routes the same 950 nets as before, listed identically.
