@@ -156,3 +156,13 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 0 router markers; 20 open nets in sign-off
      - 5,447.9 um2 (sign-off)
+   * - `r16 <r16_release_1_1_run.rst>`_
+     - release run of fcbe866, uninterrupted, 4 h 7 min: SIGNOFF FAIL on setup at SS only; every
+       own check and every other release 1.1 target met
+     - 0842165 (macro clock gates)
+     - -1.2 at final, -7.6 signed off
+     - -2.1 at final, -7.6 signed off
+     - +0.5 at final, +11.9 in sign-off
+     - 0
+     - 0 router markers, 0 open nets
+     - 40,771 cells, 5,448.3 um2 (sign-off)

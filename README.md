@@ -47,35 +47,39 @@ clock tree, the hold buffers and the power that stays at every load:
   stage balances the gate levels and the macros again on its own global routes, which detailed
   routing then follows (commit ff90e5a, run r15).
 
-Run r14 (runs/r14_release_1_1_run.rst) is the release run of commit 253b83e in a fresh clone. Its
-first ECO round stopped at an overflow of the incremental global route (GRT-0116), and commit
-425b09d, pulled into the clone, let the rounds finish, so the run is not an uninterrupted one.
-Its `signoff run --release` on the second ECO round's database gave SIGNOFF FAIL with 26
-checks passed and three failed: setup at SS (-22.4 ps, `rx_tdata[24]` into `drain_wait`), the
-port skew at SS (66.5 ps against 58.8 ps) and the record (an earlier, interrupted `make signoff`
-in the same clone had rewritten runs/signoff.csv with 4 figures). The first two come from
-routing, which moved the subtrees that the tree stage had balanced on placement parasitics
-(49.9 ps of skew there, 120.2 ps after routing).
+Each ECO round also routes again every net that has no wire after its repair: repair moves
+that are tried and undone take up the wires of the nets they touched, which left 20 nets open on
+run r15's trial (commit 5f4f3c6).
 
-Run r15 (runs/r15_global_route_balance.rst) traced that to the global routes and moved the
-balancing into the routing stage (commit ff90e5a). Its trial of that flow on r14's placement,
-stage by stage in a worktree and not a release run, reached sign-off with 62.5 ps of skew, the
-port registers within 37.7 ps of the mean, setup +11.6 ps at SS and hold +6.5 ps at FF, and gave
-SIGNOFF FAIL on 20 open nets (routing, LVS, parasitics) whose cause was not found, and on the
-record. No release run of ff90e5a has been made, so release 1.1 has no figures of its own yet.
+Release 1.1's run is r16 (runs/r16_release_1_1_run.rst): `make signoff` of commit fcbe866 in a
+fresh clone with an empty build folder and the locked limits beside it, uninterrupted, 4 h 7 min
+on 8 threads, then `make power`, `make clock-report`, `make views` and `make check-views` on the
+same database. `signoff run --release` gave **SIGNOFF FAIL**: 28 checks passed and setup at SS
+failed by 7.6 ps on the input-port path from `tx_tready` to the transmit data registers (2 of
+10,588 endpoints). Every own check passed. So release 1.1 is not signed off, and release 1.0 stays
+the signed-off release. When it is, the README will name its commit, to be rebuilt the same way
+(`git checkout COMMIT && make signoff`). Earlier attempts are r13 and r14 (release runs that
+failed) and r15 (trials).
 
-| Figure | 1.0 (r12) | 1.1 target | r14 (release run of 253b83e) | r15 (trial of ff90e5a) |
-|---|---|---|---|---|
-| partial-load share, each of three seeds | 44.5% | at most 43.0% | 42.0%, 42.0%, 41.9% | 42.3%, 42.3%, 42.3% |
-| idle share, each of three seeds | 5.8% | at most 4.0% | 2.6%, 2.6%, 2.6% | 3.0%, 3.0%, 3.0% |
-| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 120.2 ps | 62.5 ps |
-| port registers from the mean at SS | 37.7 ps | at most 45 ps | 66.5 ps | 37.7 ps |
-| hold buffers in the netlist | 3,178 | at most 2,118 | 1,194 | 1,053 |
-| setup at SS, hold at FF in sign-off | +19.9 ps, +9.4 ps | at least +15 ps, +8 ps | -22.4 ps, +8.7 ps | +11.6 ps, +6.5 ps |
-| nets routed by an ECO round for r12's 25 changed cells | 5,519 | under 1,000, 0 markers | 950 nets, 0 markers, 2 h 8 min of detailed routing on 4 threads (on r12's final stage) | not run again |
+| Figure | 1.0 (r12, 78ad0b8) | 1.1 target | 1.1 (r16, fcbe866) |
+|---|---|---|---|
+| partial-load share, each of three seeds | 44.5% | at most 43.0% | 42.3%, 42.3%, 42.3% |
+| idle share, each of three seeds | 5.8% | at most 4.0% | 3.0%, 3.0%, 3.0% |
+| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 62.1 ps |
+| port registers from the mean at SS | 37.7 ps | at most 45 ps | 35.8 ps |
+| hold buffers in the netlist | 3,178 | at most 2,118 | 1,058 |
+| setup at SS in sign-off | +19.9 ps | at least +15 ps | **-7.6 ps (missed)** |
+| hold at FF in sign-off | +9.4 ps | at least +8 ps | +11.9 ps |
+| clock-pin slew at TT, IR drop | 46.1 ps, 1.05% | at most 55 ps, 1.10% | 29.3 ps, 0.75% |
+| cells | 41,988 | at most 41,988 | 40,771 |
+| nets routed by an ECO round for r12's 25 changed cells | 5,519 | under 1,000, 0 markers | 950 nets, 0 markers, 1 h 56 min of detailed routing on 4 threads (fcbe866's ECO on r12's final stage) |
+| sign-off verdict with the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (slack) |
 
-Except the ECO row, every figure of the r14 and r15 columns is from the second ECO round's
-database of that run; the misses are listed in signoff/pending.
+Every figure of the 1.1 column but the ECO row is from r16's second ECO round's database. The
+setup miss is listed in signoff/pending. On r15's trial the same path had +11.6 ps; here one of
+its buffers is an LVT cell instead of an SLVT one and an OA211 takes its input on a slower pin,
+and the routing stage's repair, which could buffer its long wire, saw it at +17 ps on the global
+routes, over its 15 ps margin. r16 names the candidates for the fix.
 
 ## Targets and results
 
@@ -132,7 +136,8 @@ small. Release 1.1 gates the macro clocks and replaces the tree builder's delay 
 final stage of run r14, before its ECO rounds, `make power` gives 16.162 mW at full load, 42.0%
 at partial load (seeds 42.0% and 41.9%) and 2.6% at idle (seeds 2.6% and 2.6%). The shared
 clock trunk fell from 0.443 to 0.145 mW and the accumulation buffer's idle power from 0.333 to
-0.088 mW; r14's record has the table by unit. A gate on the drain's read data saved 0.17 mW at
+0.088 mW; r14's record has the table by unit. On r16's second ECO round, the database of release 1.1's run, it gives 16.290 mW at full load, 42.3% at
+partial load and 3.0% at idle, each on all three seeds. A gate on the drain's read data saved 0.17 mW at
 full load and nothing at partial, which raised the share to 45.1% in r11, so it was reverted.
 
 ## Hand-off views
@@ -149,12 +154,12 @@ doc/integration.rst is the note for the engineer who places four slices.
 
 ## What is open
 
-- Release 1.1 is not signed off, and no release run of the current flow (ff90e5a) has been made.
-  Run r15's trial of it fails sign-off on 20 open nets (routing, LVS and parasitics checks) whose
-  cause was not found, and its setup and hold margins at sign-off (+11.6 ps, +6.5 ps) are under
-  release 1.1's +15 ps and +8 ps. These and the record's figures are listed in signoff/pending.
-- runs/signoff.csv holds release 1.0's figures, so a release run of 1.1 fails the record check on
-  cell area and power until its own figures are recorded with `--record` and committed.
+- Release 1.1 is not signed off. Its release run (r16, commit fcbe866) fails sign-off's setup at
+  SS by 7.6 ps on the path from `tx_tready` into the transmit data registers, against release
+  1.1's +15 ps; that is listed in signoff/pending. Every other target of release 1.1 is met on
+  that run. A fix needs about 23 ps on the path and a new release run (about 4 hours).
+- runs/signoff.csv holds r16's figures, written by its `--record` run, so its setup figure is
+  the failing one.
 - The ECO's detailed routing still passes over the whole block, so a round with 950 nets took
   about as long as one with 5,519.
 - The sign-off configuration's reason for the inserted scan ports still says the chains are
@@ -194,7 +199,7 @@ and numpy. `make model` needs Debian's rumur and runs outside CI.
 | `make bench` | regenerates the case files and runs the bench in signoff |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow, each stage saving a database in build/flow |
 | `make eco`, `make eco2` | two ECO rounds on the routed database (clock sinks over the slew limit moved to a nearer leaf, timing and electrical repair on the stage's extracted parasitics, incremental global routing, then detailed routing in up to three sessions of its own); the second round's database, DEF, netlist and GDS are the ones signed off |
-| `make signoff` | every stage from a clean checkout to GDS, both ECO rounds, `signoff run --release`, `signoff run --record` and the project's own checks (about 2.5 hours on 8 threads, outside CI) |
+| `make signoff` | every stage from a clean checkout to GDS, both ECO rounds, `signoff run --release`, `signoff run --record` and the project's own checks (about 4 hours on 8 threads, outside CI) |
 | `make checks` | the project's own checks: power shares, gated and SLVT shares, scan shift, four-state reset, CRC buffer on the netlist, and no clock toggle at the macros in the idle windows |
 | `make check-clock-slew` | the slew at every clock-tree pin, at each corner and mode |
 | `make views`, `make check-views` | the hand-off views in build/views and their check |
