@@ -110,7 +110,11 @@ report_worst_slack -max
 # buffering still allowed, before hold: on run r15's trial the flow's worst setup slack read 4.46 ps after the
 # moves, under the 15 ps margin, and its routed block's sign-off setup at SS read 11.6 ps on an input-port path
 # (tx_tready to a transmit data register, through a long wire that only a buffer shortens).
-repair_timing -setup -setup_margin 15 -repair_tns 100
+# Its margin is 30 ps, since the global-route estimate reads such long wires optimistically: on run r16 this
+# repair, at 15 ps, saw the transmit data registers' paths from tx_tready at +17 ps and more and left them, the
+# final stage's extraction put one at -1.2 ps, and sign-off failed it at -7.6 ps. At 30 ps on r16's tree stage
+# the repair resized 93 cells (r16: 9) and added 6 buffers, and the path read +52.8 ps on the global routes.
+repair_timing -setup -setup_margin 30 -repair_tns 100
 report_worst_slack -max
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
