@@ -216,12 +216,31 @@ Not run
 
 No second release run: a run takes about 4 h. The setup miss is not fixed in this record.
 
+Routing-stage trial after the run
+---------------------------------
+
+The failing path's cells, read on the databases of the run: ``tx_tready`` enters at the east
+edge (x = 178.9 um), ``_61977_`` and ``place2669`` stand near x = 96 um, ``_62412_`` at
+x = 108.0 um and ``_62413_``, beside the register, at x = 178.0 um. So the path crosses the block
+twice, and its last net runs about 70 um from an OA211x2 to an AO21x1.
+
+In the release clone after the run, the routing stage of fcbe866 ran again from r16's tree stage
+(8 threads) to the point ahead of detailed routing, with the setup repair after the enable moves
+at a 30 ps margin instead of 15 ps. It repeats r16 up to that repair, which then resized 93 cells
+(18 up, 75 VT swaps) and added 6 buffers, where r16's resized 9; ``_62413_`` became an SLVT
+cell (67.7 ps on the global routes, against 98.5 ps at sign-off on r16). The path read +52.8 ps
+on the global routes, and the paths under 30 ps after it were ``rx_tready`` (+13.7 ps),
+``drain_wait`` (+14.1 ps) and four others, none into the transmit registers. Hold repair then added
+the same 60 buffers as r16. The trial was not routed. Commit 2a17dcf puts the 30 ps margin into
+the flow.
+
+On r16's second round, with extracted parasitics and scan enable held at 0, the flow's measure
+finds 4 endpoints under 15 ps of setup at SS, 21 under 25 ps and 36 under 30 ps.
+
 Next
 ----
 
-The setup path from ``tx_tready`` needs about 23 ps for the +15 ps bar. Candidates, to be judged
-on this run's routing-stage database before another release run: a buffer on the net from
-``_62412_`` to ``_62413_`` (the routing stage's repair sees the path at +17 ps on the global
-routes, so its margin there, or the global-route estimate of that wire, is where to look), and
-the transmit data registers' clock, which arrives early against the reference register of the
-input delay.
+A release run of 2a17dcf, started at the beginning of a session. The setup path from
+``tx_tready`` needs about 23 ps for the +15 ps bar. The trial above puts it at +52.8 ps on the
+global routes; on r16 the paths into the transmit data registers lost 19 ps or more from the
+global-route estimate to the final stage's extraction, and 26 ps or more to sign-off.
