@@ -77,7 +77,7 @@ reason = "held in cfg_clk or core_clk flops from before the request or acknowled
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the chains by location after synthesis; scan_out comes tied low from the RTL"
+reason = "the flow swaps every flop for a scan flop and stitches the chains by location after synthesis, and again by clock leaf after the clock tree; scan_out comes tied low from the RTL"
 
 # register port bits that no register uses
 [[allow]]
