@@ -114,7 +114,15 @@ report_worst_slack -max
 # repair, at 15 ps, saw the transmit data registers' paths from tx_tready at +17 ps and more and left them, the
 # final stage's extraction put one at -1.2 ps, and sign-off failed it at -7.6 ps. At 30 ps on r16's tree stage
 # the repair resized 93 cells (r16: 9) and added 6 buffers, and the path read +52.8 ps on the global routes.
+# That path still reads about 40 ps better on the global routes than on the extraction with the same cells
+# (+52.8 against +9.8 ps on r16's second ECO round): it crosses the block twice, and its last net runs 70 um
+# from an OA211x2 to the register's AO21. So this repair sees tx_tready 40 ps later than the SDC's 590 ps,
+# and the SDC's budget, with its own reference ($core_outside from constraints/func.sdc), is put back after it.
+# On r16's tree stage that took the path to +95.0 ps on the global routes (103 cells resized, 22 up, 81 VT swaps,
+# among them every buffer and gate of the path but the OA211), with the hold repair after it unchanged.
+set_input_delay {*}$core_outside -max 630 [get_ports tx_tready]
 repair_timing -setup -setup_margin 30 -repair_tns 100
+set_input_delay {*}$core_outside -max 590 [get_ports tx_tready]
 report_worst_slack -max
 repair_timing -hold -hold_margin 15
 global_route -start_incremental

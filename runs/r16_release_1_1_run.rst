@@ -235,12 +235,30 @@ the same 60 buffers as r16. The trial was not routed. Commit 2a17dcf puts the 30
 the flow.
 
 On r16's second round, with extracted parasitics and scan enable held at 0, the flow's measure
-finds 4 endpoints under 15 ps of setup at SS, 21 under 25 ps and 36 under 30 ps.
+finds 4 endpoints under 15 ps of setup at SS, 21 under 25 ps and 36 under 30 ps. On the same
+database and parasitics, ``_62413_`` swapped to its SLVT cell, the one change that the trial made
+on this path, takes the path from -8.0 to +9.8 ps (flow's measure, which read -8.0 against
+sign-off's -7.6). So the global routes read this path about 40 ps better than the extraction with
+the same cells (+52.8 against about +10 ps), and the 30 ps margin alone is likely not enough for
+the +15 ps bar. Most of the gap is in the data path (404 ps on the global routes against about
+435 ps extracted), the rest in the clock arrivals.
+
+A second trial, the same way, with the commit after 2a17dcf: during that repair ``tx_tready``'s
+input delay is 630 ps instead of the SDC's 590 ps, with the SDC's own reference, and 590 ps is put
+back after it. The repair resized 103 cells (22 up, 81 VT swaps), among them every buffer and gate
+of the path but ``_62412_``: ``input2982`` BUFx2 SLVT, ``wire3157`` BUFx6f, ``wire3156`` BUFx4f,
+``_61977_`` OR2x6 and ``place2669`` BUFx10, all SLVT, and ``_62413_`` SLVT. The path read
++95.0 ps on the global routes at the SDC's 590 ps (data path 361.7 ps, against 403.9 ps in the
+first trial), the same six other paths stayed under 30 ps, and hold repair again added 60
+buffers. It was not routed. If the 40 ps gap holds, the path would extract at about +50 ps.
 
 Next
 ----
 
 A release run of 2a17dcf, started at the beginning of a session. The setup path from
 ``tx_tready`` needs about 23 ps for the +15 ps bar. The trial above puts it at +52.8 ps on the
-global routes; on r16 the paths into the transmit data registers lost 19 ps or more from the
-global-route estimate to the final stage's extraction, and 26 ps or more to sign-off.
+global routes, but the same cells on r16's extraction give about +10 ps. The second trial's
+over-constraint of ``tx_tready`` during the routing stage's last setup repair is in the flow
+(HEAD); the next release run shows whether it holds through routing and the ECO rounds. The long
+net from ``_62412_`` is still unbuffered; a buffer there, or the two cells closer, would be the
+structural fix.

@@ -157,9 +157,10 @@ doc/integration.rst is the note for the engineer who places four slices.
 - Release 1.1 is not signed off. Its release run (r16, commit fcbe866) fails sign-off's setup at
   SS by 7.6 ps on the path from `tx_tready` into the transmit data registers, against release
   1.1's +15 ps; that is listed in signoff/pending. Every other target of release 1.1 is met on
-  that run. A fix needs about 23 ps on the path and a new release run (about 4 hours). Commit
-  2a17dcf raises the margin of the routing stage's last setup repair to 30 ps, which on r16's tree
-  stage puts the path at +52.8 ps on the global routes; it has not been routed.
+  that run. A fix needs about 23 ps on the path and a new release run (about 4 hours). The
+  routing stage's last setup repair now keeps a 30 ps margin and sees `tx_tready` 40 ps late,
+  since the global routes read that path about 40 ps better than the extraction; on r16's tree
+  stage that puts the path at +95.0 ps on the global routes. It has not been routed.
 - runs/signoff.csv holds r16's figures, written by its `--record` run, so its setup figure is
   the failing one.
 - The ECO's detailed routing still passes over the whole block, so a round with 950 nets took
