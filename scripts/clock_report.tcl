@@ -497,7 +497,11 @@ dict for {endpoint entry} $endpoints {
 say
 say [format "hold buffers at %s: %d, %.1f ps each on average, on the worst hold paths of %d endpoints (%d by a search of their own)" \
   $corner [llength $hold_buffers] $buffer_delay [dict size $endpoints] $searched]
-if {$untimed_buffers} { say "  $untimed_buffers hold buffers have no arrival at this corner" }
+# OpenSTA's arrival properties read INF at the input pins of a few buffers on receive-data port paths, whose
+# hold paths report_checks times all the same; they stay out of the average delay only.
+if {$untimed_buffers} {
+  say "  $untimed_buffers hold buffers read no arrival property at this corner and are left out of the average delay"
+}
 say "by the skew of the worst hold path through them (capture less launch arrival):"
 say [format "  %-14s %9s %8s" "skew, ps" endpoints buffers]
 foreach label [concat $bin_labels [list "port path"]] {
