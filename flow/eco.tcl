@@ -122,6 +122,80 @@ foreach net [$block getNets] {
 }
 flow_metric clock_sinks_moved $moved_sinks
 
+# Exact setup pass
+# repair_timing times a net whose cell it has touched without the extracted parasitics, even once the move is
+# undone: in the second round of run r17 it read -0.5 ps as +6.5 ps without changing a cell. replace_cell keeps
+# the extracted parasitics of every net, so each cell on the worst path tries the other Vt and drive strengths
+# of its function here, and a swap stays only if it shortens the setup shortfall and hold keeps its margin.
+proc setup_shortfall {margin} {
+  set total 0.0
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 \
+      -endpoint_path_count 1] {
+    set total [expr {$total + $margin - [sta::time_sta_ui [$path slack]]}]
+  }
+  return $total
+}
+
+proc swap_candidates {inst} {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.+?)x[0-9]+p?[0-9]*f?_ASAP7_75t_(R|L|SL)$} $master -> function]} { return {} }
+  set names {}
+  foreach cell [get_lib_cells */${function}x*_ASAP7_75t_*] {
+    set name [get_property $cell name]
+    if {$name eq $master || $name in $names} continue
+    if {[string match HB* $name]} continue
+    set banned 0
+    foreach pattern $::env(FLOW_DONT_USE) { if {[string match $pattern $name]} { set banned 1 } }
+    if {$banned || ![sta::equiv_cells $cell [lindex [get_lib_cells */$master] 0]]} continue
+    lappend names $name
+  }
+  return $names
+}
+
+proc exact_setup_pass {margin hold_floor rounds} {
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1] 0]
+    if {$path eq ""} break
+    set cells {}
+    foreach point [lrange [get_property $path points] 1 end-1] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      if {[regexp {^(DFF|SDF|ICG|DLL|fake)} [get_property $inst ref_name]] || $inst in $cells} continue
+      lappend cells $inst
+    }
+    set improved 0
+    foreach inst $cells {
+      set master [get_property $inst ref_name]
+      set best $master
+      set best_shortfall [setup_shortfall $margin]
+      foreach candidate [swap_candidates $inst] {
+        replace_cell $inst $candidate
+        set shortfall [setup_shortfall $margin]
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        if {$shortfall < $best_shortfall - 0.1 && $hold >= $hold_floor} {
+          set best $candidate
+          set best_shortfall $shortfall
+        }
+      }
+      replace_cell $inst $best
+      if {$best ne $master} {
+        puts [format "exact setup pass: %s %s -> %s, shortfall %.1f ps" [get_full_name $inst] $master $best $best_shortfall]
+        incr swaps
+        set improved 1
+      }
+    }
+    if {!$improved} break
+  }
+  return $swaps
+}
+
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+flow_metric exact_setup_swaps [exact_setup_pass [expr {$source_stage eq "final" ? 20 : 10}] \
+  [expr {min($hold_before, 10.0)}] 6]
+slack_metrics exact_pass
+
 repair_design
 # The first round's setup margin reaches the paths that sign-off's slack puts just above zero, such as
 # tx_tready into the transmit output register (+13.3 ps at SS on r08). The second round mends only what the
