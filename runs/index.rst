@@ -166,3 +166,13 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 0 router markers, 0 open nets
      - 40,771 cells, 5,448.3 um2 (sign-off)
+   * - `r17 <r17_release_1_1_run.rst>`_
+     - release run of 0fbd077, uninterrupted, 3 h 44 min: SIGNOFF FAIL on setup at SS only, now on
+       the receive header check; every own check and every other release 1.1 target met
+     - 0842165 (macro clock gates)
+     - +0.1 at final, -2.0 signed off
+     - 0.0 at final, -4.0 signed off
+     - -1.6 at final, +11.7 in sign-off
+     - 0
+     - 0 router markers, 0 open nets
+     - 40,785 cells, 5,450.2 um2 (sign-off)

@@ -38,7 +38,7 @@ clock tree, the hold buffers and the power that stays at every load:
 - The tree stage takes out the tree builder's BUFx12 delay chains and balances each gate level on
   measured arrivals with small delay cells behind the gates (flow/clock_balance.tcl). It chooses
   the macros' arrival (write clocks 40 ps before the register mean, read clocks at it), trims the
-  header-check registers to 30 ps after the mean after repair, and moves delay cells ahead of a
+  header-check registers to 35 ps after the mean after repair (30 ps up to run r17), and moves delay cells ahead of a
   gate whose enable misses the repair margin.
 - The scan chains are stitched again by clock leaf after the tree (flow/scan_restitch.tcl).
 - The ECO routes again only the nets that a change touches and the few kept wires that break on
@@ -51,35 +51,36 @@ Each ECO round also routes again every net that has no wire after its repair: re
 that are tried and undone take up the wires of the nets they touched, which left 20 nets open on
 run r15's trial (commit 5f4f3c6).
 
-Release 1.1's run is r16 (runs/r16_release_1_1_run.rst): `make signoff` of commit fcbe866 in a
-fresh clone with an empty build folder and the locked limits beside it, uninterrupted, 4 h 7 min
-on 8 threads, then `make power`, `make clock-report`, `make views` and `make check-views` on the
-same database. `signoff run --release` gave **SIGNOFF FAIL**: 28 checks passed and setup at SS
-failed by 7.6 ps on the input-port path from `tx_tready` to the transmit data registers (2 of
-10,588 endpoints). Every own check passed. So release 1.1 is not signed off, and release 1.0 stays
-the signed-off release. When it is, the README will name its commit, to be rebuilt the same way
-(`git checkout COMMIT && make signoff`). Earlier attempts are r13 and r14 (release runs that
-failed) and r15 (trials).
+Release 1.1's latest run is r17 (runs/r17_release_1_1_run.rst): `make signoff` of commit 0fbd077
+in a fresh clone with an empty build folder and the locked limits beside it, uninterrupted,
+3 h 44 min on 8 threads, then `make power`, `make clock-report`, `make views` and `make
+check-views` on the same database. `signoff run --release` gave **SIGNOFF FAIL**: 28 checks passed
+and setup at SS failed by 2.0 ps on the receive header check, from `rx_tdata[24]` into
+`u_rx_ingress.drain_wait` (2 of 10,588 endpoints). Every own check passed. So release 1.1 is not
+signed off, and release 1.0 stays the signed-off release. When it is, the README will name its
+commit, to be rebuilt the same way (`git checkout COMMIT && make signoff`). Earlier attempts are
+r13, r14 and r16 (release runs that failed) and r15 (trials).
 
-| Figure | 1.0 (r12, 78ad0b8) | 1.1 target | 1.1 (r16, fcbe866) |
+| Figure | 1.0 (r12, 78ad0b8) | 1.1 target | 1.1 (r17, 0fbd077) |
 |---|---|---|---|
 | partial-load share, each of three seeds | 44.5% | at most 43.0% | 42.3%, 42.3%, 42.3% |
 | idle share, each of three seeds | 5.8% | at most 4.0% | 3.0%, 3.0%, 3.0% |
-| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 62.1 ps |
-| port registers from the mean at SS | 37.7 ps | at most 45 ps | 35.8 ps |
-| hold buffers in the netlist | 3,178 | at most 2,118 | 1,058 |
-| setup at SS in sign-off | +19.9 ps | at least +15 ps | **-7.6 ps (missed)** |
-| hold at FF in sign-off | +9.4 ps | at least +8 ps | +11.9 ps |
-| clock-pin slew at TT, IR drop | 46.1 ps, 1.05% | at most 55 ps, 1.10% | 29.3 ps, 0.75% |
-| cells | 41,988 | at most 41,988 | 40,771 |
+| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 63.1 ps |
+| port registers from the mean at SS | 37.7 ps | at most 45 ps | 36.8 ps |
+| hold buffers in the netlist | 3,178 | at most 2,118 | 1,066 |
+| setup at SS in sign-off | +19.9 ps | at least +15 ps | **-2.0 ps (missed)** |
+| hold at FF in sign-off | +9.4 ps | at least +8 ps | +11.7 ps |
+| clock-pin slew at TT, IR drop | 46.1 ps, 1.05% | at most 55 ps, 1.10% | 30.3 ps, 0.74% |
+| cells | 41,988 | at most 41,988 | 40,785 |
 | nets routed by an ECO round for r12's 25 changed cells | 5,519 | under 1,000, 0 markers | 950 nets, 0 markers, 1 h 56 min of detailed routing on 4 threads (fcbe866's ECO on r12's final stage) |
 | sign-off verdict with the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (slack) |
 
-Every figure of the 1.1 column but the ECO row is from r16's second ECO round's database. The
-setup miss is listed in signoff/pending. On r15's trial the same path had +11.6 ps; here one of
-its buffers is an LVT cell instead of an SLVT one and an OA211 takes its input on a slower pin,
-and the routing stage's repair, which could buffer its long wire, saw it at +17 ps on the global
-routes, over its 15 ps margin. r16 names the candidates for the fix.
+Every figure of the 1.1 column but the ECO row is from r17's second ECO round's database. The
+setup bar of release 1.1 is listed in signoff/pending. The transmit path that failed r16 by
+7.6 ps now passes, after the routing stage's wider setup repair. The receive header check is 17
+SLVT gates deep, and its port budget pays the derate on the clock latency of both the reference
+flop and the header-check registers, with no common path to give back, so it has no margin in this
+clock tree. r17 gives the figures and the trials that were rejected.
 
 ## Targets and results
 
@@ -136,8 +137,8 @@ small. Release 1.1 gates the macro clocks and replaces the tree builder's delay 
 final stage of run r14, before its ECO rounds, `make power` gives 16.162 mW at full load, 42.0%
 at partial load (seeds 42.0% and 41.9%) and 2.6% at idle (seeds 2.6% and 2.6%). The shared
 clock trunk fell from 0.443 to 0.145 mW and the accumulation buffer's idle power from 0.333 to
-0.088 mW; r14's record has the table by unit. On r16's second ECO round, the database of release 1.1's run, it gives 16.290 mW at full load, 42.3% at
-partial load and 3.0% at idle, each on all three seeds. A gate on the drain's read data saved 0.17 mW at
+0.088 mW; r14's record has the table by unit. On r17's second ECO round, the database of release 1.1's latest run, it gives 16.295 mW at full
+load, 42.3% at partial load and 3.0% at idle, each on all three seeds. A gate on the drain's read data saved 0.17 mW at
 full load and nothing at partial, which raised the share to 45.1% in r11, so it was reverted.
 
 ## Hand-off views
@@ -154,25 +155,31 @@ doc/integration.rst is the note for the engineer who places four slices.
 
 ## What is open
 
-- Release 1.1 is not signed off. Its release run (r16, commit fcbe866) fails sign-off's setup at
-  SS by 7.6 ps on the path from `tx_tready` into the transmit data registers, against release
-  1.1's +15 ps; that is listed in signoff/pending. Every other target of release 1.1 is met on
-  that run. A fix needs about 23 ps on the path and a new release run (about 4 hours). The
-  routing stage's last setup repair now keeps a 30 ps margin and sees `tx_tready` 40 ps late,
-  since the global routes read that path about 40 ps better than the extraction; on r16's tree
-  stage that puts the path at +95.0 ps on the global routes. It has not been routed.
-- runs/signoff.csv holds r16's figures, written by its `--record` run, so its setup figure is
-  the failing one.
+- Release 1.1 is not signed off. Its latest release run (r17, commit 0fbd077) fails sign-off's
+  setup at SS by 2.0 ps on the receive header check, from `rx_tdata[24]` into
+  `u_rx_ingress.drain_wait`, against release 1.1's +15 ps; every other target of release 1.1 is
+  met on that run. The +15 ps bar has now been missed by four release runs with different fixes
+  (r13, r14, r16, r17), so it stays listed in signoff/pending with r17's figure and cause. The
+  sign-off row for the slack check itself is not listed there, since a release run that passes it
+  would then fail on a stale row.
+- After r17, the ECO rounds run an exact setup pass ahead of `repair_timing`, which on r17's first
+  round took the path from -0.5 to +0.3 ps (flow's measure), and the tree and routing stages set
+  the header-check registers 35 ps after the flop mean instead of 30 ps (see r17's record). Both
+  are judged ahead of detailed routing only; the next release run routes them.
+- runs/signoff.csv holds r17's figures, written by its `--record` run.
 - The ECO's detailed routing still passes over the whole block, so a round with 950 nets took
   about as long as one with 5,519.
-- The sign-off configuration's reason for the inserted scan ports still says the chains are
-  stitched by location; they are now stitched again by clock leaf after the tree.
 
-Three control mutants survive, and each only adds macro reads that no port shows: the bank
-select and the half select of a received beat's read stuck at 1, and `window_armed` stuck at 1.
-The testbench may not reach inside the design, so it cannot count macro reads, and the sign-off
-tool sets aside reads that no output uses only for macros with fakeram pin names, which
-`fakeregfile_128x64` does not have. They stay listed as survivors.
+Sign-off's mutant check on r17 counts 96.7% of all mutants (29 of 30) and 90% of the control
+mutants (18 of 20), and three stay alive. Mutant 14 inverts the clock at one macro write gate, so
+that in a simulation without delays the macro writes half a cycle early with the same data. The
+unit bench of the macro wrappers (`make unit-macros`) fails on that wrapper, since every macro
+clock edge must be a rising edge of clk. Control mutants 98 and 105 (a received beat's read
+enabled in both banks, and `window_armed` stuck at 1) only add macro reads that no port shows. The
+unit bench of the accumulation buffer (`make unit-acc`) counts each macro's reads and writes in
+every cycle against the port rules and fails on both, and on five more planted faults. The
+system testbench may not reach inside the design, so the three stay survivors of sign-off's
+count.
 
 LANES is a parameter, but the RTL builds only LANES = 8: with four lanes a BF16 beat takes
 two cycles, which halves the receive rate below the 108.8 Gb/s goal.
@@ -211,5 +218,5 @@ and numpy. `make model` needs Debian's rumur and runs outside CI.
 | `make unit-picture` | the layout picture with cells coloured by unit |
 | `make ci-flow` | synthesis through global placement with the CI checks |
 | `make model`, `make model-mutants` | both Murphi models (rumur), and the planted faults that each must catch |
-| `make unit`, `make unit-regs` | the unit benches of the FP32 lane, the macro wrappers (accesses and the clock edges at each macro pin) and the register path |
+| `make unit`, `make unit-regs` | the unit benches of the FP32 lane, the macro wrappers (accesses and the clock edges at each macro pin), the accumulation buffer (macro accesses, grants and window completions per cycle) and the register path |
 | `make checks-faults`, `make check-floorplan-faults`, `make check-floorplan-faults-routed`, `make check-clock-slew-faults`, `make check-views-fault`, `make power-fault` | each own check failing on a bad input |
