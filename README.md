@@ -38,8 +38,8 @@ clock tree, the hold buffers and the power that stays at every load:
 - The tree stage takes out the tree builder's BUFx12 delay chains and balances each gate level on
   measured arrivals with small delay cells behind the gates (flow/clock_balance.tcl). It chooses
   the macros' arrival (write clocks 40 ps before the register mean, read clocks at it), trims the
-  header-check registers to 35 ps after the mean after repair (30 ps up to run r17), and moves delay cells ahead of a
-  gate whose enable misses the repair margin.
+  header-check registers to 35 ps after the mean after repair (30 ps up to run r17), and moves
+  delay cells ahead of a gate whose enable misses the repair margin.
 - The scan chains are stitched again by clock leaf after the tree (flow/scan_restitch.tcl).
 - The ECO routes again only the nets that a change touches and the few kept wires that break on
   a pin, which was the cause of the router's stops at scan inputs (DRT-1231).
