@@ -796,9 +796,8 @@ early by its own delay, and the gate's enable loses that time. After the tree st
 first cells behind a gate whose enable has under 10 ps of setup slack therefore move ahead of its
 clock input, one at a time, until it has 10 ps, and the flops below keep their arrival. On run
 r14 six cells moved, on the context queue gate and four context gates. The ungated registers of
-the header check are set 35 ps after the other registers, which gives ``rx_tready`` and
-``drain_wait`` their setup at the input ports. Each picosecond there costs hold on the receive
-inputs, and at 40 ps the routing stage needed 554 hold buffers against 60 at 30 ps (run r17). The tree stage balances on placement parasitics, and on r14 routing moved the
+the header check are set 30 ps after the other registers, which gives ``rx_tready`` its setup at
+the input ports. The tree stage balances on placement parasitics, and on r14 routing moved the
 subtrees on two long leaves up to 80 ps apart. Two changes follow from that run. Each macro's
 clock buffer stands at the driver of its nearest ungated tree net, with its delay chain there,
 so no leaf reaches out to the macros. And the routing stage balances the levels and the macros

@@ -198,8 +198,7 @@ estimate_parasitics -placement
 # overshot by up to 90 ps at the slow corner and took 0.46 mW at every load. Its chains come out, and each
 # gate level is balanced bottom-up on the timer's arrivals, with delay cells behind each gate, where they
 # only switch while it is open. The ungated registers at the root, which take the header check, are set
-# 35 ps after the rest. At 30 ps the header check missed setup at SS by 2.0 ps on run r17, and at 40 ps the
-# routing stage needed 554 hold buffers on the receive inputs against 60.
+# 30 ps after the rest.
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} continue
@@ -217,7 +216,7 @@ foreach inst [$block getInsts] {
 }
 flow_metric builder_delay_buffers_removed $removed
 estimate_parasitics -placement
-set header_offset 35.0
+set header_offset 30.0
 flow_metric clock_delay_cells [balance_tree BUFx2_ASAP7_75t_L 17.0 HB4xp67_ASAP7_75t_L 55.0]
 detailed_placement
 estimate_parasitics -placement

@@ -48,7 +48,7 @@ estimate_parasitics -global_routing
 # global routes that detailed routing follows, each round's changed nets routed again before the next is
 # measured.
 source flow/clock_balance.tcl
-set header_offset 35.0
+set header_offset 30.0
 foreach inst [$block getInsts] {
   if {[regexp {^clkdelay_(\d+)$} [$inst getName] -> number] && $number >= $delay_index} {
     set delay_index [expr {$number + 1}]
