@@ -144,7 +144,7 @@ Each trial ran in a worktree from r17's own databases, beside the run or after i
   rose by 3.8 and 6.0 ps against r17's tree stage, which the credit does not explain, and hold
   into them fell by 5.4 and 5.0 ps at FF. Rejected.
 
-- Header-check registers 35 ps after the mean, from r17's placement to the point ahead of
+- Header-check registers 35 ps after the mean, from r17's placement through the routing stage
   detailed routing (8 threads, and a 6-thread run with the same figures). The routing stage's
   balance ended with 84 delay cells (r17: 125), a flop mean of 674.0 ps (r17: 712.9 ps) and a skew
   of 62.2 ps (r17: 54.9 ps) on the global routes, by the flow's measure. Its second setup repair
@@ -153,8 +153,11 @@ Each trial ran in a worktree from r17's own databases, beside the run or after i
   ``make clock-report``'s script on those global routes at SS: skew 68.4 ps, header-check
   registers 38.6 ps after the mean, the latest flop ``u_core_reset_sync.q`` 48.6 ps after it
   (r17's global routes: 62.8 ps, 36.4 ps and 44.1 ps; its routed database 63.1 ps, 32.5 ps and
-  35.7 ps). The flow takes 35 ps after this record; the skew on the routed block may come close to
-  the 70 ps target. Not routed.
+  35.7 ps). Routed and extracted to the final stage (flow's measure at SS): setup +4.3 ps
+  (r17: +0.1 ps) on the same path, hold at FF +0.4 ps (r17: -1.6 ps), but skew 84.0 ps (r17:
+  63.1 ps) and ``u_tx_egress.tx_tdata[50]`` 57.7 ps from the mean (r17: 37.0 ps), against the
+  70 ps target and the 58.8 ps limit. The routing stage's balance left the transmit registers late
+  and the mean 34.5 ps earlier. Rejected; the flow keeps 30 ps.
 
 Own checks and views
 --------------------
@@ -226,5 +229,5 @@ Not run
 -------
 
 No second release run fits in the session after this one. The exact setup pass was judged only on
-the extraction of r17's first round, and the 35 ps header offset only on the global routes; neither
-is routed.
+the extraction of r17's first round and is not routed. The ECO rounds were not run on the 35 ps
+trial.

@@ -38,8 +38,8 @@ clock tree, the hold buffers and the power that stays at every load:
 - The tree stage takes out the tree builder's BUFx12 delay chains and balances each gate level on
   measured arrivals with small delay cells behind the gates (flow/clock_balance.tcl). It chooses
   the macros' arrival (write clocks 40 ps before the register mean, read clocks at it), trims the
-  header-check registers to 35 ps after the mean after repair (30 ps up to run r17), and moves
-  delay cells ahead of a gate whose enable misses the repair margin.
+  header-check registers to 30 ps after the mean after repair, and moves delay cells ahead of a
+  gate whose enable misses the repair margin.
 - The scan chains are stitched again by clock leaf after the tree (flow/scan_restitch.tcl).
 - The ECO routes again only the nets that a change touches and the few kept wires that break on
   a pin, which was the cause of the router's stops at scan inputs (DRT-1231).
@@ -163,9 +163,12 @@ doc/integration.rst is the note for the engineer who places four slices.
   sign-off row for the slack check itself is not listed there, since a release run that passes it
   would then fail on a stale row.
 - After r17, the ECO rounds run an exact setup pass ahead of `repair_timing`, which on r17's first
-  round took the path from -0.5 to +0.3 ps (flow's measure), and the tree and routing stages set
-  the header-check registers 35 ps after the flop mean instead of 30 ps (see r17's record). Both
-  are judged ahead of detailed routing only; the next release run routes them.
+  round took the path from -0.5 to +0.3 ps (flow's measure); it is not routed yet. Setting the
+  header-check registers 35 ps after the mean took the path to +4.3 ps at the final stage, but the
+  routing stage's balance then left the transmit registers 57.7 ps from the mean and the skew at
+  84.0 ps, so the flow keeps 30 ps (r17's record). The fix still to be found must give this path
+  time without moving the tree's balance, for example by cutting the clock latency that the derate
+  scales.
 - runs/signoff.csv holds r17's figures, written by its `--record` run.
 - The ECO's detailed routing still passes over the whole block, so a round with 950 nets took
   about as long as one with 5,519.
