@@ -145,8 +145,8 @@ Each trial ran in a worktree from r17's own databases, beside the run or after i
   into them fell by 5.4 and 5.0 ps at FF. Rejected.
 
 - Header-check registers 35 ps after the mean, from r17's placement through the routing stage
-  and the final stage (8 threads; a 6-thread run to the global routes gave the same figures). The routing stage's
-  balance ended with 84 delay cells (r17: 125), a flop mean of 674.0 ps (r17: 712.9 ps) and a skew
+  and the final stage (8 threads; a 6-thread run to the global routes gave the same figures).
+  The routing stage's balance ended with 84 delay cells (r17: 125), a flop mean of 674.0 ps (r17: 712.9 ps) and a skew
   of 62.2 ps (r17: 54.9 ps) on the global routes, by the flow's measure. Its second setup repair
   ended at +22.3 ps on ``rx_tready`` (r17: +12.35 ps), hold repair added 39 buffers (r17: 60), and
   after the incremental route setup read +16.3 ps and hold +10.9 ps (r17: +13.7 and +14.1 ps).
