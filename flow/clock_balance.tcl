@@ -144,30 +144,48 @@ proc delay_chain {child} {
   return $cells
 }
 
-# Take one cell of a child's chain out, a short one where the chain has one. A long one goes where the child
-# runs late by half a short cell and no short one is left, and short ones come back in the next round.
-# Returns the number of cells taken out.
+# Take cells of a child's chain out while it runs late by over half a short cell: a long one while the
+# lateness covers it, else a short one, else a long one (the next round adds short ones back). Units are
+# the cells' nominal delays. Returns the number of cells taken out.
 proc undelay_child {child error short_unit long_unit} {
-  set short {}
-  set long {}
+  set removed 0
+  while {$error < -$short_unit / 2} {
+    set short {}
+    set long {}
+    foreach cell [delay_chain $child] {
+      if {[string match BUF* [[$cell getMaster] getName]]} { lappend short $cell } else { lappend long $cell }
+    }
+    if {[llength $long] && $error <= -$long_unit + $short_unit / 2} {
+      set cell [lindex $long 0]
+      set error [expr {$error + $long_unit}]
+    } elseif {[llength $short]} {
+      set cell [lindex $short 0]
+      set error [expr {$error + $short_unit}]
+    } elseif {[llength $long]} {
+      set cell [lindex $long 0]
+      set error [expr {$error + $long_unit}]
+    } else {
+      break
+    }
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $input }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
+}
+
+# Delay of a child's own chain, late and slow
+proc chain_delay {child} {
+  set total 0.0
   foreach cell [delay_chain $child] {
-    if {[string match BUF* [[$cell getMaster] getName]]} { lappend short $cell } else { lappend long $cell }
+    set total [expr {$total + [arrival [$cell getName]/Y] - [arrival [$cell getName]/A]}]
   }
-  if {[llength $short] && $error < -$short_unit / 2} {
-    set cell [lindex $short 0]
-  } elseif {[llength $long] && $error < -$short_unit / 2} {
-    set cell [lindex $long 0]
-  } else {
-    return 0
-  }
-  set input [[$cell findITerm A] getNet]
-  set output [[$cell findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $input }
-  }
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $output
-  return 1
+  return $total
 }
 
 # Gates above a gate
@@ -187,8 +205,14 @@ proc child_output {child} {
   return [[$child findITerm [expr {[is_gate $child] ? "GCLK" : "Y"}]] getNet]
 }
 
-# Children of a net with their goals: the latest sibling's mean arrival, or for the register buffers at the
-# root of core_clk, "header", which balance_tree takes as the mean of the other flops plus the offset.
+# Children of a net with their goals: the latest sibling's mean arrival without its own delay cells, that goal
+# plus the transmit offset for the transmit data registers' gate, or for the register buffers at the root of
+# core_clk, "header", which balance_tree takes as the mean of the other flops plus the header offset. While the goal was the latest sibling with its chain, each balancing only added cells: every
+# core_clk flop of r17's tree stage had at least three delay cells on its clock path (207 ps on average), and
+# the routing stage's balancing added 125 more. That latency is derated on both sides of every port path (5%
+# each way, with no reconvergence credit from an input delay's reference pin). With the sibling's own chain
+# left out, over-long chains come out again: on a trial on r17's placement the flop mean (late, slow corner)
+# fell from 626.0 to 591.5 ps at the tree stage, and from 712.9 to 613.1 ps on the global routes.
 # Returns a list of {child goal}.
 proc net_goals {net depth} {
   lassign [net_children $net] gates regs flops
@@ -200,13 +224,28 @@ proc net_goals {net depth} {
   foreach child $children {
     set below [flops_below [child_output $child]]
     if {![llength $below]} continue
-    set offset [expr {$root_regs && [string match clkbuf_regs_* [$child getName]] ? $::header_offset : 0.0}]
-    if {$offset == 0.0} { lappend peers [mean_arrival $below] }
-    lappend offsets $child $offset
+    if {$root_regs && [string match clkbuf_regs_* [$child getName]]} {
+      lappend offsets $child header
+    } elseif {[$child getName] eq $::transmit_gate} {
+      lappend offsets $child transmit
+    } else {
+      lappend peers [expr {[mean_arrival $below] - [chain_delay $child]}]
+      lappend offsets $child target
+    }
   }
   if {[llength $flops]} { lappend peers [mean_arrival $flops] }
+  if {![llength $peers]} { return {} }
   set target [tcl::mathfunc::max {*}$peers]
-  return [lmap {child offset} $offsets { list $child [expr {$offset == 0.0 ? $target : "header"}] }]
+  return [lmap {child kind} $offsets {
+    list $child [expr {$kind eq "target" ? $target : $kind eq "transmit" ? $target + $::transmit_offset : $kind}]
+  }]
+}
+
+# The header-check registers' goal: the mean of the other core_clk flops plus the offset
+proc offset_goal {below offset} {
+  set others [flops_below [[[ord::get_db_block] findBTerm core_clk] getNet]]
+  set others [lmap flop $others { if {$flop in $below} continue; set flop }]
+  return [expr {[mean_arrival $others] + $offset}]
 }
 
 # Bottom-up over the gate levels. The nets of one level are disjoint, so they are measured and corrected
@@ -232,9 +271,7 @@ proc balance_tree {cell unit big_cell big_unit} {
         lassign $entry child goal
         set below [flops_below [child_output $child]]
         if {$goal eq "header"} {
-          set others [flops_below [[$block findBTerm core_clk] getNet]]
-          set others [lmap flop $others { if {$flop in $below} continue; set flop }]
-          set goal [expr {[mean_arrival $others] + $::header_offset}]
+          set goal [offset_goal $below $::header_offset]
         }
         set error [expr {$goal - [mean_arrival $below]}]
         set worst [expr {max($worst, abs($error))}]

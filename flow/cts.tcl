@@ -197,8 +197,12 @@ estimate_parasitics -placement
 # The builder pads the subtrees behind one gate with chains of BUFx12 on its own delay estimate, which
 # overshot by up to 90 ps at the slow corner and took 0.46 mW at every load. Its chains come out, and each
 # gate level is balanced bottom-up on the timer's arrivals, with delay cells behind each gate, where they
-# only switch while it is open. The ungated registers at the root, which take the header check, are set
-# 30 ps after the rest.
+# only switch while it is open. Each level's goal is its latest child without that child's own delay cells,
+# so a chain that an earlier round or balancing left too long comes out again (see flow/clock_balance.tcl).
+# The ungated registers at the root, which take the header check, are set 30 ps after the rest. The transmit
+# data registers' gate is set 30 ps after its sibling subtrees: those registers take the 256-bit read path
+# from the macros, which had 21.9 ps of setup slack at SS on r17, where routing had left them 36.8 ps after
+# the mean, and -14.0 ps on the global routes of a trial that balanced them to the mean.
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} continue
@@ -217,6 +221,8 @@ foreach inst [$block getInsts] {
 flow_metric builder_delay_buffers_removed $removed
 estimate_parasitics -placement
 set header_offset 30.0
+set transmit_gate u_tx_egress.u_out_gate.u_icg
+set transmit_offset 30.0
 flow_metric clock_delay_cells [balance_tree BUFx2_ASAP7_75t_L 17.0 HB4xp67_ASAP7_75t_L 55.0]
 detailed_placement
 estimate_parasitics -placement
@@ -291,27 +297,54 @@ repair_timing -hold -hold_margin 10
 # Whole cells leave the ungated registers up to 8.5 ps from their goal, and setup repair moves the others
 # (it swapped three tree buffers near the root to SLVT on a trial, 14 ps on the flop mean). The ungated
 # registers set the skew and the port skew, so after repair the cell next to their buffer becomes whichever
-# buffer or delay cell brings them nearest their goal.
-set core_net [[$block findBTerm core_clk] getNet]
-foreach child [lindex [net_children $core_net] 1] {
-  set chain [delay_chain $child]
-  if {![llength $chain]} continue
-  set cell [lindex $chain 0]
-  set below [flops_below [child_output $child]]
-  set others [lmap flop [flops_below $core_net] { if {$flop in $below} continue; set flop }]
+# buffer or delay cell brings them nearest their goal. Where none comes within 8.5 ps (10.8 ps late on a trial
+# whose balancing took cells out of the other chains), a short cell of the chain goes, or one more comes in,
+# and the choice is made again.
+proc header_sweep {child below others} {
+  set cell [lindex [delay_chain $child] 0]
   set best_error ""
   foreach name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
     set master [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
     $cell swapMaster $master
     estimate_parasitics -placement
-    set error [expr {[mean_arrival $others] + $header_offset - [mean_arrival $below]}]
+    set error [expr {[mean_arrival $others] + $::header_offset - [mean_arrival $below]}]
     if {$best_error eq "" || abs($error) < abs($best_error)} {
       set best_error $error
       set best $master
     }
   }
   $cell swapMaster $best
+  estimate_parasitics -placement
   puts [format "header trim: %s is %s, %.1f ps from the goal" [$cell getName] [$best getName] $best_error]
+  return $best_error
+}
+set core_net [[$block findBTerm core_clk] getNet]
+foreach child [lindex [net_children $core_net] 1] {
+  if {![llength [delay_chain $child]]} continue
+  set below [flops_below [child_output $child]]
+  set others [lmap flop [flops_below $core_net] { if {$flop in $below} continue; set flop }]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set error [header_sweep $child $below $others]
+    set rest [lmap cell [lrange [delay_chain $child] 1 end] {
+      if {![string match BUF* [[$cell getMaster] getName]]} continue
+      set cell
+    }]
+    if {$error < -8.5 && [llength $rest]} {
+      set cell [lindex $rest 0]
+      set output [[$cell findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect [[$cell findITerm A] getNet] }
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+    } elseif {$error > 8.5} {
+      delay_child $child 1 [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    } else {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 detailed_placement
 estimate_parasitics -placement

@@ -49,6 +49,8 @@ estimate_parasitics -global_routing
 # measured.
 source flow/clock_balance.tcl
 set header_offset 30.0
+set transmit_gate u_tx_egress.u_out_gate.u_icg
+set transmit_offset 30.0
 foreach inst [$block getInsts] {
   if {[regexp {^clkdelay_(\d+)$} [$inst getName] -> number] && $number >= $delay_index} {
     set delay_index [expr {$number + 1}]
