@@ -807,6 +807,18 @@ its 15 ps margin, as the tree stage does. A global route of the same placement i
 put lane pair 3's flops 44 ps from where the balancing had left them, so the balancing belongs to
 the session whose global routes are kept. On the trial of run r15 the extracted skew at SS after
 routing was 62.8 ps.
+Until commit 0847ead each balancing took as a level's goal its latest child with that child's own
+delay cells, and only added cells, so chains that an earlier round or stage had left too long
+stayed: every core_clk flop of r17's tree stage had at least three delay cells on its clock path
+(207 ps on average), and r17's routing stage added 125 more. That latency is derated on both
+sides of a port path, and OpenSTA gives no reconvergence credit between an input delay's
+reference pin and the capturing register, so r17 failed sign-off on the header check by 2.0 ps.
+Since 0847ead a level's goal is its latest child without its own chain, and chains that run late
+lose several cells in one round. The transmit data registers' gate is set 30 ps after its sibling
+subtrees: those registers take the macros' 256-bit read path, which r17 passed (+21.9 ps) only
+because routing had left them 36.8 ps after the mean. On r17's placement the tree stage then gave
+a mean latency of 539.7 ps at SS (r17: 581.2 ps), 192 hold buffers (r17: 319) and a skew of
+50.6 ps (r17: 45.1 ps); run r18 records the routed result.
 The macros' write clocks stand 40 ps before the register mean, since their data inputs need about
 50 ps of hold and have over 300 ps of setup slack, and their read clocks stand at the mean, where
 the read address (about 40 ps of slack at the tree stage) and the 256-bit read path (about 130)

@@ -36,10 +36,12 @@ clock tree, the hold buffers and the power that stays at every load:
   The own check `macro_clock_idle` counts the toggles at the 18 macro clock pins in the three idle
   windows of the gate-level bench.
 - The tree stage takes out the tree builder's BUFx12 delay chains and balances each gate level on
-  measured arrivals with small delay cells behind the gates (flow/clock_balance.tcl). It chooses
-  the macros' arrival (write clocks 40 ps before the register mean, read clocks at it), trims the
-  header-check registers to 30 ps after the mean after repair, and moves delay cells ahead of a
-  gate whose enable misses the repair margin.
+  measured arrivals with small delay cells behind the gates (flow/clock_balance.tcl). Each level's
+  goal is its latest child without that child's own delay cells, so no chain stays longer than
+  the balance needs (commit 0847ead). It chooses the macros' arrival (write clocks 40 ps before the
+  register mean, read clocks at it), sets the transmit data registers 30 ps after their sibling
+  subtrees for the macros' read path, trims the header-check registers to 30 ps after the mean
+  after repair, and moves delay cells ahead of a gate whose enable misses the repair margin.
 - The scan chains are stitched again by clock leaf after the tree (flow/scan_restitch.tcl).
 - The ECO routes again only the nets that a change touches and the few kept wires that break on
   a pin, which was the cause of the router's stops at scan inputs (DRT-1231).
