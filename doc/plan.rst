@@ -818,7 +818,9 @@ lose several cells in one round. The transmit data registers' gate is set 30 ps 
 subtrees: those registers take the macros' 256-bit read path, which r17 passed (+21.9 ps) only
 because routing had left them 36.8 ps after the mean. On r17's placement the tree stage then gave
 a mean latency of 539.7 ps at SS (r17: 581.2 ps), 192 hold buffers (r17: 319) and a skew of
-50.6 ps (r17: 45.1 ps); run r18 records the routed result.
+50.6 ps (r17: 45.1 ps). Run r18 routed it: the reference flop's late arrival fell by 95 ps, but
+the header check gained only 5.2 ps from it and still failed sign-off by 1.4 ps (r17: 2.0 ps),
+with a skew of 61.1 ps at SS and 756 hold buffers (r17: 63.1 ps and 1,066).
 The macros' write clocks stand 40 ps before the register mean, since their data inputs need about
 50 ps of hold and have over 300 ps of setup slack, and their read clocks stand at the mean, where
 the read address (about 40 ps of slack at the tree stage) and the 256-bit read path (about 130)

@@ -176,3 +176,14 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 0 router markers, 0 open nets
      - 40,785 cells, 5,450.2 um2 (sign-off)
+   * - `r18 <r18_release_1_1_run.rst>`_
+     - release run of 0847ead (balancing without over-long chains), uninterrupted, 3 h 45 min:
+       SIGNOFF FAIL on setup at SS only, by 1.4 ps on the header check; every own check and every
+       other release 1.1 target met
+     - 0842165 (macro clock gates)
+     - -11.5 at final, -1.4 signed off
+     - -21.7 at final, -2.3 signed off
+     - -10.8 at final, +10.5 in sign-off
+     - 0
+     - 0 router markers, 0 open nets
+     - 40,099 cells, 5,386.5 um2 (sign-off)

@@ -53,36 +53,37 @@ Each ECO round also routes again every net that has no wire after its repair: re
 that are tried and undone take up the wires of the nets they touched, which left 20 nets open on
 run r15's trial (commit 5f4f3c6).
 
-Release 1.1's latest run is r17 (runs/r17_release_1_1_run.rst): `make signoff` of commit 0fbd077
+Release 1.1's latest run is r18 (runs/r18_release_1_1_run.rst): `make signoff` of commit 0847ead
 in a fresh clone with an empty build folder and the locked limits beside it, uninterrupted,
-3 h 44 min on 8 threads, then `make power`, `make clock-report`, `make views` and `make
+3 h 45 min on 8 threads, then `make power`, `make clock-report`, `make views` and `make
 check-views` on the same database. `signoff run --release` gave **SIGNOFF FAIL**: 28 checks passed
-and setup at SS failed by 2.0 ps on the receive header check, from `rx_tdata[24]` into
+and setup at SS failed by 1.4 ps on the receive header check, from `rx_tdata[27]` into
 `u_rx_ingress.drain_wait` (2 of 10,588 endpoints). Every own check passed. So release 1.1 is not
 signed off, and release 1.0 stays the signed-off release. When it is, the README will name its
 commit, to be rebuilt the same way (`git checkout COMMIT && make signoff`). Earlier attempts are
-r13, r14 and r16 (release runs that failed) and r15 (trials).
+r13, r14, r16 and r17 (release runs that failed) and r15 (trials).
 
-| Figure | 1.0 (r12, 78ad0b8) | 1.1 target | 1.1 (r17, 0fbd077) |
+| Figure | 1.0 (r12, 78ad0b8) | 1.1 target | 1.1 (r18, 0847ead) |
 |---|---|---|---|
-| partial-load share, each of three seeds | 44.5% | at most 43.0% | 42.3%, 42.3%, 42.3% |
-| idle share, each of three seeds | 5.8% | at most 4.0% | 3.0%, 3.0%, 3.0% |
-| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 63.1 ps |
-| port registers from the mean at SS | 37.7 ps | at most 45 ps | 36.8 ps |
-| hold buffers in the netlist | 3,178 | at most 2,118 | 1,066 |
-| setup at SS in sign-off | +19.9 ps | at least +15 ps | **-2.0 ps (missed)** |
-| hold at FF in sign-off | +9.4 ps | at least +8 ps | +11.7 ps |
-| clock-pin slew at TT, IR drop | 46.1 ps, 1.05% | at most 55 ps, 1.10% | 30.3 ps, 0.74% |
-| cells | 41,988 | at most 41,988 | 40,785 |
+| partial-load share, each of three seeds | 44.5% | at most 43.0% | 42.0%, 42.1%, 42.0% |
+| idle share, each of three seeds | 5.8% | at most 4.0% | 2.9%, 2.9%, 2.9% |
+| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 61.1 ps |
+| port registers from the mean at SS | 37.7 ps | at most 45 ps | 33.2 ps |
+| hold buffers in the netlist | 3,178 | at most 2,118 | 756 |
+| setup at SS in sign-off | +19.9 ps | at least +15 ps | **-1.4 ps (missed)** |
+| hold at FF in sign-off | +9.4 ps | at least +8 ps | +10.5 ps |
+| clock-pin slew at TT, IR drop | 46.1 ps, 1.05% | at most 55 ps, 1.10% | 30.9 ps, 0.73% |
+| cells | 41,988 | at most 41,988 | 40,099 |
 | nets routed by an ECO round for r12's 25 changed cells | 5,519 | under 1,000, 0 markers | 950 nets, 0 markers, 1 h 56 min of detailed routing on 4 threads (fcbe866's ECO on r12's final stage) |
 | sign-off verdict with the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (slack) |
 
-Every figure of the 1.1 column but the ECO row is from r17's second ECO round's database. The
-setup bar of release 1.1 is listed in signoff/pending. The transmit path that failed r16 by
-7.6 ps now passes, after the routing stage's wider setup repair. The receive header check is 17
-SLVT gates deep, and its port budget pays the derate on the clock latency of both the reference
-flop and the header-check registers, with no common path to give back, so it has no margin in this
-clock tree. r17 gives the figures and the trials that were rejected.
+Every figure of the 1.1 column but the ECO row is from r18's second ECO round's database. The
+setup bar of release 1.1 is listed in signoff/pending. The receive header check is about 17 gates
+deep on each of several receive-data bits, and its port budget pays the derate on the clock
+latency of both the reference flop and the header-check registers, with no common path to give
+back. r18's balancing cut that latency by about 95 ps, which gave the path 5.2 ps; r17 missed by
+2.0 ps, r18 by 1.4 ps. r18 gives the figures, the trials before it and the two parts of the flow
+that still cost this path time.
 
 ## Targets and results
 
@@ -139,8 +140,9 @@ small. Release 1.1 gates the macro clocks and replaces the tree builder's delay 
 final stage of run r14, before its ECO rounds, `make power` gives 16.162 mW at full load, 42.0%
 at partial load (seeds 42.0% and 41.9%) and 2.6% at idle (seeds 2.6% and 2.6%). The shared
 clock trunk fell from 0.443 to 0.145 mW and the accumulation buffer's idle power from 0.333 to
-0.088 mW; r14's record has the table by unit. On r17's second ECO round, the database of release 1.1's latest run, it gives 16.295 mW at full
-load, 42.3% at partial load and 3.0% at idle, each on all three seeds. A gate on the drain's read data saved 0.17 mW at
+0.088 mW; r14's record has the table by unit. On r18's second ECO round, the database of
+release 1.1's latest run, it gives 16.054 mW at full load, 42.0% to 42.1% at partial load and 2.9%
+at idle on the three seeds. A gate on the drain's read data saved 0.17 mW at
 full load and nothing at partial, which raised the share to 45.1% in r11, so it was reverted.
 
 ## Hand-off views
@@ -157,25 +159,25 @@ doc/integration.rst is the note for the engineer who places four slices.
 
 ## What is open
 
-- Release 1.1 is not signed off. Its latest release run (r17, commit 0fbd077) fails sign-off's
-  setup at SS by 2.0 ps on the receive header check, from `rx_tdata[24]` into
+- Release 1.1 is not signed off. Its latest release run (r18, commit 0847ead) fails sign-off's
+  setup at SS by 1.4 ps on the receive header check, from `rx_tdata[27]` into
   `u_rx_ingress.drain_wait`, against release 1.1's +15 ps; every other target of release 1.1 is
-  met on that run. The +15 ps bar has now been missed by four release runs with different fixes
-  (r13, r14, r16, r17), so it stays listed in signoff/pending with r17's figure and cause. The
+  met on that run. The +15 ps bar has now been missed by five release runs with different fixes
+  (r13, r14, r16, r17, r18), so it stays listed in signoff/pending with r18's figure and cause. The
   sign-off row for the slack check itself is not listed there, since a release run that passes it
   would then fail on a stale row.
-- After r17, the ECO rounds run an exact setup pass ahead of `repair_timing`, which on r17's first
-  round took the path from -0.5 to +0.3 ps (flow's measure); it is not routed yet. Setting the
-  header-check registers 35 ps after the mean took the path to +4.3 ps at the final stage, but the
-  routing stage's balance then left the transmit registers 57.7 ps from the mean and the skew at
-  84.0 ps, so the flow keeps 30 ps (r17's record). The fix still to be found must give this path
-  time without moving the tree's balance, for example by cutting the clock latency that the derate
-  scales.
-- runs/signoff.csv holds r17's figures, written by its `--record` run.
+- Two parts of the flow still cost the header check time (r18's record). The routing stage reads
+  the SDC before its balancing moves the flops, so its repair sees the input paths from a
+  reference flop that is no longer nearest the mean (on r18's global routes -24.3 ps where a
+  session that read the SDC after them gave -6.2 ps). And in the ECO rounds, `repair_timing` and
+  hold repair after the exact setup pass, which do not see the extracted parasitics of the nets
+  they touch, took round 1 from -1.8 back to -10.2 ps. The exact pass stops after six swaps;
+  without that limit it reached +0.25 ps on r18's final stage (not routed). Neither is fixed.
+- runs/signoff.csv holds r18's figures, written by its `--record` run.
 - The ECO's detailed routing still passes over the whole block, so a round with 950 nets took
   about as long as one with 5,519.
 
-Sign-off's mutant check on r17 counts 96.7% of all mutants (29 of 30) and 90% of the control
+Sign-off's mutant check on r18 counts 96.7% of all mutants (29 of 30) and 90% of the control
 mutants (18 of 20), and three stay alive. Mutant 14 inverts the clock at one macro write gate, so
 that in a simulation without delays the macro writes half a cycle early with the same data. The
 unit bench of the macro wrappers (`make unit-macros`) fails on that wrapper, since every macro
