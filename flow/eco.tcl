@@ -127,6 +127,14 @@ flow_metric clock_sinks_moved $moved_sinks
 # undone: in the second round of run r17 it read -0.5 ps as +6.5 ps without changing a cell. replace_cell keeps
 # the extracted parasitics of every net, so each cell on the worst path tries the other Vt and drive strengths
 # of its function here, and a swap stays only if it shortens the setup shortfall and hold keeps its margin.
+# The capture register's own clock delay cells (clkdelay_*, the balancing's), the three nearest it with at most
+# 16 flops behind them, try the buffers and delay cells too, as long as those flops keep 10 ps of hold at every
+# corner (or what they had) and the port registers among them stay within 42 ps of the flops' mean late arrival
+# (release 1.1's bound on port registers is 45 ps, midway between early and late). On run r18 the header check
+# ended 1.4 ps short at sign-off: its registers hang behind the root's own delay chain, 28 ps after the mean
+# with 23.8 ps of hold or more at their data inputs, and swaps on the data path alone reached +0.25 ps on r18's
+# final stage.
+source flow/clock_balance.tcl
 proc setup_shortfall {margin} {
   set total 0.0
   foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 \
@@ -152,11 +160,116 @@ proc swap_candidates {inst} {
   return $names
 }
 
+set clock_cell_masters {}
+foreach name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+  foreach vt {R L SL} { lappend clock_cell_masters ${name}_ASAP7_75t_$vt }
+}
+set clock_cell_flops 16
+set clock_cell_hold 10.0
+set clock_cell_offset 42.0
+
+# The capture register's clock delay cells with at most clock_cell_flops flops behind them, nearest first
+proc capture_clock_cells {endpoint} {
+  if {[$endpoint is_top_level_port]} { return {} }
+  set inst [get_cells -of_objects $endpoint]
+  if {![regexp {^(DFF|SDF)} [get_property $inst ref_name]]} { return {} }
+  set net [[[[ord::get_db_block] findInst [get_full_name $inst]] findITerm CLK] getNet]
+  set cells {}
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [leaf_driver $net]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {[is_gate $cell] || ![is_tree_buffer $cell]} break
+    if {[llength [flops_below $net]] > $::clock_cell_flops} break
+    if {[string match clkdelay_* [$cell getName]]} { lappend cells $cell }
+    set net [[$cell findITerm A] getNet]
+  }
+  return $cells
+}
+
+# Port registers: a timing path from a data input or to an output, as make clock-report counts them. Clocks,
+# resets and scan_en are no data ports.
+set data_inputs [lmap port [all_inputs] {
+  if {[get_full_name $port] in {core_clk cfg_clk core_rst_n cfg_rst_n scan_en}} continue
+  set port
+}]
+set port_registers {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -unique_paths_to_endpoint] {
+  set pin [get_property $path endpoint]
+  if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1000 \
+                -unique_paths_to_endpoint] {
+  set pin [get_property $path startpoint]
+  if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
+}
+flow_metric port_registers [dict size $port_registers]
+proc port_flops {flops} {
+  return [lmap flop $flops { if {![dict exists $::port_registers [$flop getName]]} continue; set flop }]
+}
+
+# Worst hold slack at the data and scan inputs of flops, and the latest port register's arrival from the mean
+proc flops_hold {flops} {
+  set worst 1e9
+  foreach flop $flops {
+    foreach name {D SI} {
+      set pin [get_pins -quiet [$flop getName]/$name]
+      if {$pin eq ""} continue
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF"} { set worst [expr {min($worst, $slack)}] }
+    }
+  }
+  return $worst
+}
+proc flops_offset {flops} {
+  set latest -1e9
+  foreach flop $flops { set latest [expr {max($latest, [arrival [$flop getName]/CLK])}] }
+  return [expr {$latest - $::register_mean}]
+}
+
+# Each clock cell tries its masters at most twice in a pass, and only the three nearest the register do
+proc clock_cell_swap {cell margin hold_floor} {
+  if {[dict exists $::clock_tries $cell] && [dict get $::clock_tries $cell] >= 2} { return 0 }
+  dict incr ::clock_tries $cell
+  set inst [get_cells [$cell getName]]
+  set flops [flops_below [[$cell findITerm Y] getNet]]
+  set ports [port_flops $flops]
+  set master [get_property $inst ref_name]
+  set best $master
+  set best_shortfall [setup_shortfall $margin]
+  set floor [expr {min($::clock_cell_hold, [flops_hold $flops])}]
+  foreach candidate $::clock_cell_masters {
+    if {$candidate eq $master} continue
+    replace_cell $inst $candidate
+    set shortfall [setup_shortfall $margin]
+    if {$shortfall < $best_shortfall - 0.1 && [flops_hold $flops] >= $floor
+        && (![llength $ports] || [flops_offset $ports] <= $::clock_cell_offset)
+        && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_floor} {
+      set best $candidate
+      set best_shortfall $shortfall
+    }
+  }
+  replace_cell $inst $best
+  if {$best eq $master} { return 0 }
+  puts [format "exact setup pass: clock cell %s %s -> %s, shortfall %.1f ps; %d flops, %d on ports, latest port register %.1f ps after the mean; hold %.1f ps" \
+    [$cell getName] $master $best $best_shortfall [llength $flops] [llength $ports] \
+    [expr {[llength $ports] ? [flops_offset $ports] : 0.0}] [flops_hold $flops]]
+  return 1
+}
+
 proc exact_setup_pass {margin hold_floor rounds} {
   set swaps 0
+  set clock_swaps 0
+  set ::exact_endpoints {}
+  set ::clock_tries {}
   for {set round 0} {$round < $rounds} {incr round} {
-    set path [lindex [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1 -sort_by_slack] 0]
     if {$path eq ""} break
+    # The path's objects are read before any swap, which invalidates them
+    set endpoint [get_property $path endpoint]
+    dict set ::exact_endpoints [get_full_name $endpoint] 1
+    set clock_cells [lrange [capture_clock_cells $endpoint] 0 2]
     set cells {}
     foreach point [lrange [get_property $path points] 1 end-1] {
       set pin [get_property $point pin]
@@ -186,15 +299,44 @@ proc exact_setup_pass {margin hold_floor rounds} {
         set improved 1
       }
     }
+    foreach cell $clock_cells {
+      if {[clock_cell_swap $cell $margin $hold_floor]} {
+        incr swaps
+        incr clock_swaps
+        set improved 1
+      }
+    }
     if {!$improved} break
   }
+  flow_metric exact_setup_clock_swaps $clock_swaps
   return $swaps
 }
 
+set register_mean [mean_register_arrival core_clk]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 flow_metric exact_setup_swaps [exact_setup_pass [expr {$source_stage eq "final" ? 20 : 10}] \
-  [expr {min($hold_before, 10.0)}] 6]
+  [expr {min($hold_before, 10.0)}] 20]
 slack_metrics exact_pass
+
+# The paths that the exact pass timed are left to it: repair_timing would time the nets of each cell it
+# touches on the placement's estimate. On run r18's first round it took the header check from -1.8 ps after
+# the exact pass to -10.2 ps after routing.
+set kept {}
+foreach endpoint [dict keys $exact_endpoints] {
+  set to [get_pins -quiet $endpoint]
+  if {$to eq ""} { set to [get_ports $endpoint] }
+  foreach path [find_timing_paths -path_delay max -to $to -group_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [get_cells -of_objects $pin]
+      if {[regexp {^(DFF|SDF|ICG|DLL|fake)} [get_property $inst ref_name]]} continue
+      dict set kept [get_full_name $inst] 1
+    }
+  }
+}
+flow_metric exact_pass_kept_cells [dict size $kept]
+if {[dict size $kept]} { set_dont_touch [get_cells [dict keys $kept]] }
 
 repair_design
 # The first round's setup margin reaches the paths that sign-off's slack puts just above zero, such as
@@ -214,6 +356,7 @@ flow_metric hold_margin_ps $hold_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering \
   -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
+if {[dict size $kept]} { unset_dont_touch [get_cells [dict keys $kept]] }
 
 set changed {}
 foreach inst [$block getInsts] {
