@@ -187,3 +187,14 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 0 router markers, 0 open nets
      - 40,099 cells, 5,386.5 um2 (sign-off)
+   * - `r19 <r19_release_1_1_run.rst>`_
+     - release run of 70cae98 (ECO exact pass with the capture register's clock delay cells),
+       uninterrupted, 3 h 1 min: SIGNOFF PASS with the release bars; release 1.1. Setup at SS
+       +6.5 ps misses release 1.1's +15 ps (listed); every own check and every other target met
+     - 0842165 (macro clock gates)
+     - -11.5 at final, +6.5 signed off
+     - -21.7 at final, 0.0 signed off
+     - -10.8 at final, +8.4 in sign-off
+     - 0
+     - 0 router markers, 0 open nets
+     - 40,102 cells, 5,386.5 um2 (sign-off)

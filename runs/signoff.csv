@@ -2,16 +2,16 @@ name,figure,value
 inr_slice,bench_load_end_ns,2570.15
 inr_slice,bench_load_start_ns,648.837
 inr_slice,bench_rx_gbps,108.91
-inr_slice,cell_area_um2,5386.51
+inr_slice,cell_area_um2,5386.52
 inr_slice,core_area_um2,19511.5
 inr_slice,die_area_um2,20771.3
 inr_slice,excepted_endpoints,220
 inr_slice,exceptions,14
-inr_slice,hold_slack_ns,0.010538
+inr_slice,hold_slack_ns,0.008442
 inr_slice,max_delays_ns,1.176
 inr_slice,period_ns,1.176
-inr_slice,power_mw,54.4382
-inr_slice,setup_slack_ns,-0.001355
+inr_slice,power_mw,54.4372
+inr_slice,setup_slack_ns,0.006463
 inr_slice,synth_cells,39533
 inr_slice,timed_endpoints,21522
-inr_slice,wire_length_um,351191
+inr_slice,wire_length_um,351173

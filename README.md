@@ -12,7 +12,8 @@ places the block.
 
 ![Cells by unit, macros named, on the signed-off database of run r12](runs/img/r12_units_small.png)
 
-The routed layout of the same database is [runs/img/r12_eco2_small.png](runs/img/r12_eco2_small.png).
+The routed layout of the same database is [runs/img/r12_eco2_small.png](runs/img/r12_eco2_small.png);
+release 1.1's (run r19) is [runs/img/r19_eco2_small.png](runs/img/r19_eco2_small.png).
 
 ## Release 1.0
 
@@ -26,7 +27,7 @@ PASS), and the project's own checks, which all passed. The clone started at comm
 three faults of the flow were fixed in commits and pulled into it before the stage that reads
 them; r12 gives the details. The tables below are release 1.0's.
 
-## Release 1.1 (not signed off)
+## Release 1.1
 
 Release 1.1 keeps the outline, pins, locked limits and function of release 1.0 and works on the
 clock tree, the hold buffers and the power that stays at every load:
@@ -48,42 +49,48 @@ clock tree, the hold buffers and the power that stays at every load:
 - Each macro's clock buffer stands at the driver of its nearest ungated tree net, and the routing
   stage balances the gate levels and the macros again on its own global routes, which detailed
   routing then follows (commit ff90e5a, run r15).
+- Each ECO round starts with an exact setup pass on the extracted parasitics: the cells of the worst
+  path, and the capture register's own clock delay cells where at most 16 flops hang behind them,
+  try the other masters of their kind. Those paths are then kept from `repair_timing`, which times
+  the nets it touches on the placement estimate (commits 9a07ba7 and 70cae98).
 
 Each ECO round also routes again every net that has no wire after its repair: repair moves
 that are tried and undone take up the wires of the nets they touched, which left 20 nets open on
 run r15's trial (commit 5f4f3c6).
 
-Release 1.1's latest run is r18 (runs/r18_release_1_1_run.rst): `make signoff` of commit 0847ead
-in a fresh clone with an empty build folder and the locked limits beside it, uninterrupted,
-3 h 45 min on 8 threads, then `make power`, `make clock-report`, `make views` and `make
-check-views` on the same database. `signoff run --release` gave **SIGNOFF FAIL**: 28 checks passed
-and setup at SS failed by 1.4 ps on the receive header check, from `rx_tdata[27]` into
-`u_rx_ingress.drain_wait` (2 of 10,588 endpoints). Every own check passed. So release 1.1 is not
-signed off, and release 1.0 stays the signed-off release. When it is, the README will name its
-commit, to be rebuilt the same way (`git checkout COMMIT && make signoff`). Earlier attempts are
-r13, r14, r16 and r17 (release runs that failed) and r15 (trials).
+**Release 1.1 is signed off: SIGNOFF PASS.** It is commit 70cae98, and `git checkout 70cae98 &&
+make signoff` rebuilds it. Run r19 (runs/r19_release_1_1_run.rst) built it with `make signoff` in
+a fresh clone with an empty build folder and the locked limits beside it. The run was
+uninterrupted and took 3 h 1 min on 8 threads. It ran both ECO rounds, then `signoff run
+--release` (SIGNOFF PASS, 29 checks passed, none open), a second whole run with `--record`, which
+wrote runs/signoff.csv (SIGNOFF PASS), and the project's own checks, which all passed. After it,
+`make power`, `make clock-report`, `make views` and `make check-views` passed on the same
+database. One target of release 1.1 is missed and listed in signoff/pending: setup at SS is
++6.5 ps against +15 ps. Earlier attempts are r13, r14, r16, r17 and r18 (release runs that
+failed) and r15 (trials). Release 1.0 stays buildable as above.
 
-| Figure | 1.0 (r12, 78ad0b8) | 1.1 target | 1.1 (r18, 0847ead) |
+| Figure | 1.0 (r12, 78ad0b8) | 1.1 target | 1.1 (r19, 70cae98) |
 |---|---|---|---|
 | partial-load share, each of three seeds | 44.5% | at most 43.0% | 42.0%, 42.1%, 42.0% |
-| idle share, each of three seeds | 5.8% | at most 4.0% | 2.9%, 2.9%, 2.9% |
-| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 61.1 ps |
-| port registers from the mean at SS | 37.7 ps | at most 45 ps | 33.2 ps |
-| hold buffers in the netlist | 3,178 | at most 2,118 | 756 |
-| setup at SS in sign-off | +19.9 ps | at least +15 ps | **-1.4 ps (missed)** |
-| hold at FF in sign-off | +9.4 ps | at least +8 ps | +10.5 ps |
+| idle share, each of three seeds | 5.8% | at most 4.0% | 2.8%, 2.8%, 2.8% |
+| core_clk skew over the flops at SS | 141.3 ps | at most 70 ps | 66.4 ps |
+| port registers from the mean at SS | 37.7 ps | at most 45 ps | 38.4 ps |
+| hold buffers in the netlist | 3,178 | at most 2,118 | 759 |
+| setup at SS in sign-off | +19.9 ps | at least +15 ps | **+6.5 ps (missed, listed)** |
+| hold at FF in sign-off | +9.4 ps | at least +8 ps | +8.4 ps |
 | clock-pin slew at TT, IR drop | 46.1 ps, 1.05% | at most 55 ps, 1.10% | 30.9 ps, 0.73% |
-| cells | 41,988 | at most 41,988 | 40,099 |
+| cells | 41,988 | at most 41,988 | 40,102 |
 | nets routed by an ECO round for r12's 25 changed cells | 5,519 | under 1,000, 0 markers | 950 nets, 0 markers, 1 h 56 min of detailed routing on 4 threads (fcbe866's ECO on r12's final stage) |
-| sign-off verdict with the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (slack) |
+| sign-off verdict with the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Every figure of the 1.1 column but the ECO row is from r18's second ECO round's database. The
+Every figure of the 1.1 column but the ECO row is from r19's second ECO round's database. The
 setup bar of release 1.1 is listed in signoff/pending. The receive header check is about 17 gates
-deep on each of several receive-data bits, and its port budget pays the derate on the clock
-latency of both the reference flop and the header-check registers, with no common path to give
-back. r18's balancing cut that latency by about 95 ps, which gave the path 5.2 ps; r17 missed by
-2.0 ps, r18 by 1.4 ps. r18 gives the figures, the trials before it and the two parts of the flow
-that still cost this path time.
+deep on each of several receive-data bits. Its port budget pays the derate on about 550 ps of
+clock latency at both the reference flop and the header-check registers, and an input delay's
+reference pin gives no common-path credit. r19's exact pass moved the header-check registers
+5.2 ps later, within the port-register bound, and swapped cells on the data path, which took the
+path from -11.5 ps at the final stage to +6.5 ps in sign-off. r18's record gives the earlier
+trials, and r19's the two ECO rounds.
 
 ## Targets and results
 
@@ -140,10 +147,10 @@ small. Release 1.1 gates the macro clocks and replaces the tree builder's delay 
 final stage of run r14, before its ECO rounds, `make power` gives 16.162 mW at full load, 42.0%
 at partial load (seeds 42.0% and 41.9%) and 2.6% at idle (seeds 2.6% and 2.6%). The shared
 clock trunk fell from 0.443 to 0.145 mW and the accumulation buffer's idle power from 0.333 to
-0.088 mW; r14's record has the table by unit. On r18's second ECO round, the database of
-release 1.1's latest run, it gives 16.054 mW at full load, 42.0% to 42.1% at partial load and 2.9%
-at idle on the three seeds. A gate on the drain's read data saved 0.17 mW at
-full load and nothing at partial, which raised the share to 45.1% in r11, so it was reverted.
+0.088 mW; r14's record has the table by unit. On r19's second ECO round, release 1.1's
+signed-off database, it gives 16.053 mW at full load, 42.0% to 42.1% at partial load and 2.8% at
+idle on each of the three seeds. A gate on the drain's read data saved 0.17 mW at full load and
+nothing at partial, which raised the share to 45.1% in r11, so it was reverted.
 
 ## Hand-off views
 
@@ -154,30 +161,28 @@ session and corrected to the block's signed-off port timing), the Verilog netlis
 without taps and fillers, SPEF at each corner and the SDC of each mode. `make check-views` reads
 one instance in a parent design and times it, compares the Liberty port timing with the block's
 own, the LEF pins with the routed DEF, and looks for LEF shapes on host-bus tracks; on r12's
-views it passed every item. build/views/README.txt says what a parent must provide, and
+views and on r19's it passed every item. build/views/README.txt says what a parent must provide, and
 doc/integration.rst is the note for the engineer who places four slices.
 
 ## What is open
 
-- Release 1.1 is not signed off. Its latest release run (r18, commit 0847ead) fails sign-off's
-  setup at SS by 1.4 ps on the receive header check, from `rx_tdata[27]` into
-  `u_rx_ingress.drain_wait`, against release 1.1's +15 ps; every other target of release 1.1 is
-  met on that run. The +15 ps bar has now been missed by five release runs with different fixes
-  (r13, r14, r16, r17, r18), so it stays listed in signoff/pending with r18's figure and cause. The
-  sign-off row for the slack check itself is not listed there, since a release run that passes it
-  would then fail on a stale row.
-- Two parts of the flow still cost the header check time (r18's record). The routing stage reads
-  the SDC before its balancing moves the flops, so its repair sees the input paths from a
-  reference flop that is no longer nearest the mean (on r18's global routes -24.3 ps where a
-  session that read the SDC after them gave -6.2 ps). And in the ECO rounds, `repair_timing` and
-  hold repair after the exact setup pass, which do not see the extracted parasitics of the nets
-  they touch, took round 1 from -1.8 back to -10.2 ps. The exact pass stops after six swaps;
-  without that limit it reached +0.25 ps on r18's final stage (not routed). Neither is fixed.
-- runs/signoff.csv holds r18's figures, written by its `--record` run.
+- Release 1.1's setup bar at SS (+15 ps) is missed: r19 signs off at +6.5 ps, on the receive
+  header check from `rx_tdata[27]` into `u_rx_ingress.drain_wait`. Six release runs with
+  different fixes missed it (r13, r14, r16, r17, r18, r19), so it stays listed in signoff/pending
+  with r19's figure and cause. Hold at FF is +8.4 ps, close to its +8 ps bar.
+- The routing stage reads the SDC before its balancing moves the flops. Its repair therefore sees
+  the input paths from a reference flop that is no longer nearest the mean: on r18's global routes,
+  -24.3 ps where a session that read the SDC after them gave -6.2 ps. This is not fixed.
+- In the ECO rounds, routing the swapped cells' nets again moves the header check by a few ps: on
+  r19, -4.4 ps in round 1 (+5.9 ps before routing, +1.5 ps after).
+- runs/signoff.csv holds r19's figures, written by its `--record` run.
 - The ECO's detailed routing still passes over the whole block, so a round with 950 nets took
   about as long as one with 5,519.
+- doc/integration.rst gives release 1.0's figures (run r12). Release 1.1 has the same outline and
+  pins; its clock insertion and port timing differ, and `make views` writes them into the views'
+  Liberty from r19's database.
 
-Sign-off's mutant check on r18 counts 96.7% of all mutants (29 of 30) and 90% of the control
+Sign-off's mutant check on r19 counts 96.7% of all mutants (29 of 30) and 90% of the control
 mutants (18 of 20), and three stay alive. Mutant 14 inverts the clock at one macro write gate, so
 that in a simulation without delays the macro writes half a cycle early with the same data. The
 unit bench of the macro wrappers (`make unit-macros`) fails on that wrapper, since every macro
