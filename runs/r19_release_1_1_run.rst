@@ -7,8 +7,8 @@ locked limits beside it, on 8 threads, in one uninterrupted run from 14:58 to 17
 runs/signoff.csv in the commit held r18's figures.
 
 ``make signoff`` ended with status 0. ``signoff run --release`` gave **SIGNOFF PASS** with 29
-checks passed and none open (the record and the lock among them; not applicable: frozen, antenna,
-rebuilt, levels, faults). The ``--record`` run gave SIGNOFF PASS with 28 checks passed and wrote
+checks passed and none open, the record and the lock among them. Frozen, antenna, rebuilt,
+levels and faults were not applicable. The ``--record`` run gave SIGNOFF PASS with 28 checks passed and wrote
 runs/signoff.csv (committed). Every own check passed. After it, in the same clone on the same
 database, ``make power``, ``make clock-report``, ``make views`` and ``make check-views`` passed.
 This is release 1.1.
@@ -51,7 +51,7 @@ Stages
      - the same database as r18
    * - routing
      - 3,627 s
-     - the same database as r18; overflow 0, 0 router markers
+     - the same database as r18, with overflow 0 and 0 router markers
    * - final
      - 27 s
      - setup at SS -11.5 ps (``rx_tdata[28]`` into ``drain_wait``), hold at FF -10.8 ps, 40,006
@@ -62,13 +62,13 @@ Stages
        buffers and buffers that the routing stage had put in. One was on the clock: the header
        chain's ``clkdelay_428`` went from BUFx6f_L to BUFx3_R, which put the latest of its 7 port
        registers 41.6 ps after the mean (late arrival) with 15.0 ps of hold. 16 cells were kept
-       from ``repair_timing``, which then resized 47 cells; hold repair added 66 buffers. 121
+       from ``repair_timing``, which then resized 47 cells. Hold repair added 66 buffers. 121
        changed cells, 2,631 nets routed again, 0 markers. After routing: setup +1.5 ps, hold +9.6
        ps (flow's measure).
    * - ECO round 2
      - 277 s and 2,069 s of detailed routing
-     - exact setup pass: 4 swaps on the data path, +1.5 -> +4.3 ps, no clock swap. 20 cells kept;
-       ``repair_timing`` made 1 pin swap; hold repair added 29 buffers. 32 changed cells, 900 nets
+     - exact setup pass: 4 swaps on the data path, +1.5 -> +4.3 ps, no clock swap. 20 cells were
+       kept, ``repair_timing`` made 1 pin swap and hold repair added 29 buffers. 32 changed cells, 900 nets
        routed again, 0 markers. After routing: setup +6.0 ps at SS and hold +8.4 ps at FF (flow's
        measure)
 
@@ -104,7 +104,7 @@ Sign-off with the release bars
    * - port skew at SS
      - 37.7 ps
      - 33.2 ps
-     - 38.4 ps (``u_core_reset_sync.q``; limit 58.8 ps)
+     - 38.4 ps at ``u_core_reset_sync.q`` (limit 58.8 ps)
    * - clock skew at SS (sign-off's figure)
      - not in r12's record
      - not recorded
@@ -130,8 +130,8 @@ Sign-off with the release bars
      - 29 of 30, 18 of 20
      - 29 of 30, 18 of 20 (survivors 14, 98, 105, as before)
 
-The worst setup path at SS, as the flow's timing report on the second round gives it (+6.0 ps;
-sign-off: +6.5 ps)::
+The worst setup path at SS, as the flow's timing report on the second round gives it (+6.0 ps, and
++6.5 ps in sign-off)::
 
     555.9 ^ u_rx_ingress.e0_data[111]$_DFF_P_/CLK   (reference)
    1025.9 v input external delay
@@ -157,9 +157,10 @@ Own checks and views
 
 Inside ``make signoff``:
 
-- ``make checks`` passed every check: power share (idle 2.8%, partial 42.0% of 16.053 mW);
-  gated share (99.6% of 4,758 flops); SLVT (13.7% of 40,102 cells); scan shift (9 chains of 587
-  to 588 and 57 flops); reset-x; CRC buffer; macro clock idle (0, 0 and 0 toggles).
+- ``make checks`` passed every check. Power share gave idle 2.8% and partial 42.0% of 16.053 mW,
+  gated share 99.6% of 4,758 flops, SLVT share 13.7% of 40,102 cells, scan shift 9 chains of 587
+  to 588 and 57 flops, and macro clock idle 0, 0 and 0 toggles. Reset-x and the CRC buffer check
+  passed.
 - The clock slew check passed at every corner in both modes (worst sink 36.7 ps at SS, 30.9 ps at
   TT).
 - The floorplan check on the second round passed with 0 failures.

@@ -12,8 +12,8 @@ places the block.
 
 ![Cells by unit, macros named, on the signed-off database of run r12](runs/img/r12_units_small.png)
 
-The routed layout of the same database is [runs/img/r12_eco2_small.png](runs/img/r12_eco2_small.png);
-release 1.1's (run r19) is [runs/img/r19_eco2_small.png](runs/img/r19_eco2_small.png).
+The routed layout of the same database is [runs/img/r12_eco2_small.png](runs/img/r12_eco2_small.png),
+and release 1.1's (run r19) is [runs/img/r19_eco2_small.png](runs/img/r19_eco2_small.png).
 
 ## Release 1.0
 
@@ -147,7 +147,7 @@ small. Release 1.1 gates the macro clocks and replaces the tree builder's delay 
 final stage of run r14, before its ECO rounds, `make power` gives 16.162 mW at full load, 42.0%
 at partial load (seeds 42.0% and 41.9%) and 2.6% at idle (seeds 2.6% and 2.6%). The shared
 clock trunk fell from 0.443 to 0.145 mW and the accumulation buffer's idle power from 0.333 to
-0.088 mW; r14's record has the table by unit. On r19's second ECO round, release 1.1's
+0.088 mW, and r14's record has the table by unit. On r19's second ECO round, release 1.1's
 signed-off database, it gives 16.053 mW at full load, 42.0% to 42.1% at partial load and 2.8% at
 idle on each of the three seeds. A gate on the drain's read data saved 0.17 mW at full load and
 nothing at partial, which raised the share to 45.1% in r11, so it was reverted.
@@ -179,7 +179,7 @@ doc/integration.rst is the note for the engineer who places four slices.
 - The ECO's detailed routing still passes over the whole block, so a round with 950 nets took
   about as long as one with 5,519.
 - doc/integration.rst gives release 1.0's figures (run r12). Release 1.1 has the same outline and
-  pins; its clock insertion and port timing differ, and `make views` writes them into the views'
+  pins. Its clock insertion and port timing differ, and `make views` writes them into the views'
   Liberty from r19's database.
 
 Sign-off's mutant check on r19 counts 96.7% of all mutants (29 of 30) and 90% of the control
