@@ -480,6 +480,12 @@ and 10% to the macros, whose Liberty is typical only. We take 15 ps for the OCV 
 below the last common buffer (about 150 ps of tree), to be replaced by the figure from the first
 clock tree.
 
+The built tree is deeper than that. On release 1.1 (run r19) the flops' mean arrival at SS is
+513.6 ps, and an input delay's reference pin shares no common path with the capturing register,
+so the derates on both sides cost the ``rx_`` inputs about 55 ps instead of 15. The receive header
+check, about 17 gates from ``rx_tdata`` to ``drain_wait``, therefore signs off at +6.5 ps, and the
+tree stage and the ECO rounds place its registers about 30 ps after the mean to keep it positive.
+
 The flop figures come from the kit's Liberty at SS
 (``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib`` and the LVT one), read at a 40 ps clock and data slew
 and a 2.88 fF load. After scan insertion every flop is an SDFH, so its figures are used. The
