@@ -18,6 +18,58 @@ that holds a measured figure names its run, so that a later run replaces whole t
 seen at the ports and registers is specified in the inr_slice interface specification, and the
 derivation of the outline, pins, grid and budgets is in the inr_slice plan.
 
+Release 1.1
+===========
+
+Release 1.1 (commit 70cae98, run r19) also ended with SIGNOFF PASS under the release bars. It keeps
+the outline, pins, supply pins, layers, port budgets and scan chain lengths of release 1.0, so those
+tables hold for both releases. Its clock tree is new (gated macro clocks, balanced gate levels), so
+the insertion delay, port timing, IR drop and power differ. The table below gives r19's figures for
+what a parent budgets, and ``make views`` writes them into the views' Liberty from r19's database.
+The later tables that name run r12 are release 1.0's.
+
+.. list-table:: Release 1.1 figures (run r19)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` register mean arrival (make clock-report)
+     - 513.6 ps
+     - 364.5 ps
+     - 280.8 ps
+   * - ``core_clk`` registers, min to max, and skew
+     - 485.5 to 552.0 ps, 66.4 ps
+     - 334.8 to 390.8 ps, 56.0 ps
+     - 252.4 to 309.2 ps, 56.8 ps
+   * - ``core_clk`` macro clock pins
+     - 474.4 to 525.5 ps
+     - 332.3 to 374.3 ps
+     - 252.3 to 288.4 ps
+   * - ``cfg_clk`` register mean arrival and skew
+     - 171.1 ps, 8.0 ps
+     - 120.9 ps, 6.6 ps
+     - 93.1 ps, 5.7 ps
+   * - ``core_clk`` port registers from the mean (sign-off clocks, limit 58.8 ps)
+     - 38.4 ps (``u_core_reset_sync.q``)
+     - 25.0 ps
+     - 23.0 ps (``u_tx_egress.skid_count[1]``)
+   * - setup and hold slack, functional mode (sign-off slack)
+     - +6.5 ps, +19.1 ps
+     - +169.0 ps, +16.7 ps
+     - +225.7 ps, +8.4 ps
+   * - worst port slack of one slice read into a parent through its views (make check-views)
+     - setup +9.1 ps, hold +29.0 ps
+     - setup +174.7 ps, hold +22.3 ps
+     - setup +229.4 ps, hold +15.0 ps
+
+The smallest setup margin is the receive header check, from ``rx_tdata`` into
+``u_rx_ingress.drain_wait``, at +6.5 ps against release 1.0's +19.9 ps. The six header-check
+registers sit 31.6 ps after the mean at SS. Static IR drop is 0.69% on VDD and 0.73% on VSS, and
+sign-off's workload run draws 54.4 mW at TT, of which 38.2 mW is in the macros (estimate).
+
 Outline and layers
 ==================
 
