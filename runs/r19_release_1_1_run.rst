@@ -274,3 +274,8 @@ Not run
   +38.4 ps.
 - The port-register list in flow/eco.tcl repeats the 14 lines of scripts/clock_report.tcl that
   count them.
+- Release 1.0's rebuild (``git checkout 78ad0b8 && make signoff``) was started in a fresh clone
+  after this run and stopped during the first ECO round's detailed routing, when the session's
+  work was landed. Up to there it gave r12's figures: 41,971 cells, 5,630.1 um2, setup at SS
+  +7.5 ps and hold at FF +2.9 ps at the final stage, and in ECO round 1, 25 changed cells, 1 clock
+  sink moved and 5,519 nets to route again. Its sign-off was not reached.

@@ -25,7 +25,9 @@ folder: synthesis through both ECO rounds, then `signoff run --release` (SIGNOFF
 passed, none open), a second whole run with `--record`, which wrote runs/signoff.csv (SIGNOFF
 PASS), and the project's own checks, which all passed. The clone started at commit 4505365, and
 three faults of the flow were fixed in commits and pulled into it before the stage that reads
-them; r12 gives the details. The tables below are release 1.0's.
+them; r12 gives the details. The tables below are release 1.0's. A rebuild of 78ad0b8 in a fresh
+clone during r19's session repeated r12's figures through the final stage and the first ECO
+round's repair, and was stopped before its sign-off (r19's record).
 
 ## Release 1.1
 
