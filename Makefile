@@ -10,6 +10,7 @@ include scripts/checks.mk
 include scripts/clock.mk
 include scripts/power.mk
 include flow/views.mk
+include flow/eco1.mk
 
 .PHONY: help
 help:

@@ -312,3 +312,196 @@ keeps the counterexample with the test cases.
        on the two edges after its write.
      - mutant pipeline_history_on_write, test=contexts (the next reduction on a drained row) and
        test=crc_rollback (good packets right behind failures) pass
+
+Revision 2: TX_STALLS and ID
+============================
+
+Revision 2 (release 1.2) is an ECO on release 1.1's routed database. It adds one counter,
+TX_STALLS at 0x024, which counts the ``core_clk`` cycles in which ``tx_tvalid`` is high and
+``tx_tready`` is low, and it changes the ID to 0x494E_5202. The port condition is sampled in a flop
+ahead of the counter, and the counter sits behind its own clock gate, which is opened by that
+sample, by a write of the register and by core reset. The change was reviewed by reading, against
+the block's requirements, the inr_slice interface at revision 1 and the change as stated. The RTL,
+testbench, model and flow scripts were not read, and nothing was run, so every entry in the last
+column is planned. A row marked high needs a test or a run of its own before the release.
+
+Cycles below are ``core_clk`` cycles. A stall in cycle k is taken into the sample flop at the end
+of cycle k and into the counter at the end of cycle k + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - ID
+     - Case
+     - Severity
+     - Finding
+     - Answered by
+   * - E1
+     - The parent holds ``tx_tready`` low while the block is idle, and the drain presents its
+       header beat in cycle k + 1 with ``tx_tready`` still low.
+     - high
+     - A count formed from the sampled ``tx_tready`` and the current ``tx_tvalid`` counts cycle
+       k, in which nothing was offered, once for every drain that starts under back-pressure.
+       Both signals must come from the same cycle. Forming the AND ahead of the flop puts a gate
+       on ``tx_tready``, against the change's own one-flop rule, so the sample flop should take
+       ``tx_tready`` alone and a second flop beside it should delay ``tx_tvalid``. The event is
+       formed after the two flops.
+     - test=backpressure of the patched bench, with ``tx_tready`` low before a drain's header
+       beat, after its ``tx_tlast`` beat is taken and with no drain at all, and TX_STALLS read at
+       rest against the bench's own count at the port
+   * - E2
+     - Back-pressure lasts from cycle 100 to cycle 199, and a read is performed in cycle 150.
+     - medium
+     - The read returns 49 (cycles 100 to 148), because the stalls of cycles 149 and 150 are not
+       yet in the counter. The count lags the port by two cycles. The rule that a read returns the
+       value at the cycle of the access still holds for the register, but the interface must give
+       the lag at the port, because the model and the bench's bounds depend on it. A read
+       performed two or more cycles after the last stall is exact.
+     - a rule in the Registers section of the interface, test=backpressure
+   * - E3
+     - A write of TX_STALLS is performed in cycle c during steady back-pressure.
+     - high
+     - The write wins over the increment for the stall of cycle c - 1, which sits in the sample
+       flop in cycle c. The value returned with the write covers the stalls up to cycle c - 2 and
+       the new count starts with cycle c, so exactly one stall cycle is in neither. This is what
+       "the write wins" means for this counter, and the interface must say so. The host cannot see
+       cycle c, so the bench can only check that a later read lies between the stalls counted
+       from ``reg_ack`` and those counted from the rise of ``reg_req``.
+     - test=backpressure, with a write during steady back-pressure checked within that window and
+       a write at rest followed by an exact count
+   * - E4
+     - A read is performed during back-pressure while the counter carries from 0x0000_00FF to
+       0x0000_0100.
+     - low
+     - No fault when the counter is in the core domain and joins the core-side read mux. The
+       access is performed in one core cycle, and the core-side read data register takes all 32
+       bits in that cycle, so the host never sees a torn value. The order against the stall is
+       free, as for the other counters. A counter read from the cfg side would be a 32-bit
+       crossing of a changing value.
+     - the Meetings table of the interface, a read during back-pressure in test=backpressure, the
+       crossing check at sign-off (still only the two reset synchronizers and the bridge)
+   * - E5
+     - Back-pressure has lasted 500 cycles when ``core_rst_n`` falls, ``tx_tready`` stays low
+       through the reset, and a TX_STALLS read is the first access after the reset ends.
+     - high
+     - The read must return 0. After the reset every CTX_TARGET is 0 and ``tx_tvalid`` stays low
+       until the next drain, so no stall can occur before software sets the targets, and any
+       other value is stale state. The counter is cleared only because reset opens its gate (R7).
+       The sample flop holds a stall when the reset takes hold, and that stall must not reach the
+       counter after the reset ends.
+     - test=core_reset and test=reset_min of the patched bench, with back-pressure held across
+       the reset and a TX_STALLS read in the first cycle after it
+   * - E6
+     - The interface says that every flop behind a reset is reset synchronously. The kit's flops
+       have no synchronous reset, so a reset is a gate in front of D.
+     - medium
+     - A reset on the flop that samples ``tx_tready`` puts that gate on the ``tx_tready`` path.
+       The flop should have no reset, like the core-side read data register of the bridge, with
+       the delayed ``tx_tvalid`` of E1 reset so that the event is 0 in reset. The interface must
+       list the exception.
+     - a rule in the Resets section of the interface, the four-state reset simulation on the ECO
+       netlist
+   * - E7
+     - Traffic runs with ``tx_tready`` always high (idle, partial load, full load).
+     - medium
+     - The gate's enable is 0, so the 32 counter flops see no edge. A gate stuck open changes
+       nothing that the bench sees, and its mutant is set aside (S8), so only an edge count shows
+       it. The sample flops and the gate's clock pin still toggle on every edge, a few cells
+       against the idle target. The gated share rises.
+     - an edge count at the new gate's output in each window without back-pressure (0 expected),
+       as the macro clock check does for the macro pins, ``make power`` (idle at most 4.0%,
+       partial at most 43.0%) and the gated-share check on the ECO database
+   * - E8
+     - Back-pressure on every cycle for 2^32 cycles, about 5.05 s at 850 MHz.
+     - low
+     - The counter wraps to 0 like the other counters, and software that reads it more often than
+       every 5 s can take differences. No bench run reaches the upper bits, so mutants there can
+       survive. A run with some 5,000 stall cycles reaches the carry into bit 12.
+     - the counter rule of the interface, equivalence of the ECO netlist with the patched RTL (the
+       wrap itself is not tested)
+   * - E9
+     - A cfg reset meets a TX_STALLS write during back-pressure, and the host repeats the write.
+     - low
+     - The bridge is unchanged. The write is performed once or not at all and never acknowledged,
+       and the repeat sets 0 again, so the count starts from the repeat. This is the existing rule
+       for every counter. A cfg reset leaves TX_STALLS counting.
+     - the Resets section of the interface, test=cfg_reset unchanged
+   * - E10
+     - The sample flop adds a D pin and its wire to the ``tx_tready`` net. The budget is the
+       requirements' transmit delay of 590 ps, which leaves 1176 - 590 - 35 = 551 ps at SS for
+       the pin-to-flop path, the flop's setup and 5% OCV. The interface gives no port timing.
+     - high
+     - Placed beside the pin, the new path keeps most of the 551 ps. The risk is to the existing
+       ``tx_tready`` paths, which the added load slows, and to hold at FF on the short new path.
+       Hold buffers and resizing must go on the new branch after it leaves the existing net,
+       because a buffer on the shared trunk delays every existing ``tx_tready`` path. The sample
+       flop is a port register, so its clock arrival joins the port-register skew.
+     - sign-off STA of the ECO database at SS and FF in both modes, with the worst ``tx_tready``
+       setup and hold slack beside release 1.1's, at least 50 ps on the new path at SS, and the
+       port registers at most 45 ps from the mean
+   * - E11
+     - A read of 0x024. In revision 1 the address decodes as unmapped, and no read data bit has a
+       term for it.
+     - high
+     - The 32 counter bits and a decode of 0x024 join the core-side read mux ahead of the read
+       data register, so every read data bit gains a term. In the routed netlist this replaces or
+       adds cells in the existing mux tree, and a replaced cell slows the existing legs through
+       it. A counter at the east edge would put 32 wires across most of the block's 189 um width
+       into this path, and their repair buffers count against the 60 allowed. A counter beside the
+       register file leaves one wire, from the sample flops, to cross the block.
+     - sign-off STA (every new path at least 50 ps at SS, the existing read paths still met),
+       equivalence of the ECO netlist with the patched RTL, the replaced mux cells in the frozen
+       table's exceptions with their reason
+   * - E12
+     - Revision 1 reads 0x494E_5201 at 0x000 and revision 2 reads 0x494E_5202. Only read data
+       bits 0 and 1 differ (bit 0 from 1 to 0, bit 1 from 0 to 1).
+     - high
+     - The ID has no flops. Synthesis folded the constant into the read mux, so in revision 1 bit
+       0 has a term for address 0x000 and bit 1 has none. The ECO moves that term from bit 0 to
+       bit 1. The term can be shared with the decode of STATUS (0x004) and PARAM (0x008), so an
+       edit of a shared cell can break their low bits. Every replaced cell is listed in the frozen
+       table's exceptions.
+     - equivalence of the ECO netlist with the patched RTL's synthesis, an ID read expecting
+       0x494E_5202 and reads of STATUS and PARAM in the patched bench
+   * - E13
+     - The ECO adds 33 or 34 scan flops and one clock gate to eight core chains of 587 to 588
+       flops.
+     - high
+     - The gate's test enable must be ``scan_en``, or the counter does not shift and its chain
+       breaks. To stay within one flop of each other, all eight core chains must take three to
+       five new flops each, so most new flops go into chains that are not the nearest, on long
+       scan wires. None may go into chain 8, which is on ``cfg_clk``, even where its flops are the
+       nearest. Hold at FF on the new scan wires is checked in scan mode.
+     - the scan shift simulation through every chain on the ECO netlist, the chain check in CI,
+       sign-off STA in scan mode
+   * - E14
+     - The new gate and its 32 flops hang on the nearest leaf of the existing tree.
+     - medium
+     - One gate drives 32 flops, so the counter must be placed compactly and the gate sized for
+       the slew limit. The new sinks join the skew over all flops, and the leaf's added load moves
+       the arrival at its existing flops.
+     - the clock slew check (at most 55 ps at TT) and sign-off skew (at most 70 ps at SS) on the
+       ECO database
+   * - E15
+     - Software reads 0x024 and 0x000 on a revision 1 block, or writes 0x024 and looks at
+       ``reg_rdata``.
+     - low
+     - Revision 1 returns 0 at 0x024 as an unmapped address, ignores the write and returns 0 with
+       it, and returns 0x494E_5201 at 0x000. A revision 2 counter that has not counted also reads
+       0, so software must tell the revisions apart by the ID's low byte. The interface must give
+       both revisions' values and define ID [7:0] as the revision.
+     - a rule in the Registers section of the interface, the integration note
+   * - E16
+     - The sign-off bench may have at most twelve runs, and the release bench already has twelve.
+     - medium
+     - The TX_STALLS and ID checks cannot be a thirteenth run. They go into existing runs
+       (test=backpressure, test=core_reset, test=reset_min), and a new case file beside the locked
+       ones is read by one of them. The added cycles must keep all runs within sign-off's 40 s.
+     - the bench check of the ECO configuration on the patched copy, twelve runs passing
+
+Three points of the change as stated are settled by these rows. Sampling "the port condition" in
+a flop and giving ``tx_tready`` nothing but one flop input cannot both hold, so the sample flop
+takes ``tx_tready`` alone (E1). That flop cannot have the synchronous reset that the interface
+gives every flop (E6). The write-wins rule loses one stall cycle per write during back-pressure
+(E3).

@@ -1,0 +1,627 @@
+# Revision 2 as an ECO on release 1.1's signed-off database (the second ECO round's). The cells of
+# eco/eco1/delta.sv, mapped on their own by flow/eco1_delta.tcl, go in by query and connection. Every start
+# cell stays LOCKED where it is, and only the nets that the new cells touch lose their wires. Detailed routing,
+# fill and the outputs follow in flow/eco_route.tcl, as in the release's ECO rounds.
+source flow/common.tcl
+source flow/scan_common.tcl
+source flow/clock_balance.tcl
+read_stage eco2
+set block [ord::get_db_block]
+set db [ord::get_db]
+set stage_dir build/flow/$::env(FLOW_STAGE)
+set_dont_use $::env(FLOW_DONT_USE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+source build/eco1/delta/cells.tcl
+
+# Start cells
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+flow_metric start_cells [dict size $start_cells]
+
+# Existing nets that the new logic reads
+# A flop of the synthesized netlist is found by its register name, whatever its $_ suffix. Every flop is an
+# SDFH with only QN, so the delta reads those nets and inverts where it needs to.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\$_[A-Z0-9_]+_$} [$inst getName] -> register]} { dict set flops $register $inst }
+}
+proc flop_net {register pin} {
+  if {![dict exists $::flops $register]} { error "no flop $register" }
+  set net [[[dict get $::flops $register] findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "$register/$pin has no net" }
+  return $net
+}
+proc port_buffer_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return [[[$iterm getInst] findITerm Y] getNet] }
+  }
+  error "no buffer on $port"
+}
+set inputs [dict create \
+  tx_valid_n [flop_net u_tx_egress.tx_tvalid QN] \
+  tx_ready [port_buffer_net tx_tready] \
+  request_n [flop_net u_reg_file.u_request_sync.q QN] \
+  perform_active_n [flop_net u_reg_file.perform_active QN] \
+  window_pending_n [flop_net u_reg_file.window_req QN] \
+  read_misc_n [flop_net u_reg_file.read_misc QN] \
+  command_write_n [flop_net u_reg_file.command_write QN] \
+  reset [flop_net u_core_reset_sync.q QN] \
+  scan_en [[$block findBTerm scan_en] getNet]]
+set misc_page [$block findNet u_reg_file.misc_page]
+if {$misc_page eq "NULL"} { error "no net u_reg_file.misc_page" }
+dict set inputs misc_page $misc_page
+for {set bit 0} {$bit < 4} {incr bit} {
+  dict set inputs "command_word_n $bit" [flop_net "u_reg_file.command_word\\\[$bit\\\]" QN]
+}
+# The read data flops keep their cells: their old next value feeds the new leg, whose output takes their D pin.
+set read_flops {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set flop [dict get $flops "u_reg_file.core_rdata\\\[$bit\\\]"]
+  dict set inputs "read_data $bit" [[$flop findITerm D] getNet]
+  lappend read_flops $flop
+}
+
+# New cells and nets
+global_route -start_incremental
+set new_cells {}
+set new_nets {}
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  lappend ::new_nets $net
+  return $net
+}
+set delta_nets {}
+set clock_pins {}
+foreach cell $delta_cells {
+  lassign $cell name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "no master $master_name" }
+  if {[$block findInst $name] ne "NULL"} { error "$name is in the start database" }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend new_cells $inst
+  foreach {pin ref} $pins {
+    lassign $ref kind port bit
+    if {$kind eq "net"} {
+      if {![dict exists $delta_nets $port]} { dict set delta_nets $port [new_net eco1_net_$port] }
+      set net [dict get $delta_nets $port]
+    } elseif {$port eq "read_data_eco"} {
+      if {![dict exists $delta_nets "out $bit"]} { dict set delta_nets "out $bit" [new_net "eco1_read_data\\\[$bit\\\]"] }
+      set net [dict get $delta_nets "out $bit"]
+    } elseif {$port in {sample_clk gate_clk decode_clk}} {
+      dict set clock_pins [$inst findITerm $pin] $port
+      continue
+    } elseif {$port in {command_word_n read_data}} {
+      set net [dict get $inputs "$port $bit"]
+    } else {
+      set net [dict get $inputs $port]
+    }
+    [$inst findITerm $pin] connect $net
+  }
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set pin [[lindex $read_flops $bit] findITerm D]
+  $pin disconnect
+  $pin connect [dict get $delta_nets "out $bit"]
+}
+flow_metric cells_from_delta [llength $new_cells]
+
+# Placement
+# Each new cell goes to the mean of the pins on its nets, start cells' pins fixed, over twenty rounds. The
+# port samples and the gate that reads both stay beside the transmit valid flop and the tx_tready port buffer,
+# so the only long wire is the stall line to the count's clock gate. The count, its clock gate and the new
+# read leg settle among the read data flops and the register file's decode flops that they feed and read.
+# Scan enable and reset, with hundreds of pins, pull on nothing.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set skip_nets [list [dict get $inputs scan_en] [dict get $inputs reset]]
+set samples [lmap name {u_reg_file.u_tx_stalls.valid_sample$_DFF_P_ u_reg_file.u_tx_stalls.ready_sample$_DFF_P_} {
+  $block findInst $name
+}]
+set sample_nets [lmap flop $samples { [$flop findITerm QN] getNet }]
+set sample_group $samples
+foreach inst $new_cells {
+  set reads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend reads [$iterm getNet] }
+  }
+  if {[llength $reads] && [llength [lmap net $reads { expr {$net in $sample_nets ? [continue] : $net} }]] == 0} {
+    lappend sample_group $inst
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq [dict get $inputs tx_valid_n]} { lappend sample_group $inst }
+  }
+}
+set sample_group [lsort -unique $sample_group]
+lassign [center [dict get $flops u_tx_egress.tx_tvalid]] x0 y0
+set ready_buffer [[lindex [lmap iterm [[dict get $inputs tx_ready] getITerms] {
+  expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+lassign [center $ready_buffer] x1 y1
+set sample_place [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+flow_metric sample_group_cells [llength $sample_group]
+
+set position {}
+foreach inst $new_cells { dict set position $inst {} }
+foreach inst $sample_group { dict set position $inst $sample_place }
+set movable [lmap inst $new_cells { expr {$inst in $sample_group ? [continue] : $inst} }]
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $movable {
+    set sx 0.0
+    set sy 0.0
+    set weight 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net in $skip_nets || [$net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal] && $net in $sample_nets} continue
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst} continue
+        if {[dict exists $position $peer]} {
+          set place [dict get $position $peer]
+          if {$place eq ""} continue
+        } else {
+          set place [center $peer]
+        }
+        set sx [expr {$sx + [lindex $place 0]}]
+        set sy [expr {$sy + [lindex $place 1]}]
+        incr weight
+      }
+    }
+    if {$weight} { dict set position $inst [list [expr {round($sx / $weight)}] [expr {round($sy / $weight)}]] }
+  }
+}
+
+# Fill beside the new cells gives way, and whatever the new cells do not cover goes back under its own name
+set core [$block getCoreArea]
+set windows {}
+dict for {inst place} $position {
+  if {$place eq ""} { error "[$inst getName] has no place" }
+  lassign $place x y
+  set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}]
+  set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend windows [list [expr {$x - 6000}] [expr {$y - 2700}] [expr {$x + 6000}] [expr {$y + 2700}]]
+}
+set removed_fill {}
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach window $windows {
+    lassign $window wx0 wy0 wx1 wy1
+    if {[$box xMax] <= $wx0 || [$box xMin] >= $wx1 || [$box yMax] <= $wy0 || [$box yMin] >= $wy1} continue
+    lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+    break
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+proc overlaps {box cells} {
+  foreach inst $cells {
+    set other [$inst getBBox]
+    if {[$box xMax] > [$other xMin] && [$box xMin] < [$other xMax] && [$box yMax] > [$other yMin] &&
+        [$box yMin] < [$other yMax]} { return 1 }
+  }
+  return 0
+}
+proc restore_fill {} {
+  set taken {}
+  foreach entry $::removed_fill {
+    lassign $entry name master location orient status
+    set inst [odb::dbInst_create [ord::get_db_block] [$::db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    if {[overlaps [$inst getBBox] $::new_cells]} {
+      odb::dbInst_destroy $inst
+      lappend taken $name
+    } else {
+      $inst setPlacementStatus $status
+    }
+  }
+  return $taken
+}
+set displacement 0
+dict for {inst place} $position {
+  lassign [center $inst] x y
+  set displacement [expr {max($displacement, abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]))}]
+}
+flow_metric max_displacement_um [format %.2f [expr {$displacement / 1000.0}]]
+
+# Clocks
+# The port samples hang on the nearest leaf of the ungated core_clk tree and the write select on the nearest
+# leaf behind the decode gate, beside the other selects. The count's clock gate drives a clock buffer, as the
+# other counters' gates do, and hangs on the ungated tree net whose arrival brings the count within a few ps of
+# the mean register arrival, the nearest such net. The ungated leaves arrive about 35 ps after the mean, so a
+# gate and buffer there would put the count about 90 ps late, and the gate level's nets (about 160 ps) lie
+# ahead of the long delay chains that the other gates have behind them.
+proc clock_root {net} {
+  set gated 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $gated] }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc pin_distance {iterm x y} {
+  lassign [center [$iterm getInst]] px py
+  return [expr {abs($px - $x) + abs($py - $y)}]
+}
+set ungated_leaves {}
+set ungated_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq "NULL"} continue
+  if {[clock_root $net] ne {core_clk 0}} continue
+  lappend ungated_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ungated_leaves $net
+      break
+    }
+  }
+}
+proc nearest_net {nets inst} {
+  lassign [center $inst] x y
+  set best NULL
+  foreach net $nets {
+    set distance [pin_distance [net_driver $net] $x $y]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+proc nearest_nets {nets inst count} {
+  lassign [center $inst] x y
+  set ranked [lsort -real -index 1 [lmap net $nets { list $net [pin_distance [net_driver $net] $x $y] }]]
+  return [lmap entry [lrange $ranked 0 [expr {$count - 1}]] { lindex $entry 0 }]
+}
+proc tree_leaves {net} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} { incr sinks }
+    if {[regexp {^(BUF|HB)} $master]} { lappend leaves {*}[tree_leaves [[$inst findITerm Y] getNet]] }
+  }
+  if {$sinks} { lappend leaves $net }
+  return $leaves
+}
+set decode_leaves [tree_leaves [[[$block findInst u_reg_file.u_decode_gate.u_icg] findITerm GCLK] getNet]]
+set gate [$block findInst u_reg_file.u_tx_stalls.u_gate.u_icg]
+set count_clock [[$gate findITerm GCLK] getNet]
+dict for {iterm port} $clock_pins {
+  set inst [$iterm getInst]
+  switch $port {
+    sample_clk { $iterm connect [nearest_net $ungated_leaves $inst] }
+    decode_clk { $iterm connect [nearest_net $decode_leaves $inst] }
+    gate_clk { set gate_pin $iterm }
+  }
+}
+set count_buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] clkbuf_eco1_count_clk]
+lassign [center $gate] x y
+$count_buffer setLocation $x $y
+$count_buffer setPlacementStatus PLACED
+lappend new_cells $count_buffer
+set count_leaf [new_net eco1_count_clk]
+$count_leaf setSigType CLOCK
+foreach iterm [$count_clock getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $count_leaf
+  }
+}
+[$count_buffer findITerm A] connect $count_clock
+[$count_buffer findITerm Y] connect $count_leaf
+set count_pins [lmap iterm [$count_leaf getITerms] {
+  expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/CLK"] : [continue]}
+}]
+proc count_offset {} {
+  estimate_parasitics -placement
+  set total 0.0
+  set slew 0.0
+  foreach pin $::count_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+  }
+  return [list [expr {$total / [llength $::count_pins] - $::mean}] $slew]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [mean_register_arrival core_clk]
+flow_metric mean_register_arrival_ps [format %.1f $mean]
+
+# The gate and buffer's own delay comes from a first trial on the nearest net, then the nets that it would put
+# within 15 ps of the mean are tried from the nearest
+set nearest [nearest_net $ungated_nets $gate]
+$gate_pin connect $nearest
+proc driver_arrival {net} {
+  set driver [net_driver $net]
+  return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+}
+set net_arrival [driver_arrival $nearest]
+lassign [count_offset] offset slew
+set own_delay [expr {$offset + $mean - $net_arrival}]
+flow_metric count_gate_delay_ps [format %.1f $own_delay]
+set candidates {}
+lassign [center $gate] x y
+foreach net $ungated_nets {
+  if {abs([driver_arrival $net] + $own_delay - $mean) > 15.0} continue
+  lappend candidates [list $net [pin_distance [net_driver $net] $x $y]]
+}
+set best {}
+foreach entry [lrange [lsort -real -index 1 $candidates] 0 5] {
+  lassign $entry net distance
+  $gate_pin disconnect
+  $gate_pin connect $net
+  lassign [count_offset] offset slew
+  puts [format "count clock on %s, %.1f um away: %.1f ps from the mean, slew %.1f ps" [$net getName] \
+    [expr {$distance / 1000.0}] $offset $slew]
+  if {$best eq "" || abs($offset) < abs([lindex $best 1]) - 2.0} { set best [list $net $offset $slew] }
+}
+if {$best eq ""} { error "no ungated clock net brings the count near the mean" }
+lassign $best net offset slew
+$gate_pin disconnect
+$gate_pin connect $net
+flow_metric count_clock_net [$net getName]
+flow_metric count_clock_slew_ps [format %.1f $slew]
+flow_metric count_clock_offset_ps [format %.1f $offset]
+
+# Scan enable and reset
+# Each new pin on these buffered nets takes the nearest net of their buffer trees.
+proc buffer_tree {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { lappend nets {*}[buffer_tree [[$inst findITerm Y] getNet]] }
+  }
+  return $nets
+}
+foreach key {scan_en reset} {
+  set tree [buffer_tree [dict get $inputs $key]]
+  set driven [lmap net $tree { expr {[net_driver $net] eq "NULL" ? [continue] : $net} }]
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne [dict get $inputs $key]} continue
+      set net [nearest_net $driven $inst]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
+# Scan chains
+# Each new flop goes into a core_clk chain after the chain flop nearest it. The flops are dealt out so that
+# every core chain ends within one flop of the others: nearest pairs first, while a chain still has room.
+proc next_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+    if {[regexp {^(BUF|HB)} $master]} {
+      set found [next_flop [[$inst findITerm Y] getNet]]
+      if {$found ne "NULL"} { return $found }
+    }
+  }
+  return NULL
+}
+set chains {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  set members {}
+  set si [next_flop [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {$si ne "NULL"} {
+    set flop [$si getInst]
+    if {[dict exists $members $flop]} { error "scan chain $chain loops at [$flop getName]" }
+    dict set members $flop 1
+    set si [next_flop [[$flop findITerm QN] getNet]]
+  }
+  dict set chains $chain [dict keys $members]
+}
+set scan_flops [lmap inst $new_cells { expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+set core_chains {}
+set total [llength $scan_flops]
+dict for {chain members} $chains {
+  if {[clock_domain [lindex $members 0]] ne "core_clk"} continue
+  dict set core_chains $chain [llength $members]
+  incr total [llength $members]
+  puts "scan chain $chain: [llength $members] flops"
+}
+set base [expr {$total / [dict size $core_chains]}]
+set extra [expr {$total % [dict size $core_chains]}]
+set room {}
+foreach {chain length} [lsort -stride 2 -index 1 -integer -decreasing $core_chains] {
+  set goal [expr {$base + ($extra > 0 ? 1 : 0)}]
+  incr extra -1
+  if {$goal < $length} { error "scan chain $chain already holds $length flops, over $goal" }
+  dict set room $chain [expr {$goal - $length}]
+}
+set pairs {}
+foreach flop $scan_flops {
+  lassign [center $flop] x y
+  dict for {chain length} $core_chains {
+    set best {}
+    foreach member [dict get $chains $chain] {
+      if {[next_flop [[$member findITerm QN] getNet]] eq "NULL"} continue
+      lassign [center $member] mx my
+      set distance [expr {abs($mx - $x) + abs($my - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $member $distance] }
+    }
+    lappend pairs [list $flop $chain {*}$best]
+  }
+}
+set placed {}
+foreach pair [lsort -integer -index 3 $pairs] {
+  lassign $pair flop chain member distance
+  if {[dict exists $placed $flop] || [dict get $room $chain] == 0} continue
+  dict set placed $flop 1
+  dict incr room $chain -1
+  # the new flop takes the old link's net, and drives the chain flop's scan input itself
+  set successor [next_flop [[$member findITerm QN] getNet]]
+  set link [$successor getNet]
+  $successor disconnect
+  [$flop findITerm SI] connect $link
+  $successor connect [[$flop findITerm QN] getNet]
+  puts [format "scan: %s into chain %d after %s (%.1f um)" [$flop getName] $chain [$member getName] \
+    [expr {$distance / 1000.0}]]
+  # a later flop of the same chain may follow this one
+  dict set chains $chain [linsert [dict get $chains $chain] end $flop]
+}
+if {[dict size $placed] != [llength $scan_flops]} { error "[dict size $placed] of [llength $scan_flops] new flops stitched" }
+
+# Repair
+# Start cells and their nets are dont_touch, so repair works only on the new cells and the nets they drive.
+proc start_dont_touch {value} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]]} { $inst setDoNotTouch $value }
+  }
+  foreach net [$::block getNets] {
+    if {$net ni $::new_nets} { $net setDoNotTouch $value }
+  }
+}
+start_dont_touch 1
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 50 -skip_buffer_removal
+repair_timing -hold -hold_margin 15
+start_dont_touch 0
+
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && $inst ni $new_cells} { lappend repair_cells $inst }
+}
+flow_metric repair_cells [llength $repair_cells]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+    error "start cell $name was resized"
+  }
+}
+
+# Repair buffers are placed like the new cells, in sites that fill gives up
+foreach inst $repair_cells {
+  lassign [center $inst] x y
+  foreach fill [$block getInsts] {
+    if {![string match FILLER* [[$fill getMaster] getName]]} continue
+    set box [$fill getBBox]
+    if {[$box xMax] <= $x - 3000 || [$box xMin] >= $x + 3000 || [$box yMax] <= $y - 1350 || [$box yMin] >= $y + 1350} continue
+    lappend removed_fill [list [$fill getName] [[$fill getMaster] getName] [$fill getLocation] [$fill getOrient] \
+      [$fill getPlacementStatus]]
+    odb::dbInst_destroy $fill
+  }
+}
+set eco_cells [concat $new_cells $repair_cells]
+foreach inst $locked { $inst setPlacementStatus LOCKED }
+foreach inst $new_cells { $inst setPlacementStatus PLACED }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set new_cells $eco_cells
+set taken_fill [restore_fill]
+flow_metric fill_removed [llength $taken_fill]
+set file [open $stage_dir/removed_fill.txt w]
+puts $file [join [lsort $taken_fill] \n]
+close $file
+set file [open $stage_dir/new_cells.txt w]
+puts $file [join [lsort [lmap inst $eco_cells { $inst getName }]] \n]
+close $file
+flow_metric eco_cells [llength $eco_cells]
+check_placement -verbose
+
+# Timing of the new paths on the placement estimate
+estimate_parasitics -placement
+set worst_new {}
+foreach inst $eco_cells {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set slack [get_property [get_pins [$inst getName]/D] slack_max]
+  if {$worst_new eq "" || $slack < $worst_new} { set worst_new $slack }
+}
+flow_metric new_flops_setup_slack_ps [format %.1f [expr {$worst_new * 1e12}]]
+report_checks -path_delay max -through [get_pins -of_objects [get_nets [lmap net $new_nets { $net getName }]]] \
+  -format full_clock_expanded -digits 1 -group_path_count 3
+report_worst_slack -max
+report_worst_slack -min
+
+# Nets that lose their wires
+# Every net on an ECO cell, and the nets of start cells within a micron beside one, so that their pin access is
+# laid out again next to it.
+set marked {}
+foreach inst $eco_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] 1 }
+  }
+}
+set near {}
+foreach inst $eco_cells {
+  set box [$inst getBBox]
+  lappend near [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 300}] [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 300}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]] || $inst in $eco_cells} continue
+  set box [$inst getBBox]
+  foreach window $near {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] 1 }
+    }
+    break
+  }
+}
+flow_metric neighbour_cells $neighbours
+foreach name [dict keys $marked] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
+flow_metric rerouted_nets [dict size $marked]
+write_db $stage_dir/global_route.odb
+set file [open $stage_dir/rerouted_nets.txt w]
+puts $file [join [lsort [dict keys $marked]] \n]
+close $file
