@@ -11,6 +11,7 @@ include scripts/clock.mk
 include scripts/power.mk
 include flow/views.mk
 include flow/eco1.mk
+include scripts/eco1.mk
 
 .PHONY: help
 help:

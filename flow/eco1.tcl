@@ -3,6 +3,7 @@
 # cell stays LOCKED where it is, and only the nets that the new cells touch lose their wires. Detailed routing,
 # fill and the outputs follow in flow/eco_route.tcl, as in the release's ECO rounds.
 source flow/common.tcl
+fconfigure stdout -buffering line
 source flow/scan_common.tcl
 source flow/clock_balance.tcl
 read_stage eco2
@@ -67,6 +68,18 @@ for {set bit 0} {$bit < 32} {incr bit} {
   dict set inputs "read_data $bit" [[$flop findITerm D] getNet]
   lappend read_flops $flop
 }
+
+# Fill
+# Fill comes out ahead of incremental global routing, as in the release's ECO rounds, and every fill cell that
+# no ECO cell covers goes back under its own name at the end.
+set removed_fill {}
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]]} continue
+  lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+    [$inst getPlacementStatus]]
+  odb::dbInst_destroy $inst
+}
+flow_metric fill_cells [llength $removed_fill]
 
 # New cells and nets
 global_route -start_incremental
@@ -179,30 +192,13 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
-# Fill beside the new cells gives way, and whatever the new cells do not cover goes back under its own name
 set core [$block getCoreArea]
-set windows {}
 dict for {inst place} $position {
   if {$place eq ""} { error "[$inst getName] has no place" }
   lassign $place x y
-  set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}]
-  set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
-  $inst setLocation $x $y
+  $inst setLocation [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}] \
+    [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
   $inst setPlacementStatus PLACED
-  lappend windows [list [expr {$x - 6000}] [expr {$y - 2700}] [expr {$x + 6000}] [expr {$y + 2700}]]
-}
-set removed_fill {}
-foreach inst [$block getInsts] {
-  if {![string match FILLER* [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  foreach window $windows {
-    lassign $window wx0 wy0 wx1 wy1
-    if {[$box xMax] <= $wx0 || [$box xMin] >= $wx1 || [$box yMax] <= $wy0 || [$box yMin] >= $wy1} continue
-    lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-      [$inst getPlacementStatus]]
-    odb::dbInst_destroy $inst
-    break
-  }
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -214,27 +210,34 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-proc overlaps {box cells} {
-  foreach inst $cells {
-    set other [$inst getBBox]
-    if {[$box xMax] > [$other xMin] && [$box xMin] < [$other xMax] && [$box yMax] > [$other yMin] &&
-        [$box yMin] < [$other yMax]} { return 1 }
-  }
-  return 0
-}
 proc restore_fill {} {
+  set bins {}
+  foreach inst $::eco_cells {
+    set box [$inst getBBox]
+    for {set bin [expr {[$box xMin] / 5000}]} {$bin <= [$box xMax] / 5000} {incr bin} {
+      dict lappend bins "$bin [$box yMin]" [list [$box xMin] [$box xMax]]
+    }
+  }
   set taken {}
   foreach entry $::removed_fill {
     lassign $entry name master location orient status
+    lassign $location x y
+    set width [[$::db findMaster $master] getWidth]
+    set covered 0
+    for {set bin [expr {$x / 5000}]} {$bin <= ($x + $width) / 5000} {incr bin} {
+      if {![dict exists $bins "$bin $y"]} continue
+      foreach span [dict get $bins "$bin $y"] {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { set covered 1 }
+      }
+    }
+    if {$covered} {
+      lappend taken $name
+      continue
+    }
     set inst [odb::dbInst_create [ord::get_db_block] [$::db findMaster $master] $name]
     $inst setOrient $orient
-    $inst setLocation {*}$location
-    if {[overlaps [$inst getBBox] $::new_cells]} {
-      odb::dbInst_destroy $inst
-      lappend taken $name
-    } else {
-      $inst setPlacementStatus $status
-    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
   }
   return $taken
 }
@@ -340,7 +343,7 @@ dict for {iterm port} $clock_pins {
     gate_clk { set gate_pin $iterm }
   }
 }
-set count_buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] clkbuf_eco1_count_clk]
+set count_buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] eco1_count_clkbuf]
 lassign [center $gate] x y
 $count_buffer setLocation $x $y
 $count_buffer setPlacementStatus PLACED
@@ -514,24 +517,77 @@ if {[dict size $placed] != [llength $scan_flops]} { error "[dict size $placed] o
 
 # Repair
 # Start cells and their nets are dont_touch, so repair works only on the new cells and the nets they drive.
-proc start_dont_touch {value} {
+# Start nets are dont_touch, so repair works only on the new nets. The start cells themselves cannot be: repair
+# buffers a new net before its loads, among them start flops' scan inputs, and refuses to on a dont_touch cell
+# (RSZ-3006). The check below holds every start cell to its master instead.
+proc start_dont_touch {cells nets} {
   foreach inst [$::block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]]} { $inst setDoNotTouch $value }
+    if {[dict exists $::start_cells [$inst getName]]} { $inst setDoNotTouch $cells }
   }
+  set new {}
+  foreach net $::new_nets { dict set new $net 1 }
   foreach net [$::block getNets] {
-    if {$net ni $::new_nets} { $net setDoNotTouch $value }
+    if {![dict exists $new $net]} { $net setDoNotTouch $nets }
   }
 }
-start_dont_touch 1
+start_dont_touch 0 1
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 50 -skip_buffer_removal
-repair_timing -hold -hold_margin 15
-start_dont_touch 0
+start_dont_touch 0 0
+
+# Hold
+# repair_timing takes up every endpoint that the placement estimate shows short, start paths too, and stops at
+# their dont_touch nets (ODB-0372). So the data and scan inputs on ECO nets are mended here: each one under
+# 15 ps of hold gets delay cells ahead of it, sized to what is missing, up to eight.
+set eco_nets {}
+foreach net $new_nets { dict set eco_nets [$net getName] 1 }
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} { dict set eco_nets [$net getName] 1 }
+  }
+}
+set hold_pins {}
+foreach name [dict keys $eco_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match SDF* [$master getName]] && [[$iterm getMTerm] getName] in {D SI}} {
+      lappend hold_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set hold_cells 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set short 0
+  foreach name $hold_pins {
+    set slack [get_property [get_pins $name] slack_min]
+    if {$slack >= 15.0} continue
+    puts [format "hold at %s, round %d: %.1f ps" $name $round $slack]
+    incr short
+    incr hold_cells
+    lassign [center [[$block findITerm $name] getInst]] x y
+    set cell [expr {$slack < -30.0 ? "HB4xp67_ASAP7_75t_R" : ($slack < 0.0 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R")}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list [expr {$x / 1000.0}] \
+      [expr {$y / 1000.0}]] -buffer_name eco1_hold_$hold_cells -net_name eco1_hold_net_$hold_cells
+    lappend new_nets [$block findNet eco1_hold_net_$hold_cells]
+  }
+  if {!$short} break
+}
+estimate_parasitics -placement
+set worst_hold [tcl::mathfunc::min {*}[lmap name $hold_pins { get_property [get_pins $name] slack_min }]]
+flow_metric eco_hold_slack_ps [format %.1f $worst_hold]
+flow_metric hold_cells $hold_cells
 
 set repair_cells {}
+set serial 0
 foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]] && $inst ni $new_cells} { lappend repair_cells $inst }
+  if {![dict exists $start_cells [$inst getName]] && $inst ni $new_cells} {
+    lappend repair_cells $inst
+    if {![string match eco1_* [$inst getName]]} { $inst rename eco1_repair_[incr serial] }
+  }
 }
 flow_metric repair_cells [llength $repair_cells]
 foreach inst [$block getInsts] {
@@ -541,29 +597,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair buffers are placed like the new cells, in sites that fill gives up
-foreach inst $repair_cells {
-  lassign [center $inst] x y
-  foreach fill [$block getInsts] {
-    if {![string match FILLER* [[$fill getMaster] getName]]} continue
-    set box [$fill getBBox]
-    if {[$box xMax] <= $x - 3000 || [$box xMin] >= $x + 3000 || [$box yMax] <= $y - 1350 || [$box yMin] >= $y + 1350} continue
-    lappend removed_fill [list [$fill getName] [[$fill getMaster] getName] [$fill getLocation] [$fill getOrient] \
-      [$fill getPlacementStatus]]
-    odb::dbInst_destroy $fill
-  }
-}
 set eco_cells [concat $new_cells $repair_cells]
 foreach inst $locked { $inst setPlacementStatus LOCKED }
 foreach inst $new_cells { $inst setPlacementStatus PLACED }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-set new_cells $eco_cells
-set taken_fill [restore_fill]
-flow_metric fill_removed [llength $taken_fill]
-set file [open $stage_dir/removed_fill.txt w]
-puts $file [join [lsort $taken_fill] \n]
-close $file
 set file [open $stage_dir/new_cells.txt w]
 puts $file [join [lsort [lmap inst $eco_cells { $inst getName }]] \n]
 close $file
@@ -572,15 +610,17 @@ check_placement -verbose
 
 # Timing of the new paths on the placement estimate
 estimate_parasitics -placement
-set worst_new {}
+set eco_pins {}
 foreach inst $eco_cells {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set slack [get_property [get_pins [$inst getName]/D] slack_max]
-  if {$worst_new eq "" || $slack < $worst_new} { set worst_new $slack }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend eco_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
 }
-flow_metric new_flops_setup_slack_ps [format %.1f [expr {$worst_new * 1e12}]]
-report_checks -path_delay max -through [get_pins -of_objects [get_nets [lmap net $new_nets { $net getName }]]] \
-  -format full_clock_expanded -digits 1 -group_path_count 3
+set path [lindex [find_timing_paths -through $eco_pins -path_delay max -group_path_count 1] 0]
+flow_metric eco_paths_setup_slack_ps [format %.1f [get_property $path slack]]
+report_checks -path_delay max -through $eco_pins -format full_clock_expanded -digits 1
 report_worst_slack -max
 report_worst_slack -min
 
@@ -621,6 +661,11 @@ foreach name [dict keys $marked] {
 }
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
 flow_metric rerouted_nets [dict size $marked]
+set taken_fill [restore_fill]
+flow_metric fill_removed [llength $taken_fill]
+set file [open $stage_dir/removed_fill.txt w]
+puts $file [join [lsort $taken_fill] \n]
+close $file
 write_db $stage_dir/global_route.odb
 set file [open $stage_dir/rerouted_nets.txt w]
 puts $file [join [lsort [dict keys $marked]] \n]

@@ -1,4 +1,4 @@
-include = "signoff/inr_slice.limits.toml"
+include = ["signoff/inr_slice.limits.toml", "signoff/inr_slice_eco1_frozen.toml"]
 design = "eco/eco1/design.json"
 
 [[macro]]
@@ -48,6 +48,12 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# the ECO database on release 1.1's, and the patched RTL's synthesis for equivalence
+[files]
+synth = "build/eco1/synth/1_2_yosys.v"
+odb = "build/flow/eco1/eco1.odb"
+gds = "build/flow/eco1/eco1.gds"
 
 # reset pins, each into a two-flop synchronizer in its own domain
 [[crossing]]
