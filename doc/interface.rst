@@ -623,8 +623,8 @@ effects.
    * - 0x000
      - ID
      - RO
-     - 0x494E_5201
-     - block identifier
+     - 0x494E_5202
+     - block identifier, [7:0] revision
    * - 0x004
      - STATUS
      - RO
@@ -661,6 +661,11 @@ effects.
      - 0
      - cycles with a payload beat held for a row conflict or a packet waiting for a drain, any
        write sets 0
+   * - 0x024
+     - TX_STALLS
+     - RW
+     - 0
+     - cycles with ``tx_tvalid`` high and ``tx_tready`` low, any write sets 0
    * - 0x030
      - WIN_PAGE
      - RW
@@ -682,8 +687,19 @@ effects.
      -
      - element e of row 64 x WIN_PAGE + r, r = 0 to 63, e = 0 to 7
 
+This map is revision 2, the block as changed by ECO after release 1.1: it adds TX_STALLS and reads
+0x494E_5202 at ID. Revision 1 (releases 1.0 and 1.1) reads 0x494E_5201 at ID and 0 at 0x024, which
+is unmapped there.
+
 The counters are 32 bits and wrap. The reset column gives the value after a core reset. STATUS
 reads 0x0000_0001 during the initialisation sweep and 0 once it has ended with no traffic.
+
+TX_STALLS samples ``tx_tvalid`` and ``tx_tready`` in two flops before it counts, so a stall in
+cycle k is in the count from cycle k + 2. A read performed in cycle r returns the stalls up to cycle
+r - 2, and a read two or more cycles after the last stall is exact. A write performed in cycle c
+wins over the increment for the stall of cycle c - 1, so that stall is in neither the value read
+before the write nor the new count. The two sample flops are not reset: a core reset clears the
+count on every edge that it holds, and ``tx_tvalid`` is low when it ends.
 
 .. list-table:: STATUS (0x004)
    :header-rows: 1

@@ -92,6 +92,7 @@ proc new_net {name} {
 }
 set delta_nets {}
 set clock_pins {}
+set tree_pins {}
 foreach cell $delta_cells {
   lassign $cell name master_name pins
   set master [$db findMaster $master_name]
@@ -109,6 +110,9 @@ foreach cell $delta_cells {
       set net [dict get $delta_nets "out $bit"]
     } elseif {$port in {sample_clk gate_clk decode_clk}} {
       dict set clock_pins [$inst findITerm $pin] $port
+      continue
+    } elseif {$port in {scan_en reset}} {
+      dict lappend tree_pins $port [$inst findITerm $pin]
       continue
     } elseif {$port in {command_word_n read_data}} {
       set net [dict get $inputs "$port $bit"]
@@ -413,7 +417,8 @@ flow_metric count_clock_slew_ps [format %.1f $slew]
 flow_metric count_clock_offset_ps [format %.1f $offset]
 
 # Scan enable and reset
-# Each new pin on these buffered nets takes the nearest net of their buffer trees.
+# Each new pin on these buffered nets takes the nearest net of their buffer trees. The pins are left open until
+# now, so that no net of the trees is touched but the ones they join.
 proc buffer_tree {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -426,13 +431,8 @@ proc buffer_tree {net} {
 foreach key {scan_en reset} {
   set tree [buffer_tree [dict get $inputs $key]]
   set driven [lmap net $tree { expr {[net_driver $net] eq "NULL" ? [continue] : $net} }]
-  foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne [dict get $inputs $key]} continue
-      set net [nearest_net $driven $inst]
-      $iterm disconnect
-      $iterm connect $net
-    }
+  foreach iterm [dict get $tree_pins $key] {
+    $iterm connect [nearest_net $driven [$iterm getInst]]
   }
 }
 
@@ -625,8 +625,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Nets that lose their wires
-# Every net on an ECO cell, and the nets of start cells within a micron beside one, so that their pin access is
-# laid out again next to it.
+# Every net on an ECO cell, and every other net with a first-metal wire or via inside an ECO cell's outline:
+# the cells' pins and blockages are on M1, so those wires are the ones that the new cells displace.
 set marked {}
 foreach inst $eco_cells {
   foreach iterm [$inst getITerms] {
@@ -634,32 +634,101 @@ foreach inst $eco_cells {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] 1 }
   }
 }
-set near {}
+set boxes {}
 foreach inst $eco_cells {
   set box [$inst getBBox]
-  lappend near [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 300}] [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 300}]]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set neighbours 0
+proc inside_any {x y} {
+  foreach box $::boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+  }
+  return 0
+}
+proc displaced {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer ""
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {$layer eq "M1"} {
+        if {[inside_any $x $y]} { return 1 }
+        if {$last ne ""} {
+          lassign $last lx ly
+          if {[inside_any [expr {($x + $lx) / 2}] [expr {($y + $ly) / 2}]]} { return 1 }
+        }
+      }
+      set last [list $x $y]
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via_layer [[$decoder getLayer] getName]
+      if {$last ne "" && ($layer eq "M1" || $via_layer eq "M1") && [inside_any {*}$last]} { return 1 }
+      set layer $via_layer
+    }
+  }
+  return 0
+}
+set candidates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]] || $inst in $eco_cells} continue
   set box [$inst getBBox]
-  foreach window $near {
+  foreach window $boxes {
     lassign $window x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-    incr neighbours
+    if {[$box xMax] < $x0 - 3000 || [$box xMin] > $x1 + 3000 || [$box yMax] < $y0 - 300 || [$box yMin] > $y1 + 300} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] 1 }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set candidates [$net getName] 1 }
     }
     break
   }
 }
-flow_metric neighbour_cells $neighbours
+set displaced_nets 0
+foreach name [dict keys $candidates] {
+  if {[dict exists $marked $name]} continue
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" || ![displaced $net]} continue
+  dict set marked $name 1
+  incr displaced_nets
+}
+flow_metric eco_nets [expr {[dict size $marked] - $displaced_nets}]
+flow_metric displaced_nets $displaced_nets
+# Nets left without a wire by the edits are routed again too, as in the release's ECO rounds
+proc unwired_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
+set unwired 0
+foreach name [unwired_nets] {
+  if {[dict exists $marked $name]} continue
+  puts "net $name has no wire"
+  dict set marked $name 1
+  incr unwired
+}
+flow_metric unwired_nets $unwired
 foreach name [dict keys $marked] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
+set late 0
+foreach name [unwired_nets] {
+  if {[dict exists $marked $name]} continue
+  puts "net $name has no wire after global routing"
+  dict set marked $name 1
+  incr late
+}
+flow_metric unwired_nets_after_global_route $late
 flow_metric rerouted_nets [dict size $marked]
 set taken_fill [restore_fill]
 flow_metric fill_removed [llength $taken_fill]
@@ -669,4 +738,13 @@ close $file
 write_db $stage_dir/global_route.odb
 set file [open $stage_dir/rerouted_nets.txt w]
 puts $file [join [lsort [dict keys $marked]] \n]
+close $file
+
+# The full DEF, the ECO nets' guides and the routing layers' widths for flow/eco1_route.tcl
+write_def $stage_dir/full.def
+write_guides $stage_dir/eco1.guide
+set file [open $stage_dir/layer_widths.txt w]
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} { puts $file "[$layer getName] [$layer getWidth]" }
+}
 close $file

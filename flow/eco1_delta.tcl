@@ -16,12 +16,14 @@ read_verilog -sv eco/eco1/delta.sv
 synth -top eco1_delta -flatten
 opt_clean -purge
 
-# The same cells are kept from mapping as in the block's synthesis
+# The same cells are kept from mapping as in the block's synthesis. The flops are black boxes to ABC, so its
+# delay target stands for the count's own path from clock to data, which a ripple carry would take most of.
 set abc_libs {}
 foreach lib [lrange $libs 0 3] {
   lappend abc_libs -liberty $lib
 }
-abc {*}$abc_libs -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4* -D 1176
+abc {*}$abc_libs -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4* \
+  -script {+strash;dch,-f;map,-D,300;topo;upsize,-D,300;dnsize,-D,300}
 opt_clean -purge
 stat
 write_json build/eco1/delta/delta.json

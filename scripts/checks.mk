@@ -1,5 +1,6 @@
 # The project's own checks on a netlist; each prints one verdict line and fails on a miss or on what it cannot read
 CHECK_BUILD := build/checks
+export CHECK_BUILD
 CHECK_NETLIST ?= $(firstword $(wildcard build/flow/eco2/eco2.odb build/flow/eco/eco.odb build/flow/final/final.odb) \
   build/flow/place/place.odb)
 CHECK_SPEF ?= $(wildcard $(dir $(CHECK_NETLIST))typical.spef)
@@ -28,8 +29,10 @@ slvt-share:
 scan-shift:
 	@$(call check_run,scan_shift,python3 scripts/scan_shift.py $(CHECK_NETLIST))
 
+# CHECK_RTL names another RTL folder, such as an ECO's patched copy
+CHECK_RTL ?=
 reset-x:
-	@$(call check_run,reset_x,python3 scripts/reset_x.py)
+	@$(call check_run,reset_x,python3 scripts/reset_x.py $(if $(CHECK_RTL),--rtl $(CHECK_RTL)))
 
 crc-buffer:
 	@$(call check_run,crc_buffer,python3 scripts/crc_buffer.py $(CHECK_NETLIST))

@@ -33,7 +33,7 @@ def main():
     netlist = Path(args.netlist)
 
     try:
-        words = buffer_words(gate_sim.ROOT / "tests" / "cases" / "crc_rollback.stim")
+        words = buffer_words(gate_sim.case_file("crc_rollback.stim"))
         if words == 0:
             raise gate_sim.CheckError("the crc_rollback case reads no buffer rows")
         binary = gate_sim.bench(netlist)

@@ -8,7 +8,13 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-BUILD = ROOT / "build" / "checks"
+
+# An ECO's patched copy stands in for the release's bench, case files and design file list through CHECK_BENCH,
+# CHECK_CASES and CHECK_DESIGN, with CHECK_BUILD keeping its work apart. Paths are from the project's root.
+BUILD = ROOT / os.environ.get("CHECK_BUILD", "build/checks")
+BENCH = ROOT / os.environ.get("CHECK_BENCH", "tb/tb_inr_slice.sv")
+DESIGN = ROOT / os.environ.get("CHECK_DESIGN", "design.json")
+CASES = os.environ.get("CHECK_CASES", "")
 KIT_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
 COMBINATIONAL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
                         "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
@@ -26,6 +32,14 @@ def run(command, log, cwd=ROOT):
         result = subprocess.run([str(part) for part in command], cwd=cwd, stdout=out, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         raise CheckError(f"{Path(command[0]).name} failed, see {log}")
+
+
+def case_file(name):
+    return ROOT / (CASES or "tests/cases") / name
+
+
+def first_period_ns():
+    return json.loads(DESIGN.read_text())["clocks"][0]["period_ns"]
 
 
 def default_netlist():
@@ -111,7 +125,11 @@ def build(netlist, work, top, sources, trace=False):
     with open(work / "lock", "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
         simulated, sequential_file = simulation_netlist(netlist, work)
-        inputs = [simulated, sequential_file, *MACRO_MODELS, *sources,
+
+        # A binary built from another bench in the same folder must not be taken, however new it is
+        source_list = work / "sources.txt"
+        write_if_changed(source_list, "".join(f"{Path(source).resolve()}\n" for source in sources))
+        inputs = [simulated, sequential_file, source_list, *MACRO_MODELS, *sources,
                   *(KIT_MODELS / name for name in COMBINATIONAL_MODELS)]
         binary = work / "obj" / "sim"
         if binary.exists() and all(binary.stat().st_mtime > Path(f).stat().st_mtime for f in inputs):
@@ -131,17 +149,17 @@ def build(netlist, work, top, sources, trace=False):
 def bench(netlist):
     """The project's testbench around the netlist, under a top that can dump activity."""
     work = BUILD / "gatesim" / Path(netlist).stem
-    return build(netlist, work, "checks_bench",
-                 [ROOT / "tb" / "tb_inr_slice.sv", ROOT / "scripts" / "checks_bench.sv"], trace=True)
+    return build(netlist, work, "checks_bench", [BENCH, ROOT / "scripts" / "checks_bench.sv"], trace=True)
 
 
 def run_test(binary, plusargs, log):
     """One bench run from the project's root at the first clock's period; returns its output lines."""
-    period = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
+    plusargs = [*plusargs, f"+period_ns={first_period_ns()}"]
+    if CASES:
+        plusargs.append(f"+cases={CASES}")
     try:
         with open(log, "w") as out:
-            subprocess.run([binary, *plusargs, f"+period_ns={period}"], cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
-                           timeout=1800)
+            subprocess.run([binary, *plusargs], cwd=ROOT, stdout=out, stderr=subprocess.STDOUT, timeout=1800)
     except subprocess.TimeoutExpired:
         raise CheckError(f"the run timed out, see {log}")
     return Path(log).read_text().splitlines()

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Toggles at the macros' clock pins in the bench's idle windows on a netlist, which must all be 0"""
 import argparse
-import json
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -69,7 +68,7 @@ def main():
             raise gate_sim.CheckError(f"unknown case in --saif: {', '.join(sorted(unknown))}")
         macros = clock_pins(netlist, work)
         pins = sum(len(names) for names in macros.values())
-        period_ns = json.loads((gate_sim.ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
+        period_ns = gate_sim.first_period_ns()
 
         binary = gate_sim.bench(netlist) if set(CASES) - set(given) else None
 

@@ -52,7 +52,7 @@ def read_table(path):
 
 def beats_in_window(case):
     """Receive beats that the case sends between its load marks."""
-    path = gate_sim.ROOT / "tests" / "cases" / f"{case}.stim"
+    path = gate_sim.case_file(f"{case}.stim")
     if not path.exists():
         raise gate_sim.CheckError(f"no case file {path}")
     inside = None
@@ -434,7 +434,7 @@ def main():
         unknown = set(given) - set(LOADS)
         if unknown:
             raise gate_sim.CheckError(f"unknown case in --saif: {', '.join(sorted(unknown))}")
-        period_ns = json.loads((gate_sim.ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
+        period_ns = gate_sim.first_period_ns()
 
         units_log = work / "cell_units.log"
         environment = dict(os.environ, CELL_UNITS_DB=str(netlist), CELL_UNITS_TSV=str(work / "cell_units.tsv"),
@@ -454,8 +454,7 @@ def main():
         binary = None
         if set(LOADS) - set(given):
             binary = gate_sim.build(netlist, work / "gatesim", "checks_bench",
-                                    [gate_sim.ROOT / "tb" / "tb_inr_slice.sv",
-                                     gate_sim.ROOT / "scripts" / "checks_bench.sv"], trace=True)
+                                    [gate_sim.BENCH, gate_sim.ROOT / "scripts" / "checks_bench.sv"], trace=True)
 
         def one(name):
             if name in given:

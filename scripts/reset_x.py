@@ -32,6 +32,14 @@ def without_assertions(text):
         text = text[:match.start()] + "\n" * text[match.start():end].count("\n") + text[end:]
 
 
+def in_rtl(name):
+    """A design file's path below its rtl folder, which may itself lie in a patched copy of the tree."""
+    parts = Path(name).parts
+    if "rtl" not in parts:
+        raise ValueError(f"{name} is not in an rtl folder")
+    return Path(*parts[len(parts) - parts[::-1].index("rtl"):])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default=gate_sim.ROOT / "rtl", help="folder of the RTL, with macros/ inside")
@@ -43,8 +51,7 @@ def main():
     copy.mkdir(parents=True, exist_ok=True)
 
     try:
-        files = [rtl / Path(name).relative_to("rtl")
-                 for name in json.loads((gate_sim.ROOT / "design.json").read_text())["files"]]
+        files = [rtl / in_rtl(name) for name in json.loads(gate_sim.DESIGN.read_text())["files"]]
         files += sorted((rtl / "macros").glob("*.sv"))
         sources = []
         for source in files:

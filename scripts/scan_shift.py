@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Shift simulation through the nine scan chains of a netlist: each chain must pass the pattern, and the
-chains together must hold every scan flop"""
+"""Shift simulation through the nine scan chains of a netlist: each chain must pass the pattern, the chains
+together must hold every flop, and the core_clk chains must be within one flop of each other"""
 import argparse
 import re
 import sys
@@ -12,6 +12,7 @@ import gate_sim  # noqa: E402
 
 CHAINS = 9
 PATTERN = 256
+CORE_SPREAD = 1
 
 
 def main():
@@ -26,6 +27,7 @@ def main():
         binary = gate_sim.build(netlist, work, "scan_shift_tb", [gate_sim.ROOT / "scripts" / "scan_shift_tb.sv"])
         text = (work / "netlist_rvt.v").read_text()
         flops = len(re.findall(r"^\s*SDF\w+_ASAP7_75t_R\s", text, re.M))
+        plain_flops = len(re.findall(r"^\s*(DFF|ASYNC_DFF)\w+_ASAP7_75t_R\s", text, re.M))
         if flops == 0:
             raise gate_sim.CheckError(f"no scan flops in {netlist.name}")
         started = time.time()
@@ -47,7 +49,11 @@ def main():
     total = sum(lengths.values())
     if total != flops:
         problems.append(f"the chains hold {total} of {flops} scan flops")
+    if plain_flops:
+        problems.append(f"{plain_flops} flops without scan")
     core = [lengths[chain] for chain in range(CHAINS - 1) if chain in lengths]
+    if core and max(core) - min(core) > CORE_SPREAD:
+        problems.append(f"the core_clk chains differ by more than {CORE_SPREAD} flop")
     spread = f"core_clk chains {min(core)} to {max(core)} flops" if core else "no core_clk chain passes"
     text = (f"scan_shift: {len(lengths)} of {CHAINS} chains shift, {total} of {flops} scan flops in chains, "
             f"{spread}, cfg_clk chain {lengths.get(CHAINS - 1, 'broken')}, on {netlist.name} "

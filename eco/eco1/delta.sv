@@ -77,7 +77,14 @@ module eco1_delta (
   logic [31:0] count_next;
 
   assign count = ~count_n;
-  assign count_next = (reset | clear) ? 32'd0 : count + 32'd1;
+
+  // The increment is written bit by bit, with each carry as an AND of all the bits below, so that mapping
+  // builds shallow carry trees and not a ripple chain.
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      count_next[bit_index] = !(reset | clear) & (count[bit_index] ^ (&(count | ~((32'd1 << bit_index) - 32'd1))));
+    end
+  end
 
   SDFHx1_ASAP7_75t_L \u_reg_file.u_tx_stalls.count[0]$_SDFF_PP0_  (.CLK (count_clk), .D (count_next[0]), .SE (scan_en), .SI (), .QN (count_n[0]));
   SDFHx1_ASAP7_75t_L \u_reg_file.u_tx_stalls.count[1]$_SDFF_PP0_  (.CLK (count_clk), .D (count_next[1]), .SE (scan_en), .SI (), .QN (count_n[1]));

@@ -1,0 +1,65 @@
+# Detailed routing of the revision 2 ECO, in two sessions from DEF. The scratch session routes only the ECO's
+# nets, with every other net held as special wiring that the router takes as fixed, so it leaves the rest of
+# the block's wires where they are and takes minutes instead of the whole-block passes of a routed database.
+# The final session reads the full DEF with the ECO's routes spliced in, puts fill back and writes the outputs.
+source flow/common.tcl
+set stage_dir [expr {[info exists ::env(FLOW_ECO1_DIR)] ? $::env(FLOW_ECO1_DIR) : "build/flow/eco1"}]
+set out_dir build/flow/$::env(FLOW_STAGE)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+
+if {$::env(FLOW_ECO1_STEP) eq "scratch"} {
+  read_def $stage_dir/scratch.def
+  read_guides $stage_dir/eco1_rerouted.guide
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
+  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+  set file [open $out_dir/drc.rpt]
+  flow_metric scratch_route_violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  write_def $out_dir/routed.def
+  exit
+}
+
+read_libraries
+read_def $stage_dir/spliced.def
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Fill in the sites that the ECO cells left open, and the supply pins of the new cells
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+set before [llength [$block getInsts]]
+filler_placement $fillers
+flow_metric fill_added [expr {[llength [$block getInsts]] - $before}]
+check_placement -verbose
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Unrouted nets and antennas
+set open 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  puts "net [$net getName] has no wire"
+  incr open
+}
+flow_metric unrouted_nets $open
+flow_metric antenna_violations [check_antennas -report_file $stage_dir/antenna.txt]
+
+write_db $stage_dir/eco1.odb
+write_def $stage_dir/eco1.def
+write_verilog $stage_dir/eco1.v
+
+# Parasitics for the flow's own timing report, after the database is written
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner [concat $::env(CORNERS) typical] {
+  write_spef $stage_dir/$corner.spef
+}
+if {$open} { error "$open nets have no wire" }
