@@ -49,19 +49,12 @@ eco1: $(FLOW_BUILD)/eco1/eco1.gds $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/eco
   $(ECO1_BUILD)/synth/1_2_yosys.v
 
 $(FLOW_BUILD)/eco1/eco1.odb: $(FLOW_BUILD)/eco2/eco2.odb $(ECO1_BUILD)/delta/cells.tcl flow/eco1.tcl flow/eco1_def.py \
-  flow/eco1_route.tcl $(FLOW_ECO_SCRIPTS)
+  flow/eco1_route.tcl flow/eco1_route.sh $(FLOW_ECO_SCRIPTS)
 	rm -rf $(FLOW_BUILD)/eco1
 	mkdir -p $(FLOW_BUILD)/eco1
 	date +%s > $(FLOW_BUILD)/eco1/start_seconds
 	$(FLOW_STAGE) eco1 flow/eco1.tcl
-	python3 flow/eco1_def.py hold $(FLOW_BUILD)/eco1/full.def $(FLOW_BUILD)/eco1/rerouted_nets.txt \
-	  $(FLOW_BUILD)/eco1/layer_widths.txt $(FLOW_BUILD)/eco1/scratch.def
-	python3 flow/eco1_def.py guides $(FLOW_BUILD)/eco1/eco1.guide $(FLOW_BUILD)/eco1/rerouted_nets.txt \
-	  $(FLOW_BUILD)/eco1/eco1_rerouted.guide
-	FLOW_ECO1_STEP=scratch $(FLOW_STAGE) eco1/scratch flow/eco1_route.tcl
-	python3 flow/eco1_def.py splice $(FLOW_BUILD)/eco1/full.def $(FLOW_BUILD)/eco1/scratch/routed.def \
-	  $(FLOW_BUILD)/eco1/rerouted_nets.txt $(FLOW_BUILD)/eco1/spliced.def
-	FLOW_ECO1_STEP=final $(FLOW_STAGE) eco1/final flow/eco1_route.tcl
+	flow/eco1_route.sh $(FLOW_THREADS)
 
 $(FLOW_BUILD)/eco1/eco1.gds: $(FLOW_BUILD)/eco1/eco1.odb flow/stream_gds.py flow/layout_picture.py
 	GDS_ALLOW_EMPTY='fake.*' $(PYTHON_EXE) flow/stream_gds.py inr_slice $(FLOW_BUILD)/eco1/eco1.def $@.part \

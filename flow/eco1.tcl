@@ -255,8 +255,8 @@ flow_metric max_displacement_um [format %.2f [expr {$displacement / 1000.0}]]
 # Clocks
 # The port samples hang on the nearest leaf of the ungated core_clk tree and the write select on the nearest
 # leaf behind the decode gate, beside the other selects. The count's clock gate drives a clock buffer, as the
-# other counters' gates do, and hangs on the ungated tree net whose arrival brings the count within a few ps of
-# the mean register arrival, the nearest such net. The ungated leaves arrive about 35 ps after the mean, so a
+# other counters' gates do, and hangs on the nearest ungated tree net whose arrival brings the count a little
+# after the mean register arrival. The ungated leaves arrive about 35 ps after the mean, so a
 # gate and buffer there would put the count about 90 ps late, and the gate level's nets (about 160 ps) lie
 # ahead of the long delay chains that the other gates have behind them.
 proc clock_root {net} {
@@ -380,38 +380,35 @@ estimate_parasitics -placement
 set mean [mean_register_arrival core_clk]
 flow_metric mean_register_arrival_ps [format %.1f $mean]
 
-# The gate and buffer's own delay comes from a first trial on the nearest net, then the nets that it would put
-# within 15 ps of the mean are tried from the nearest
-set nearest [nearest_net $ungated_nets $gate]
-$gate_pin connect $nearest
+# The gate and buffer's own delay comes from a trial on the port samples' leaf, which the ECO joins anyway. The
+# nearest net that it would put 5 to 25 ps after the mean then takes the gate. The count feeds the read data
+# flops, whose gated clock comes late, and at the mean it took a delay cell on each of their 32 data inputs to
+# keep hold; 15 ps later it needs few, and it stays within release 1.1's spread of the flops (28 ps before the
+# mean to 38 ps after it at SS). Any other net tried would lose its
+# wire in incremental global routing, as a leaf did in the first trials, so no other is tried.
 proc driver_arrival {net} {
   set driver [net_driver $net]
   return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
 }
-set net_arrival [driver_arrival $nearest]
+set sample_leaf [[[lindex $samples 0] findITerm CLK] getNet]
+$gate_pin connect $sample_leaf
 lassign [count_offset] offset slew
-set own_delay [expr {$offset + $mean - $net_arrival}]
+set own_delay [expr {$offset + $mean - [driver_arrival $sample_leaf]}]
 flow_metric count_gate_delay_ps [format %.1f $own_delay]
 set candidates {}
 lassign [center $gate] x y
 foreach net $ungated_nets {
-  if {abs([driver_arrival $net] + $own_delay - $mean) > 15.0} continue
-  lappend candidates [list $net [pin_distance [net_driver $net] $x $y]]
+  set predicted [expr {[driver_arrival $net] + $own_delay - $mean}]
+  if {abs($predicted - 15.0) > 10.0} continue
+  lappend candidates [list $net [pin_distance [net_driver $net] $x $y] $predicted]
 }
-set best {}
-foreach entry [lrange [lsort -real -index 1 $candidates] 0 5] {
-  lassign $entry net distance
-  $gate_pin disconnect
-  $gate_pin connect $net
-  lassign [count_offset] offset slew
-  puts [format "count clock on %s, %.1f um away: %.1f ps from the mean, slew %.1f ps" [$net getName] \
-    [expr {$distance / 1000.0}] $offset $slew]
-  if {$best eq "" || abs($offset) < abs([lindex $best 1]) - 2.0} { set best [list $net $offset $slew] }
-}
-if {$best eq ""} { error "no ungated clock net brings the count near the mean" }
-lassign $best net offset slew
+if {![llength $candidates]} { error "no ungated clock net brings the count near the mean" }
+lassign [lindex [lsort -real -index 1 $candidates] 0] net distance predicted
 $gate_pin disconnect
 $gate_pin connect $net
+lassign [count_offset] offset slew
+puts [format "count clock on %s, %.1f um away: %.1f ps from the mean (%.1f predicted), slew %.1f ps" [$net getName] \
+  [expr {$distance / 1000.0}] $offset $predicted $slew]
 flow_metric count_clock_net [$net getName]
 flow_metric count_clock_slew_ps [format %.1f $slew]
 flow_metric count_clock_offset_ps [format %.1f $offset]
@@ -625,8 +622,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Nets that lose their wires
-# Every net on an ECO cell, and every other net with a first-metal wire or via inside an ECO cell's outline:
-# the cells' pins and blockages are on M1, so those wires are the ones that the new cells displace.
+# Every net on an ECO cell, and every other net with a wire or via on M1 or M2 inside an ECO cell's outline. The
+# cells' pins and blockages are on M1 and are reached from M2, and the router holds every other net as it is
+# (flow/eco1_route.tcl), so those wires are the ones that the new cells displace: a first trial that took up
+# only the M1 ones ended with 23 M2 shorts at the new cells' pins that the router could not clear.
 set marked {}
 foreach inst $eco_cells {
   foreach iterm [$inst getITerms] {
@@ -639,10 +638,14 @@ foreach inst $eco_cells {
   set box [$inst getBBox]
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-proc inside_any {x y} {
+proc inside_any {x y {x2 ""} {y2 ""}} {
+  if {$x2 eq ""} {
+    set x2 $x
+    set y2 $y
+  }
   foreach box $::boxes {
     lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    if {max($x, $x2) >= $x0 && min($x, $x2) <= $x1 && max($y, $y2) >= $y0 && min($y, $y2) <= $y1} { return 1 }
   }
   return 0
 }
@@ -658,17 +661,14 @@ proc displaced {net} {
       set last {}
     } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
       lassign [$decoder getPoint] x y
-      if {$layer eq "M1"} {
+      if {$layer in {M1 M2}} {
         if {[inside_any $x $y]} { return 1 }
-        if {$last ne ""} {
-          lassign $last lx ly
-          if {[inside_any [expr {($x + $lx) / 2}] [expr {($y + $ly) / 2}]]} { return 1 }
-        }
+        if {$last ne "" && [inside_any $x $y {*}$last]} { return 1 }
       }
       set last [list $x $y]
     } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
       set via_layer [[$decoder getLayer] getName]
-      if {$last ne "" && ($layer eq "M1" || $via_layer eq "M1") && [inside_any {*}$last]} { return 1 }
+      if {$last ne "" && ($layer in {M1 M2} || $via_layer in {M1 M2}) && [inside_any {*}$last]} { return 1 }
       set layer $via_layer
     }
   }

@@ -15,11 +15,16 @@ if {$::env(FLOW_ECO1_STEP) eq "scratch"} {
   read_def $stage_dir/scratch.def
   read_guides $stage_dir/eco1_rerouted.guide
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
-  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+  # The ECO's nets settle within a few iterations. A marker that stays is against a held wire, which no further
+  # iteration moves (on the first full trial two stayed from the 6th of 24), so the passes stop at 12 and
+  # flow/eco1_route.sh takes it up.
+  detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 12 -verbose 1
   set file [open $out_dir/drc.rpt]
-  flow_metric scratch_route_violations [regexp -all -line {^\s*violation type} [read $file]]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
+  flow_metric scratch_route_violations $markers
   write_def $out_dir/routed.def
+  if {$markers} { error "$markers router markers left, see $out_dir/drc.rpt" }
   exit
 }
 
