@@ -339,10 +339,41 @@ proc tree_leaves {net} {
 set decode_leaves [tree_leaves [[[$block findInst u_reg_file.u_decode_gate.u_icg] findITerm GCLK] getNet]]
 set gate [$block findInst u_reg_file.u_tx_stalls.u_gate.u_icg]
 set count_clock [[$gate findITerm GCLK] getNet]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [mean_register_arrival core_clk]
+flow_metric mean_register_arrival_ps [format %.1f $mean]
+
+# The port samples are port registers, so their leaf is the one within 40 um whose flops arrive nearest the
+# mean, with 0.5 ps counted for each um of distance. The nearest leaf alone put them 98 ps after the mean at
+# SS, with 99 ps of clock slew at TT, on the first full trial.
+proc leaf_arrival {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+    set total [expr {$total + [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 1e9}]
+}
+lassign $sample_place x y
+set sample_leaf {}
+foreach net $ungated_leaves {
+  set distance [pin_distance [net_driver $net] $x $y]
+  if {$distance > 40000} continue
+  set score [expr {abs([leaf_arrival $net] - $mean) + 0.5 * $distance / 1000.0}]
+  if {$sample_leaf eq "" || $score < [lindex $sample_leaf 1]} { set sample_leaf [list $net $score $distance] }
+}
+if {$sample_leaf eq ""} { error "no ungated leaf within 40 um of the port samples" }
+lassign $sample_leaf net score distance
+flow_metric sample_leaf [$net getName]
+flow_metric sample_leaf_offset_ps [format %.1f [expr {[leaf_arrival $net] - $mean}]]
+flow_metric sample_leaf_distance_um [format %.1f [expr {$distance / 1000.0}]]
 dict for {iterm port} $clock_pins {
   set inst [$iterm getInst]
   switch $port {
-    sample_clk { $iterm connect [nearest_net $ungated_leaves $inst] }
+    sample_clk { $iterm connect $net }
     decode_clk { $iterm connect [nearest_net $decode_leaves $inst] }
     gate_clk { set gate_pin $iterm }
   }
@@ -375,17 +406,13 @@ proc count_offset {} {
   }
   return [list [expr {$total / [llength $::count_pins] - $::mean}] $slew]
 }
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set mean [mean_register_arrival core_clk]
-flow_metric mean_register_arrival_ps [format %.1f $mean]
 
 # The gate and buffer's own delay comes from a trial on the port samples' leaf, which the ECO joins anyway. The
 # nearest net that it would put 5 to 25 ps after the mean then takes the gate. The count feeds the read data
 # flops, whose gated clock comes late, and at the mean it took a delay cell on each of their 32 data inputs to
-# keep hold; 15 ps later it needs few, and it stays within release 1.1's spread of the flops (28 ps before the
-# mean to 38 ps after it at SS). Any other net tried would lose its
-# wire in incremental global routing, as a leaf did in the first trials, so no other is tried.
+# keep hold. 15 ps later it needs few, and it stays within release 1.1's spread of the flops (28 ps before the
+# mean to 38 ps after it at SS). Any other net tried would lose its wire in incremental global routing, as a
+# leaf did in the first trials, so no other is tried.
 proc driver_arrival {net} {
   set driver [net_driver $net]
   return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]

@@ -16,6 +16,10 @@ cells = [name for name in (stage / "new_cells.txt").read_text().split("\n") if n
 fill = [name for name in (stage / "removed_fill.txt").read_text().split("\n") if name]
 if not cells:
     sys.exit("the ECO stage lists no new cell")
+# Sign-off's placement check takes no fill cell as a start cell, and an exception that matches no change fails,
+# so the exceptions are the new cells of the clock tree alone: the flops and the clock gate under their register
+# names, and the count's clock buffer. The other new cells and the displaced fill are counted in the comments.
+clock = [name for name in cells if not name.startswith("eco1_") or name == "eco1_count_clkbuf"]
 
 
 def quoted(name):
@@ -27,22 +31,19 @@ lines = [
     "[frozen]",
     'start = "build/flow/eco2/eco2.odb"',
     'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
+    f"# The ECO adds {len(cells)} cells ({len(cells) - len(clock)} of logic, repair and hold besides those below) and"
+    f" takes the sites of {len(fill)} fill cells.",
     "except = [",
-    f"  # {len(cells)} cells of the ECO: revision 2's flops, clock gate and logic, the count's clock buffer, and the"
-    " repair and hold buffers",
-    *[f"  {quoted(name)}," for name in sorted(cells)],
-    f"  # {len(fill)} fill cells whose sites the ECO cells take",
-    *[f"  {quoted(name)}," for name in sorted(fill)],
+    *[f"  {quoted(name)}," for name in sorted(clock)],
     "]",
-    'reason = "Revision 2 adds its cells in free sites and on the existing clock tree, and the fill cells in those'
-    ' sites give way. The new flops, the clock gate and its buffer are new sinks and cells of the tree. No start cell'
-    ' is moved, resized or replaced."',
+    'reason = "Revision 2 hangs its new flops, its clock gate and the gate\'s clock buffer on the existing clock'
+    ' tree, as new sinks and cells of it. No start cell is moved, removed, resized or replaced."',
 ]
 text = "\n".join(lines) + "\n"
 if args.check:
     if Path(args.out).read_text() != text:
         sys.exit(f"{args.out} differs from the ECO stage's lists: run python3 flow/eco1_frozen.py and commit it")
-    print(f"{args.out} matches the ECO stage: {len(cells)} cells, {len(fill)} fill cells")
+    print(f"{args.out} matches the ECO stage: {len(clock)} clock tree cells of {len(cells)}, {len(fill)} fill cells")
 else:
     Path(args.out).write_text(text)
-    print(f"wrote {args.out}: {len(cells)} cells, {len(fill)} fill cells")
+    print(f"wrote {args.out}: {len(clock)} clock tree cells of {len(cells)}, {len(fill)} fill cells")

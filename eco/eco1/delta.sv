@@ -125,8 +125,8 @@ module eco1_delta (
   logic read_select;
   logic id_select;
 
-  assign read_select = !window_pending_n & !read_misc_n & (index == 4'h9);
-  assign id_select = !window_pending_n & !read_misc_n & (index == 4'h0);
+  assign read_select = window_pending_n & !read_misc_n & (index == 4'h9);
+  assign id_select = window_pending_n & !read_misc_n & (index == 4'h0);
 
   always_comb begin
     read_data_eco = read_data | ({32{read_select}} & count);

@@ -205,7 +205,8 @@ run.
 
     signoff run signoff/inr_slice.toml --only lock,design,bench,mutants,coverage
 
-CI (`.ci/run`) runs it with the reference model's tests, the unit benches and `make ci-flow`
+CI (`.ci/run`) runs it with the reference model's tests, the unit benches, `make eco1-bench` (the
+same sign-off checks but mutants and coverage on revision 2's patched copy) and `make ci-flow`
 (synthesis through global placement, the flow's own constraint checks, `signoff run --early`
 on the placed database and the floorplan check).
 
@@ -233,4 +234,8 @@ and numpy. `make model` needs Debian's rumur and runs outside CI.
 | `make ci-flow` | synthesis through global placement with the CI checks |
 | `make model`, `make model-mutants` | both Murphi models (rumur), and the planted faults that each must catch |
 | `make unit`, `make unit-regs` | the unit benches of the FP32 lane, the macro wrappers (accesses and the clock edges at each macro pin), the accumulation buffer (macro accesses, grants and window completions per cycle) and the register path |
+| `make eco1` | revision 2 as an ECO on release 1.1's second-round database: the patched copy of the design in build/eco1/tree, its synthesis for equivalence, the ECO script, its routing from DEF and the GDS |
+| `make eco1-signoff` | `make eco1`, then `signoff run signoff/inr_slice_eco1.toml --release`, a `--record` run and `make eco1-checks` |
+| `make eco1-checks`, `make eco1-power`, `make eco1-clock-report`, `make eco1-views`, `make eco1-check-views` | the own checks, power, clock report and views on the ECO database, with the patched bench and case files |
+| `make eco1-bench` | the patched copy's design and bench in sign-off, as CI runs them |
 | `make checks-faults`, `make check-floorplan-faults`, `make check-floorplan-faults-routed`, `make check-clock-slew-faults`, `make check-views-fault`, `make power-fault` | each own check failing on a bad input |
