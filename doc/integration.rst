@@ -70,6 +70,17 @@ The smallest setup margin is the receive header check, from ``rx_tdata`` into
 registers sit 31.6 ps after the mean at SS. Static IR drop is 0.69% on VDD and 0.73% on VSS, and
 sign-off's workload run draws 54.4 mW at TT, of which 38.2 mW is in the macros (estimate).
 
+Revision 2
+==========
+
+Revision 2 (release 1.2, made as an ECO on release 1.1's database) adds TX_STALLS at 0x024 and
+reads 0x494E_5202 at ID, whose low byte is the revision. Software tells the revisions apart by that
+byte: revision 1 reads 0x494E_5201 at ID and 0 at 0x024, and ignores a write there. TX_STALLS
+counts the cycles with ``tx_tvalid`` high and ``tx_tready`` low, and any write sets it to 0. The
+interface specification gives its timing rules. The ports, pins, outline, supply grid and the other
+registers are unchanged, and ``tx_tready`` gains one flop input behind its existing port buffer.
+Revision 2's port timing is not yet signed off, so the tables below remain release 1.1's and 1.0's.
+
 Outline and layers
 ==================
 

@@ -70,9 +70,11 @@ $(FLOW_BUILD)/eco1/timing_%/metrics.txt: $(FLOW_BUILD)/eco1/eco1.odb $(FLOW_TIMI
 	grep -E 'wns|tns|failing|over' $@
 
 # Sign-off of the ECO configuration with the release bars, a --record run, and the own checks on the ECO
-# database. Every part runs, and the target fails at the end if any of them failed.
+# database, after a check that the committed [frozen] table is the one that this ECO implies. Every part runs,
+# and the target fails at the end if any of them failed.
 eco1-signoff: eco1
 	@failed=""; \
+	python3 flow/eco1_frozen.py --check || failed="$$failed frozen_table"; \
 	signoff run signoff/inr_slice_eco1.toml --release || failed="$$failed signoff"; \
 	cp build/signoff/inr_slice_eco1/report.json $(ECO1_BUILD)/signoff_release_report.json 2>/dev/null; \
 	signoff run signoff/inr_slice_eco1.toml --record || failed="$$failed signoff_record"; \

@@ -69,6 +69,108 @@ for {set bit 0} {$bit < 32} {incr bit} {
   lappend read_flops $flop
 }
 
+# Clock tree nets
+# The ungated core_clk nets of the tree, and their arrivals on the placement estimate
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clock_root {net} {
+  set gated 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $gated] }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc pin_distance {iterm x y} {
+  lassign [center [$iterm getInst]] px py
+  return [expr {abs($px - $x) + abs($py - $y)}]
+}
+set ungated_leaves {}
+set ungated_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq "NULL"} continue
+  if {[clock_root $net] ne {core_clk 0}} continue
+  lappend ungated_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ungated_leaves $net
+      break
+    }
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [mean_register_arrival core_clk]
+flow_metric mean_register_arrival_ps [format %.1f $mean]
+
+# Port samples
+# The port samples are port registers, so their leaf is the ungated one whose flops arrive nearest the mean,
+# with 0.5 ps counted for each um from the transmit port, and the samples go among that leaf's flops. No
+# ungated leaf lies within 40 um of the port, and the nearest one alone put them 98 ps after the mean at SS,
+# with 99 ps of clock slew at TT, on the first full trial. The port's wire to them is short against the
+# 551 ps that tx_tready leaves.
+proc leaf_arrival {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+    set total [expr {$total + [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 1e9}]
+}
+lassign [center [dict get $flops u_tx_egress.tx_tvalid]] x0 y0
+set ready_buffer [[lindex [lmap iterm [[dict get $inputs tx_ready] getITerms] {
+  expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+lassign [center $ready_buffer] x1 y1
+set x [expr {($x0 + $x1) / 2}]
+set y [expr {($y0 + $y1) / 2}]
+set sample_leaf {}
+foreach net $ungated_leaves {
+  set distance [pin_distance [net_driver $net] $x $y]
+  set score [expr {abs([leaf_arrival $net] - $mean) + 0.5 * $distance / 1000.0}]
+  if {$sample_leaf eq "" || $score < [lindex $sample_leaf 1]} { set sample_leaf [list $net $score $distance] }
+}
+lassign $sample_leaf sample_net score distance
+flow_metric sample_leaf [$sample_net getName]
+flow_metric sample_leaf_offset_ps [format %.1f [expr {[leaf_arrival $sample_net] - $mean}]]
+flow_metric sample_leaf_distance_um [format %.1f [expr {$distance / 1000.0}]]
+set sx 0
+set sy 0
+set sinks 0
+foreach iterm [$sample_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [center [$iterm getInst]] px py
+  incr sx $px
+  incr sy $py
+  incr sinks
+}
+set sample_place [list [expr {$sx / $sinks}] [expr {$sy / $sinks}]]
+
 # Fill
 # Fill comes out ahead of incremental global routing, as in the release's ECO rounds, and every fill cell that
 # no ECO cell covers goes back under its own name at the end.
@@ -135,10 +237,6 @@ flow_metric cells_from_delta [llength $new_cells]
 # so the only long wire is the stall line to the count's clock gate. The count, its clock gate and the new
 # read leg settle among the read data flops and the register file's decode flops that they feed and read.
 # Scan enable and reset, with hundreds of pins, pull on nothing.
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 set skip_nets [list [dict get $inputs scan_en] [dict get $inputs reset]]
 set samples [lmap name {u_reg_file.u_tx_stalls.valid_sample$_DFF_P_ u_reg_file.u_tx_stalls.ready_sample$_DFF_P_} {
   $block findInst $name
@@ -158,11 +256,6 @@ foreach inst $new_cells {
   }
 }
 set sample_group [lsort -unique $sample_group]
-lassign [center [dict get $flops u_tx_egress.tx_tvalid]] x0 y0
-set ready_buffer [[lindex [lmap iterm [[dict get $inputs tx_ready] getITerms] {
-  expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
-lassign [center $ready_buffer] x1 y1
-set sample_place [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 flow_metric sample_group_cells [llength $sample_group]
 
 set position {}
@@ -253,59 +346,12 @@ dict for {inst place} $position {
 flow_metric max_displacement_um [format %.2f [expr {$displacement / 1000.0}]]
 
 # Clocks
-# The port samples hang on the nearest leaf of the ungated core_clk tree and the write select on the nearest
-# leaf behind the decode gate, beside the other selects. The count's clock gate drives a clock buffer, as the
+# The port samples hang on the leaf chosen for them above, and the write select on the nearest leaf behind the
+# decode gate, beside the other selects. The count's clock gate drives a clock buffer, as the
 # other counters' gates do, and hangs on the nearest ungated tree net whose arrival brings the count a little
 # after the mean register arrival. The ungated leaves arrive about 35 ps after the mean, so a
 # gate and buffer there would put the count about 90 ps late, and the gate level's nets (about 160 ps) lie
 # ahead of the long delay chains that the other gates have behind them.
-proc clock_root {net} {
-  set gated 0
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $gated] }
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "NULL"} { return {} }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set gated 1
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return {}
-    }
-  }
-  return {}
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
-proc pin_distance {iterm x y} {
-  lassign [center [$iterm getInst]] px py
-  return [expr {abs($px - $x) + abs($py - $y)}]
-}
-set ungated_leaves {}
-set ungated_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq "NULL"} continue
-  if {[clock_root $net] ne {core_clk 0}} continue
-  lappend ungated_nets $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend ungated_leaves $net
-      break
-    }
-  }
-}
 proc nearest_net {nets inst} {
   lassign [center $inst] x y
   set best NULL
@@ -339,41 +385,10 @@ proc tree_leaves {net} {
 set decode_leaves [tree_leaves [[[$block findInst u_reg_file.u_decode_gate.u_icg] findITerm GCLK] getNet]]
 set gate [$block findInst u_reg_file.u_tx_stalls.u_gate.u_icg]
 set count_clock [[$gate findITerm GCLK] getNet]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set mean [mean_register_arrival core_clk]
-flow_metric mean_register_arrival_ps [format %.1f $mean]
-
-# The port samples are port registers, so their leaf is the one within 40 um whose flops arrive nearest the
-# mean, with 0.5 ps counted for each um of distance. The nearest leaf alone put them 98 ps after the mean at
-# SS, with 99 ps of clock slew at TT, on the first full trial.
-proc leaf_arrival {net} {
-  set total 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
-    set total [expr {$total + [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$count ? $total / $count : 1e9}]
-}
-lassign $sample_place x y
-set sample_leaf {}
-foreach net $ungated_leaves {
-  set distance [pin_distance [net_driver $net] $x $y]
-  if {$distance > 40000} continue
-  set score [expr {abs([leaf_arrival $net] - $mean) + 0.5 * $distance / 1000.0}]
-  if {$sample_leaf eq "" || $score < [lindex $sample_leaf 1]} { set sample_leaf [list $net $score $distance] }
-}
-if {$sample_leaf eq ""} { error "no ungated leaf within 40 um of the port samples" }
-lassign $sample_leaf net score distance
-flow_metric sample_leaf [$net getName]
-flow_metric sample_leaf_offset_ps [format %.1f [expr {[leaf_arrival $net] - $mean}]]
-flow_metric sample_leaf_distance_um [format %.1f [expr {$distance / 1000.0}]]
 dict for {iterm port} $clock_pins {
   set inst [$iterm getInst]
   switch $port {
-    sample_clk { $iterm connect $net }
+    sample_clk { $iterm connect $sample_net }
     decode_clk { $iterm connect [nearest_net $decode_leaves $inst] }
     gate_clk { set gate_pin $iterm }
   }
@@ -436,6 +451,25 @@ $gate_pin connect $net
 lassign [count_offset] offset slew
 puts [format "count clock on %s, %.1f um away: %.1f ps from the mean (%.1f predicted), slew %.1f ps" [$net getName] \
   [expr {$distance / 1000.0}] $offset $predicted $slew]
+# The trial leaf's short wire makes the prediction early for a net farther off (20 ps at 40 um on one trial).
+# Once, the error seen corrects every prediction, and the nearest net then within the window takes the gate.
+if {abs($offset - 15.0) > 10.0} {
+  set error [expr {$offset - $predicted}]
+  set corrected {}
+  foreach net $ungated_nets {
+    set predicted [expr {[driver_arrival $net] + $own_delay + $error - $mean}]
+    if {abs($predicted - 15.0) > 10.0} continue
+    lappend corrected [list $net [pin_distance [net_driver $net] $x $y] $predicted]
+  }
+  if {[llength $corrected]} {
+    lassign [lindex [lsort -real -index 1 $corrected] 0] net distance predicted
+    $gate_pin disconnect
+    $gate_pin connect $net
+    lassign [count_offset] offset slew
+    puts [format "count clock on %s, %.1f um away: %.1f ps from the mean (%.1f predicted), slew %.1f ps" \
+      [$net getName] [expr {$distance / 1000.0}] $offset $predicted $slew]
+  }
+}
 flow_metric count_clock_net [$net getName]
 flow_metric count_clock_slew_ps [format %.1f $slew]
 flow_metric count_clock_offset_ps [format %.1f $offset]

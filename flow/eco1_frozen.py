@@ -18,7 +18,7 @@ if not cells:
     sys.exit("the ECO stage lists no new cell")
 # Sign-off's placement check takes no fill cell as a start cell, and an exception that matches no change fails,
 # so the exceptions are the new cells of the clock tree alone: the flops and the clock gate under their register
-# names, and the count's clock buffer. The other new cells and the displaced fill are counted in the comments.
+# names, and the count's clock buffer. The other new cells and the displaced fill are counted in the output.
 clock = [name for name in cells if not name.startswith("eco1_") or name == "eco1_count_clkbuf"]
 
 
@@ -31,8 +31,6 @@ lines = [
     "[frozen]",
     'start = "build/flow/eco2/eco2.odb"',
     'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
-    f"# The ECO adds {len(cells)} cells ({len(cells) - len(clock)} of logic, repair and hold besides those below) and"
-    f" takes the sites of {len(fill)} fill cells.",
     "except = [",
     *[f"  {quoted(name)}," for name in sorted(clock)],
     "]",

@@ -7,7 +7,7 @@ threads=$1
 dir=build/flow/eco1
 for attempt in 1 2 3; do
   python3 flow/eco1_def.py hold $dir/full.def $dir/rerouted_nets.txt $dir/layer_widths.txt $dir/scratch.def || exit 1
-  python3 flow/eco1_def.py guides $dir/eco1.guide $dir/rerouted_nets.txt $dir/eco1_rerouted.guide || exit 1
+  python3 flow/eco1_def.py guides $dir/eco1.guide $dir/rerouted_nets.txt $dir/eco1_scratch.guide || exit 1
   if FLOW_ECO1_STEP=scratch flow/run_stage.sh "$threads" eco1/scratch_$attempt flow/eco1_route.tcl > /dev/null; then
     routed=$dir/scratch_$attempt/routed.def
     break

@@ -13,7 +13,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 
 if {$::env(FLOW_ECO1_STEP) eq "scratch"} {
   read_def $stage_dir/scratch.def
-  read_guides $stage_dir/eco1_rerouted.guide
+  read_guides $stage_dir/eco1_scratch.guide
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
   # The ECO's nets settle within a few iterations. A marker that stays is against a held wire, which no further
   # iteration moves (on the first full trial two stayed from the 6th of 24), so the passes stop at 12 and
@@ -32,6 +32,7 @@ read_libraries
 read_def $stage_dir/spliced.def
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
 
 # Fill in the sites that the ECO cells left open, and the supply pins of the new cells
 set fillers {}

@@ -198,3 +198,13 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 0 router markers, 0 open nets
      - 40,102 cells, 5,386.5 um2 (sign-off)
+   * - `r20 <r20_revision_2_eco_trials.rst>`_
+     - revision 2 ECO trials on release 1.1's database (not a release run); the start database
+       rebuilt from a fresh clone with r19's checksum
+     - revision 2 patch set (eco/eco1)
+     - T3: the new paths +276.6 on the placement estimate
+     - n/a
+     - T3: -166 at SS on ``tx_tready`` into a port sample (leaf 98 ps late); leaf choice corrected
+     - 0
+     - T3: 0 router markers, 58 corner-spacing markers in sign-off's routing check (open)
+     - T3: 251 cells added, 0 moved or resized

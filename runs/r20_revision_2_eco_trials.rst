@@ -1,0 +1,66 @@
+r20 Revision 2 ECO trials on release 1.1's database
+===================================================
+
+Revision 2 (TX_STALLS at 0x024 and ID 0x494E_5202) is built as a patch set in eco/eco1 and an ECO on
+release 1.1's routed database, the second ECO round of ``make signoff``. These trials ran the ECO
+on that database in a working build folder, with the flow scripts of the commits named below, on 8
+threads while a second 8-thread run shared the machine. They are not the release run of 1.2, which
+must be one uninterrupted ``make eco1-signoff`` in a fresh clone.
+
+The start database was checked first. A fresh clone of 09e49e9 ran ``make eco2`` from an empty
+build folder in 2 h 43 min, and its eco2.odb has the checksum of run r19's (e39e17b6). So release
+1.1 rebuilds exactly, and the trials' start database is the signed-off one.
+
+How the ECO is built
+--------------------
+
+- The new logic alone (eco/eco1/delta.sv) is mapped by Yosys and ABC into 212 cells: 35 scan flops,
+  one clock gate and 176 gates. Synthesis of the whole patched RTL has 216 cells more than release
+  1.1's (39,759 against 39,543), which is the change's estimate.
+- flow/eco1.tcl adds those cells by name and connection, places them among the flops they read and
+  feed with every start cell LOCKED, hangs the flops and the gate on the existing tree, stitches the
+  new flops into the eight core chains, mends hold on the ECO's own endpoints, and takes up the wires
+  of the ECO's nets and of the nets whose M1 or M2 wires lie on the new cells.
+- flow/eco1_route.sh routes those nets in a scratch session from DEF, with every other net held as
+  special wiring (flow/eco1_def.py), splices the routes back into the full DEF, and writes the
+  database from it. A marker that the router leaves against a held net takes that net into the next
+  session, up to three.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Trial
+     - What ran
+     - Result
+   * - T1
+     - Detailed routing of 1,167 nets (the ECO's and every net of the start cells within a micron of
+       a new cell) on the whole database, as the release's ECO rounds route
+     - 1,356 markers at 70% of the first pass, 237 at the fourth pass after about 50 minutes; stopped,
+       too slow for the 45-minute target
+   * - T2
+     - The same nets in a scratch session with every other net held as special wiring, 4 threads
+     - 0 markers after 14.5 minutes; the final session found two nets without a wire (the scan
+       enable and reset roots, which the ECO had touched and left)
+   * - T3
+     - ``make eco1`` of 865ffa0 with the root nets left alone, 491 nets (319 of the ECO and 172 with
+       M1 or M2 wires on the new cells)
+     - 2 markers against one held net, 0 in the second session; stages 129 s, 406 s, 374 s and
+       34 s; 251 cells added, 0 moved, removed or resized, 482 nets routed again (sign-off's count)
+   * - T3 sign-off
+     - ``signoff run signoff/inr_slice_eco1.toml`` on T3, without the release bars
+     - SIGNOFF FAIL, 19 checks passed. The ID read 0x494E_5201 at gate level and 32 read data
+       registers differed from the patched RTL: the read leg took the window flag with its polarity
+       inverted. The port samples sat on a leaf 98 ps after the mean, with 99 ps of clock slew and
+       -166 ps of hold at SS from ``tx_tready``. Routing had 58 corner-spacing markers (M2 to M4)
+       between ECO wires and held ones, and the GDS 17 corner-spacing markers of the DRC deck.
+   * - T4
+     - A cleanup pass of the router on the whole spliced database
+     - 238 markers at 30% of the first pass after 9 minutes; stopped, as slow as T1
+   * - T5
+     - Nets with a wire within a micron of the ECO's guides kept as regular routed nets in the
+       scratch session (13,919 of them)
+     - 1,493 markers at half of the first pass; stopped, as slow as T1
