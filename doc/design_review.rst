@@ -500,6 +500,13 @@ of cycle k and into the counter at the end of cycle k + 1.
        ones is read by one of them. The added cycles must keep all runs within sign-off's 40 s.
      - the bench check of the ECO configuration on the patched copy, twelve runs passing
 
+The RTL patch follows E1 and E6: ``tx_tready`` and ``tx_tvalid`` are each sampled in a flop with
+no reset, and the event is formed after the two flops. The patched bench answers E1 to E5, E9 and
+E16 in its twelve runs (test=backpressure_rev2 and test=core_reset_rev2 are the new case files), and
+it passes in sign-off's bench check on the patched copy. The rows that need the ECO database (E7,
+E10 to E14) rest on the trials of run r20 so far, and on the release run of revision 2, which has
+not been made.
+
 Three points of the change as stated are settled by these rows. Sampling "the port condition" in
 a flop and giving ``tx_tready`` nothing but one flop input cannot both hold, so the sample flop
 takes ``tx_tready`` alone (E1). That flop cannot have the synchronous reset that the interface

@@ -52,6 +52,8 @@ set inputs [dict create \
   perform_active_n [flop_net u_reg_file.perform_active QN] \
   window_pending_n [flop_net u_reg_file.window_req QN] \
   read_misc_n [flop_net u_reg_file.read_misc QN] \
+  read_target_n [flop_net u_reg_file.read_target QN] \
+  read_status_n [flop_net u_reg_file.read_status QN] \
   command_write_n [flop_net u_reg_file.command_write QN] \
   reset [flop_net u_core_reset_sync.q QN] \
   scan_en [[$block findBTerm scan_en] getNet]]
@@ -408,6 +410,21 @@ foreach iterm [$count_clock getITerms] {
 }
 [$count_buffer findITerm A] connect $count_clock
 [$count_buffer findITerm Y] connect $count_leaf
+# The gate hangs on a trunk net of the ungated tree through a buffer of its own beside the net's driver, so
+# the trunk gains one pin and no wire: on the last trial the gate's 48 um of wire on a BUFx2 trunk made every
+# register below it later, and hold from the context table into rx_tready fell from +19.1 ps to -8.2 ps at SS.
+set tap [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco1_gate_tap]
+lappend new_cells $tap
+set tap_net [new_net eco1_gate_tap_clk]
+$tap_net setSigType CLOCK
+[$tap findITerm Y] connect $tap_net
+$gate_pin connect $tap_net
+set gate_pin [$tap findITerm A]
+proc place_tap {net} {
+  lassign [center [[net_driver $net] getInst]] x y
+  $::tap setLocation $x $y
+  $::tap setPlacementStatus PLACED
+}
 set count_pins [lmap iterm [$count_leaf getITerms] {
   expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/CLK"] : [continue]}
 }]
@@ -433,6 +450,7 @@ proc driver_arrival {net} {
   return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
 }
 set sample_leaf [[[lindex $samples 0] findITerm CLK] getNet]
+place_tap $sample_leaf
 $gate_pin connect $sample_leaf
 lassign [count_offset] offset slew
 set own_delay [expr {$offset + $mean - [driver_arrival $sample_leaf]}]
@@ -446,6 +464,7 @@ foreach net $ungated_nets {
 }
 if {![llength $candidates]} { error "no ungated clock net brings the count near the mean" }
 lassign [lindex [lsort -real -index 1 $candidates] 0] net distance predicted
+place_tap $net
 $gate_pin disconnect
 $gate_pin connect $net
 lassign [count_offset] offset slew
@@ -463,6 +482,7 @@ if {abs($offset - 15.0) > 10.0} {
   }
   if {[llength $corrected]} {
     lassign [lindex [lsort -real -index 1 $corrected] 0] net distance predicted
+    place_tap $net
     $gate_pin disconnect
     $gate_pin connect $net
     lassign [count_offset] offset slew
@@ -573,6 +593,15 @@ foreach pair [lsort -integer -index 3 $pairs] {
 }
 if {[dict size $placed] != [llength $scan_flops]} { error "[dict size $placed] of [llength $scan_flops] new flops stitched" }
 
+# tx_tready's existing paths
+# The ready sample's wire runs far from the port, to the flops of its leaf, so it starts at a buffer of its own
+# beside the port buffer and the port net keeps its load. Without it the transmit data registers that
+# tx_tready steers lost 13 ps of setup at SS, to -13.4 ps, on the last trial.
+lassign [center $ready_buffer] x y
+estimate_parasitics -placement
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[[lindex $samples 1] getName]/D"] \
+  -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco1_ready_buffer -net_name eco1_ready
+
 # Repair
 # Start cells and their nets are dont_touch, so repair works only on the new cells and the nets they drive.
 # Start nets are dont_touch, so repair works only on the new nets. The start cells themselves cannot be: repair
@@ -590,13 +619,16 @@ proc start_dont_touch {cells nets} {
 }
 start_dont_touch 0 1
 estimate_parasitics -placement
-repair_design
+# The placement estimate reads the routed slew low: a 28-load net of the count's clear came out 332 ps at SS
+# against the 320 ps limit on the last trial, so repair keeps 30% of the slew limit in hand.
+repair_design -slew_margin 30 -cap_margin 20
 start_dont_touch 0 0
 
 # Hold
 # repair_timing takes up every endpoint that the placement estimate shows short, start paths too, and stops at
-# their dont_touch nets (ODB-0372). So the data and scan inputs on ECO nets are mended here: each one under
-# 15 ps of hold gets delay cells ahead of it, sized to what is missing, up to eight.
+# their dont_touch nets (ODB-0372). So the ECO's own endpoints are mended here: the new flops' data and scan
+# inputs, whose scan inputs hang on start nets, and the start flops' inputs on ECO nets. Each one under 15 ps
+# of hold gets delay cells ahead of it, sized to what is missing, up to eight.
 set eco_nets {}
 foreach net $new_nets { dict set eco_nets [$net getName] 1 }
 foreach inst [$block getInsts] {
@@ -607,6 +639,9 @@ foreach inst [$block getInsts] {
   }
 }
 set hold_pins {}
+foreach inst $scan_flops {
+  lappend hold_pins "[$inst getName]/D" "[$inst getName]/SI"
+}
 foreach name [dict keys $eco_nets] {
   foreach iterm [[$block findNet $name] getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -616,6 +651,7 @@ foreach name [dict keys $eco_nets] {
     }
   }
 }
+set hold_pins [lsort -unique $hold_pins]
 set hold_cells 0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
@@ -630,7 +666,6 @@ for {set round 0} {$round < 8} {incr round} {
     set cell [expr {$slack < -30.0 ? "HB4xp67_ASAP7_75t_R" : ($slack < 0.0 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R")}]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list [expr {$x / 1000.0}] \
       [expr {$y / 1000.0}]] -buffer_name eco1_hold_$hold_cells -net_name eco1_hold_net_$hold_cells
-    lappend new_nets [$block findNet eco1_hold_net_$hold_cells]
   }
   if {!$short} break
 }

@@ -18,8 +18,8 @@ if not cells:
     sys.exit("the ECO stage lists no new cell")
 # Sign-off's placement check takes no fill cell as a start cell, and an exception that matches no change fails,
 # so the exceptions are the new cells of the clock tree alone: the flops and the clock gate under their register
-# names, and the count's clock buffer. The other new cells and the displaced fill are counted in the output.
-clock = [name for name in cells if not name.startswith("eco1_") or name == "eco1_count_clkbuf"]
+# names, the count's clock buffer and the gate's tap on the tree. The other new cells and the displaced fill are counted in the output.
+clock = [name for name in cells if not name.startswith("eco1_") or name in ("eco1_count_clkbuf", "eco1_gate_tap")]
 
 
 def quoted(name):

@@ -2,6 +2,8 @@
 cell that flow/eco1.tcl listed as its own."""
 import re
 import sys
+import tempfile
+from pathlib import Path
 
 import klayout.db as db
 import klayout.lay as lay
@@ -27,12 +29,13 @@ with open(definition) as text:
             found += 1
 if found != len(names):
     sys.exit(f"found {found} of {len(names)} ECO cells in {definition}")
-layout.write(image + ".gds")
+marked = Path(tempfile.mkdtemp()) / "marked.gds"
+layout.write(str(marked))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.load_layout(image + ".gds", False)
+view.load_layout(str(marked), False)
 view.clear_layers()
 for source, color, pattern in [("19/0", "#e6e6e6", 0), ("20/0", "#c6d3e6", 0), ("30/0", "#d7e3c3", 0),
                                ("40/0", "#f2d9c0", 0), ("999/0", "#e00000", 0)]:

@@ -64,3 +64,28 @@ Trials
      - Nets with a wire within a micron of the ECO's guides kept as regular routed nets in the
        scratch session (13,919 of them)
      - 1,493 markers at half of the first pass; stopped, as slow as T1
+   * - T6
+     - ``make eco1`` of ef5617b: the read leg's window flag corrected, the port samples among the
+       flops of the ungated leaf nearest the mean (no ungated leaf lies within 40 um of the port),
+       the count's gate chosen once more on the error seen, every other net held
+     - ECO stages 645 s to the GDS. Sign-off without the release bars: gatesim 24 of 24 (the ID
+       reads 0x494E_5202), frozen 7 of 7, bench, coverage, mutants, LVS and structure passed. Equiv
+       failed on the 32 read data registers, in states where the misc page and another page are
+       both selected, which the decode never sets but the proof does. Setup at SS -13.4 ps from
+       ``tx_tready`` into ``u_tx_egress.tx_tdata[66]`` (the samples' long wire on the port net),
+       and hold at SS -108 ps on seven scan links into the new flops, whose scan inputs hang on
+       start nets that the hold pass did not take. One routing session ended with 6 markers and
+       went on, because a script change had dropped its check.
+   * - T7
+     - ``make eco1`` with the read leg also giving way to the target and status pages, the ready
+       sample behind a buffer of its own at the port buffer, and hold mended on the new flops' scan
+       inputs
+     - ECO stages 890 s to the GDS, 257 cells added (211 of revision 2's logic, the count's clock
+       buffer and 45 repair and hold buffers), 526 nets routed again, one held net taken into the
+       second routing session. Sign-off: equiv, frozen, bench, coverage, mutants (29 of 30, 18 of
+       20), LVS, placement, structure and crossings passed. Slew at SS failed on one 28-load net of
+       the count's clear (332 ps against 320 ps), and hold at SS on one start path, from the context
+       table into ``rx_tready``, at -8.2 ps (+19.1 ps in release 1.1): the count's gate hangs on a
+       trunk net of the ungated tree, driven by a BUFx2, and its wire made the registers below it
+       later. The later checks of this run were cut off when T8 started in the same folder.
+

@@ -14,6 +14,8 @@ module eco1_delta (
   input  logic        perform_active_n,
   input  logic        window_pending_n,
   input  logic        read_misc_n,
+  input  logic        read_target_n,
+  input  logic        read_status_n,
   input  logic        command_write_n,
   input  logic        misc_page,
   input  logic [3:0]  command_word_n,
@@ -121,12 +123,13 @@ module eco1_delta (
 
   // read data
   // Revision 1 reads 0 at 0x024, so the count is ORed into the old next value. At 0x000 the ID's two
-  // low bits flip from 01 to 10.
+  // low bits flip from 01 to 10. The target and status pages take precedence over the misc page in the
+  // RTL, so both selects exclude them, even though the decode never sets two pages at once.
   logic read_select;
   logic id_select;
 
-  assign read_select = window_pending_n & !read_misc_n & (index == 4'h9);
-  assign id_select = window_pending_n & !read_misc_n & (index == 4'h0);
+  assign read_select = window_pending_n & !read_misc_n & read_target_n & read_status_n & (index == 4'h9);
+  assign id_select = window_pending_n & !read_misc_n & read_target_n & read_status_n & (index == 4'h0);
 
   always_comb begin
     read_data_eco = read_data | ({32{read_select}} & count);
