@@ -202,9 +202,9 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - revision 2 ECO trials on release 1.1's database (not a release run); the start database
        rebuilt from a fresh clone with r19's checksum
      - revision 2 patch set (eco/eco1)
-     - T3: the new paths +276.6 on the placement estimate
-     - n/a
-     - T3: -166 at SS on ``tx_tready`` into a port sample (leaf 98 ps late); leaf choice corrected
+     - T8: +5.0 in sign-off (+6.5 in release 1.1)
+     - T8: 0.0
+     - T8: +8.5 at FF in sign-off
      - 0
-     - T3: 0 router markers, 58 corner-spacing markers in sign-off's routing check (open)
-     - T3: 251 cells added, 0 moved or resized
+     - T8: 0 router markers, 59 corner-spacing markers in sign-off's routing check (open)
+     - T8: 280 cells added, 0 moved, removed or resized

@@ -88,4 +88,79 @@ Trials
        table into ``rx_tready``, at -8.2 ps (+19.1 ps in release 1.1): the count's gate hangs on a
        trunk net of the ungated tree, driven by a BUFx2, and its wire made the registers below it
        later. The later checks of this run were cut off when T8 started in the same folder.
+   * - T8
+     - ``make eco1`` of 3c425e6: the count's gate on the tree through a tap buffer beside the trunk
+       net's driver, repair with 30% slew and 20% cap margins
+     - ECO stages 933 s to the GDS, 280 cells added (over the bound of 276: 61 hold buffers with the
+       count 8.6 ps after the mean), 571 nets routed again, 0 cells moved, removed or resized.
+       Sign-off: SIGNOFF FAIL with 27 checks passed, failed routing, drc and record. Slack, clocks,
+       electrical, equiv, rtl, frozen, gatesim, power, IR, LVS and mutants passed. Routing had 59
+       corner-spacing markers (22 on M2, 36 on M3, 1 on M4) and the DRC deck 17 (M2.S.6, M3.S.6),
+       between the ECO's wires and held ones. The record check has no rows for this
+       configuration yet.
+
+.. list-table:: T8 against release 1.1 (r19) and the release 1.2 targets
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (r19)
+     - 1.2 target
+     - T8
+   * - setup at SS, hold at FF
+     - +6.5, +8.4 ps
+     - at least +6.5 and +8.0 ps
+     - +5.0 ps (``rx_tdata[27]`` into ``drain_wait``, missed), +8.5 ps
+   * - core_clk skew over the flops at SS, port registers from the mean
+     - 66.4, 38.4 ps
+     - at most 70 and 45 ps
+     - 65.1, 36.6 ps
+   * - clock-pin slew at TT, IR drop
+     - 30.9 ps, 0.73%
+     - at most 55 ps, 1.10%
+     - 31.0 ps (a new count flop), 0.74%
+   * - cells added
+     - n/a
+     - at most 216 and 60 repair buffers
+     - 280 (212 of the change and 68 repair, hold and clock buffers, missed)
+   * - power in the workload run
+     - 54.4 mW
+     - (no target)
+     - 54.4 mW
+
+.. image:: img/r20_eco1_cells.png
+   :alt: T7's routed ECO database with its 257 cells marked in red
+
+The picture is T7's GDS with the ECO's cells marked (flow/eco1_picture.py). The count, its gate
+and the read leg sit among the register file's flops at the lower left, and the port samples went
+with them, to the flops of their leaf. The scattered cells are hold and repair buffers on the scan
+links into far chains and on the samples' wires.
+
+Figures that hold across the trials
+-----------------------------------
+
+- The new logic maps into 211 or 212 cells, against the patched synthesis' 216 more than release
+  1.1's. The new flops are 35 (two samples, the 32-bit count and the write select), and every one
+  went into a core chain: the eight chains end at 592 flops each (587 and 588 before).
+- No start cell was moved, removed or resized in any trial (sign-off's frozen figures on T3: 0, 0
+  and 0).
+- The ECO's stages took 10 to 15 minutes on 8 threads from release 1.1's database to the GDS,
+  against the 45-minute target, with the routing from DEF. Routing the whole block (T1) was not
+  finished after 50 minutes.
+- Mutants on the patched RTL: 29 of 30 and 18 of 20 in control, with two mutants of the new sample
+  logic among them (both caught). Coverage 100% of lines and 99.6% of branches.
+
+What failed or went unchecked
+-----------------------------
+
+- No trial has reached SIGNOFF PASS. T8 fails on routing and DRC alone: the scratch session's
+  router keeps its spacing to held wires but not its corner spacing. A fix must make the router
+  see those corners without routing the whole block again (T1, T4 and T5 were too slow).
+- Setup at SS on the receive header check fell from +6.5 to +5.0 ps on T8, from the clock changes
+  of the ECO, which the ECO script does not yet hold to release 1.1's figure.
+- Hold and repair buffers: T8, with the gate behind a tap buffer, put the count 8.6 ps after the
+  mean and took 61 hold buffers, so the ECO added 280 cells, over the bound of 276.
+- ``make eco1-checks`` was started once on T7 and stopped when T8 began, so the own checks have
+  no result on an ECO database.
+- Power at three loads and the clock report have not run on a trial database, and
+  ``make eco1-signoff`` has not run.
 

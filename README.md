@@ -113,16 +113,29 @@ doc/interface.rst gives revision 2's register map, and doc/design_review.rst its
 - `make eco1` builds the ECO database from a clean checkout, and `make eco1-signoff` signs it off
   and runs the own checks on it. `make signoff` still builds release 1.1.
 
-Release 1.2 is not signed off yet. Run r20 (runs/r20_revision_2_eco_trials.rst) records the trials
-on release 1.1's database and what each one found. What is open:
+Release 1.2 is not signed off yet. Run r20 (runs/r20_revision_2_eco_trials.rst) records eight
+trials on release 1.1's database and what each one found. Release 1.1 rebuilds exactly: a fresh
+clone's `make eco2` gave r19's database, checksum for checksum, in 2 h 43 min. In the trials the
+new logic maps into 211 or 212 cells (the patched synthesis has 216 more than release 1.1's), every
+new flop is in a core chain with the eight chains at 592 flops each, no start cell moves, and the
+ECO's stages take 10 to 15 minutes on 8 threads to the GDS. On T7, equivalence with the patched
+RTL, the frozen check, the bench, coverage, mutants (29 of 30, 18 of 20) and LVS passed, and on T8
+slack and clocks passed too. What is
+open:
 
 - Routing: the scratch session keeps its spacing to held wires but not its corner spacing, and T3's
   database had 58 corner-spacing markers in sign-off's routing check and 17 in the DRC deck. A
   cleanup pass of the router on the whole database (T4), and regular nets near the ECO's guides
   (T5), were each as slow as routing the whole block and were stopped.
-- The last trial's sign-off, with the read leg, the port samples' leaf and the count's clock
-  corrected, is given in r20.
-- The release run (`make eco1-signoff` in a fresh clone) has not been made.
+- On the last trial (T8) sign-off failed on routing and DRC alone, with 27 checks passed: slack,
+  clocks, electrical, equivalence, frozen, gate-level runs, power, IR and LVS among them.
+- Setup at SS on the receive header check is +5.0 ps on T8, against release 1.1's +6.5 ps, which
+  release 1.2 must keep. Hold at FF is +8.5 ps, skew 65.1 ps, port registers 36.6 ps from the mean,
+  clock-pin slew 31.0 ps at TT and IR drop 0.74%, all within the targets.
+- Cells: the hold buffers depend on where the count's clock lands. T8 added 280 cells, over the
+  bound of 276 (216 and 60 repair buffers).
+- The own checks, power and the clock report have not run to the end on an ECO database, and the
+  release run (`make eco1-signoff` in a fresh clone) has not been made.
 
 ## Targets and results
 
