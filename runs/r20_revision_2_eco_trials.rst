@@ -159,8 +159,15 @@ What failed or went unchecked
   of the ECO, which the ECO script does not yet hold to release 1.1's figure.
 - Hold and repair buffers: T8, with the gate behind a tap buffer, put the count 8.6 ps after the
   mean and took 61 hold buffers, so the ECO added 280 cells, over the bound of 276.
-- ``make eco1-checks`` was started once on T7 and stopped when T8 began, so the own checks have
-  no result on an ECO database.
+- ``make eco1-checks`` on T8: the seven checks of ``make checks`` passed (power shares 42.1% at
+  partial load and 2.9% idle of 16.064 mW, gated share 99.6% of 4,793 flops, SLVT 13.6%, scan
+  shift through all nine chains with 592 flops in each core chain, four-state reset, CRC buffer,
+  no clock edge at the macros when idle), and the clock slew check passed at every corner and
+  mode (worst sink 31.0 ps at TT, a new count flop). The floorplan check failed on two items.
+  Chain 7 has a new flop between a reset synchronizer's two stages, which the stitching must skip
+  (the ECO inserts after the nearest chain flop, and that was a first stage). Its utilization item
+  read 0.0% at the floorplan, because this working build folder has no floorplan stage of its
+  own; it gives 53.7% now against the 52% target.
 - Power at three loads and the clock report have not run on a trial database, and
   ``make eco1-signoff`` has not run.
 

@@ -134,7 +134,9 @@ open:
   clock-pin slew 31.0 ps at TT and IR drop 0.74%, all within the targets.
 - Cells: the hold buffers depend on where the count's clock lands. T8 added 280 cells, over the
   bound of 276 (216 and 60 repair buffers).
-- The own checks, power and the clock report have not run to the end on an ECO database, and the
+- Own checks on T8: `make checks` and the clock slew check passed. The floorplan check failed:
+  a new flop went between a reset synchronizer's two stages in scan chain 7.
+- Power at three loads, the clock report and the views have not run on an ECO database, and the
   release run (`make eco1-signoff` in a fresh clone) has not been made.
 
 ## Targets and results
