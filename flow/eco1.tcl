@@ -1,7 +1,7 @@
 # Revision 2 as an ECO on release 1.1's signed-off database (the second ECO round's). The cells of
 # eco/eco1/delta.sv, mapped on their own by flow/eco1_delta.tcl, go in by query and connection. Every start
 # cell stays LOCKED where it is, and only the nets that the new cells touch lose their wires. Detailed routing,
-# fill and the outputs follow in flow/eco_route.tcl, as in the release's ECO rounds.
+# fill and the outputs follow in flow/eco1_route.sh and flow/eco1_route.tcl.
 source flow/common.tcl
 fconfigure stdout -buffering line
 source flow/scan_common.tcl
@@ -442,9 +442,13 @@ proc count_offset {} {
 # The gate and buffer's own delay comes from a trial on the port samples' leaf, which the ECO joins anyway. The
 # nearest net that it would put 5 to 25 ps after the mean then takes the gate. The count feeds the read data
 # flops, whose gated clock comes late, and at the mean it took a delay cell on each of their 32 data inputs to
-# keep hold. 15 ps later it needs few, and it stays within release 1.1's spread of the flops (28 ps before the
-# mean to 38 ps after it at SS). Any other net tried would lose its wire in incremental global routing, as a
-# leaf did in the first trials, so no other is tried.
+# keep hold. 15 ps later it needs fewer, and it stays within release 1.1's spread of the flops (28 ps before
+# the mean to 38 ps after it at SS). Any other net tried would lose its wire in incremental global routing, as
+# a leaf did in the first trials, so no other is tried. The prediction misses by more on a farther net: a
+# window of 14 to 26 ps took a net 107 um away on one trial, which came out 77 ps after the mean, and the
+# corrected choice 39 ps before it.
+set count_target 15.0
+set count_window 10.0
 proc driver_arrival {net} {
   set driver [net_driver $net]
   return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
@@ -459,7 +463,7 @@ set candidates {}
 lassign [center $gate] x y
 foreach net $ungated_nets {
   set predicted [expr {[driver_arrival $net] + $own_delay - $mean}]
-  if {abs($predicted - 15.0) > 10.0} continue
+  if {abs($predicted - $::count_target) > $::count_window} continue
   lappend candidates [list $net [pin_distance [net_driver $net] $x $y] $predicted]
 }
 if {![llength $candidates]} { error "no ungated clock net brings the count near the mean" }
@@ -472,12 +476,12 @@ puts [format "count clock on %s, %.1f um away: %.1f ps from the mean (%.1f predi
   [expr {$distance / 1000.0}] $offset $predicted $slew]
 # The trial leaf's short wire makes the prediction early for a net farther off (20 ps at 40 um on one trial).
 # Once, the error seen corrects every prediction, and the nearest net then within the window takes the gate.
-if {abs($offset - 15.0) > 10.0} {
+if {abs($offset - $::count_target) > $::count_window} {
   set error [expr {$offset - $predicted}]
   set corrected {}
   foreach net $ungated_nets {
     set predicted [expr {[driver_arrival $net] + $own_delay + $error - $mean}]
-    if {abs($predicted - 15.0) > 10.0} continue
+    if {abs($predicted - $::count_target) > $::count_window} continue
     lappend corrected [list $net [pin_distance [net_driver $net] $x $y] $predicted]
   }
   if {[llength $corrected]} {
@@ -515,8 +519,8 @@ foreach key {scan_en reset} {
 }
 
 # Scan chains
-# Each new flop goes into a core_clk chain after the chain flop nearest it. The flops are dealt out so that
-# every core chain ends within one flop of the others: nearest pairs first, while a chain still has room.
+# The new flops are dealt out to the core_clk chains so that every core chain ends within one flop of the
+# others: nearest pairs of flop and chain flop first, while a chain still has room.
 proc next_flop {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -529,6 +533,18 @@ proc next_flop {net} {
     }
   }
   return NULL
+}
+# A synchronizer's first stage feeds its second stage's D and is followed by it in the chain; a new flop between
+# them would split the pair, so no flop whose QN reaches its chain successor's D, directly or through a buffer
+# or inverter, takes one after it.
+proc feeds_successor {member} {
+  set qn [[$member findITerm QN] getNet]
+  set successor [[next_flop $qn] getInst]
+  set d [[$successor findITerm D] getNet]
+  if {$d eq $qn} { return 1 }
+  set driver [net_driver $d]
+  if {$driver eq "NULL" || ![regexp {^(INV|BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return 0 }
+  return [expr {[[[$driver getInst] findITerm A] getNet] eq $qn}]
 }
 set chains {}
 for {set chain 0} {$chain < 9} {incr chain} {
@@ -566,7 +582,7 @@ foreach flop $scan_flops {
   dict for {chain length} $core_chains {
     set best {}
     foreach member [dict get $chains $chain] {
-      if {[next_flop [[$member findITerm QN] getNet]] eq "NULL"} continue
+      if {[next_flop [[$member findITerm QN] getNet]] eq "NULL" || [feeds_successor $member]} continue
       lassign [center $member] mx my
       set distance [expr {abs($mx - $x) + abs($my - $y)}]
       if {$best eq "" || $distance < [lindex $best 1]} { set best [list $member $distance] }
@@ -575,21 +591,55 @@ foreach flop $scan_flops {
   }
 }
 set placed {}
+set assigned {}
 foreach pair [lsort -integer -index 3 $pairs] {
   lassign $pair flop chain member distance
   if {[dict exists $placed $flop] || [dict get $room $chain] == 0} continue
   dict set placed $flop 1
   dict incr room $chain -1
-  # the new flop takes the old link's net, and drives the chain flop's scan input itself
+  dict lappend assigned [list $chain [[$flop findITerm CLK] getNet]] $flop
+}
+# The flops that one chain takes from one clock net go in as one run, after the chain flop nearest any of them
+# and then each after the nearest one left, so that only the run's two ends meet another clock's skew: on the
+# last trial each flop had a start flop on both sides, and the scan inputs took 37 of the 61 hold buffers.
+dict for {key run} $assigned {
+  lassign $key chain clock
+  set best {}
+  foreach flop $run {
+    lassign [center $flop] x y
+    foreach member [dict get $chains $chain] {
+      if {[next_flop [[$member findITerm QN] getNet]] eq "NULL" || [feeds_successor $member]} continue
+      lassign [center $member] mx my
+      set distance [expr {abs($mx - $x) + abs($my - $y)}]
+      if {$best eq "" || $distance < [lindex $best 2]} { set best [list $member $flop $distance] }
+    }
+  }
+  lassign $best member first distance
+  set order [list $first]
+  set left [lsearch -all -inline -not -exact $run $first]
+  while {[llength $left]} {
+    lassign [center [lindex $order end]] x y
+    set next {}
+    foreach flop $left {
+      lassign [center $flop] fx fy
+      set d [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$next eq "" || $d < [lindex $next 1]} { set next [list $flop $d] }
+    }
+    lappend order [lindex $next 0]
+    set left [lsearch -all -inline -not -exact $left [lindex $next 0]]
+  }
+  # each new flop takes the old link's net in turn, and the last one drives the chain flop's scan input
   set successor [next_flop [[$member findITerm QN] getNet]]
   set link [$successor getNet]
   $successor disconnect
-  [$flop findITerm SI] connect $link
-  $successor connect [[$flop findITerm QN] getNet]
-  puts [format "scan: %s into chain %d after %s (%.1f um)" [$flop getName] $chain [$member getName] \
-    [expr {$distance / 1000.0}]]
-  # a later flop of the same chain may follow this one
-  dict set chains $chain [linsert [dict get $chains $chain] end $flop]
+  foreach flop $order {
+    [$flop findITerm SI] connect $link
+    set link [[$flop findITerm QN] getNet]
+  }
+  $successor connect $link
+  puts [format "scan: %d flops of %s into chain %d after %s (%.1f um): %s" [llength $order] [$clock getName] $chain \
+    [$member getName] [expr {$distance / 1000.0}] [lmap flop $order { $flop getName }]]
+  dict set chains $chain [concat [dict get $chains $chain] $order]
 }
 if {[dict size $placed] != [llength $scan_flops]} { error "[dict size $placed] of [llength $scan_flops] new flops stitched" }
 

@@ -1,7 +1,8 @@
-# Detailed routing of the revision 2 ECO, in two sessions from DEF. The scratch session routes only the ECO's
+# Detailed routing of the revision 2 ECO, in sessions from DEF. The scratch session routes only the ECO's
 # nets, with every other net held as special wiring that the router takes as fixed, so it leaves the rest of
 # the block's wires where they are and takes minutes instead of the whole-block passes of a routed database.
-# The final session reads the full DEF with the ECO's routes spliced in, puts fill back and writes the outputs.
+# The check session runs the router's checker on the full DEF with the ECO's routes spliced in. The final
+# session reads that DEF, puts fill back and writes the outputs.
 source flow/common.tcl
 set stage_dir [expr {[info exists ::env(FLOW_ECO1_DIR)] ? $::env(FLOW_ECO1_DIR) : "build/flow/eco1"}]
 set out_dir build/flow/$::env(FLOW_STAGE)
@@ -28,9 +29,42 @@ if {$::env(FLOW_ECO1_STEP) eq "scratch"} {
   exit
 }
 
+# The router's checker on the spliced DEF, where the held nets are regular wiring again
+if {$::env(FLOW_ECO1_STEP) eq "check"} {
+  read_def $stage_dir/spliced.def
+  drt::check_drc -output_file $out_dir/drc.rpt
+  exit
+}
+
 read_libraries
 read_def $stage_dir/spliced.def
 set block [ord::get_db_block]
+
+# The masters' pin types as the start database has them, and its block's property below. The LEFs give the macros' clock pins as signals, and
+# the flow's databases have them as clocks since the libraries were linked; without this the own checks'
+# clock tracing lost the macros' clock gates on the last trial.
+set start [odb::dbDatabase_create]
+odb::read_db $start build/flow/eco2/eco2.odb
+set retyped 0
+foreach lib [$start getLibs] {
+  foreach master [$lib getMasters] {
+    set ours [[ord::get_db] findMaster [$master getName]]
+    if {$ours eq "NULL"} continue
+    foreach mterm [$master getMTerms] {
+      set pin [$ours findMTerm [$mterm getName]]
+      if {$pin ne "NULL" && [$pin getSigType] ne [$mterm getSigType]} {
+        $pin setSigType [$mterm getSigType]
+        incr retyped
+      }
+    }
+  }
+}
+# The cell area that the floorplan sized the core from, a property of the block that DEF does not carry
+set sized_from [odb::dbDoubleProperty_find [[$start getChip] getBlock] floorplan_cell_area_um2]
+if {$sized_from eq "NULL"} { error "the start database has no floorplan_cell_area_um2" }
+odb::dbDoubleProperty_create $block floorplan_cell_area_um2 [$sized_from getValue]
+odb::dbDatabase_destroy $start
+flow_metric master_pins_retyped $retyped
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 

@@ -37,8 +37,11 @@ reset-x:
 crc-buffer:
 	@$(call check_run,crc_buffer,python3 scripts/crc_buffer.py $(CHECK_NETLIST))
 
+# CHECK_IDLE_GATES names clock gates whose outputs must stay still in the idle windows too
+CHECK_IDLE_GATES ?=
 macro-clock-idle:
-	@$(call check_run,macro_clock_idle,python3 scripts/macro_clock_idle.py $(CHECK_NETLIST))
+	@$(call check_run,macro_clock_idle,python3 scripts/macro_clock_idle.py $(CHECK_NETLIST) \
+	  $(foreach gate,$(CHECK_IDLE_GATES),--gate $(gate)))
 
 # Every check runs, and the target fails at the end if any of them failed
 CHECKS := power-share gated-share slvt-share scan-shift reset-x crc-buffer macro-clock-idle

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Toggles at the macros' clock pins in the bench's idle windows on a netlist, which must all be 0"""
+"""Toggles at the macros' clock pins, and at the outputs of any clock gates named with --gate, in the bench's
+idle windows on a netlist, which must all be 0"""
 import argparse
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -50,6 +51,8 @@ def main():
                         help="replace a case's run, for example idle=test=workload")
     parser.add_argument("--saif", action="append", default=[], metavar="CASE=FILE",
                         help="take a case's window activity from FILE instead of the bench")
+    parser.add_argument("--gate", action="append", default=[], metavar="INSTANCE",
+                        help="a clock gate whose output GCLK must not toggle either, for example revision 2's counter")
     parser.add_argument("--out", default=gate_sim.BUILD / "macro_clock_idle")
     args = parser.parse_args()
     for item in args.run:
@@ -67,6 +70,8 @@ def main():
         if unknown:
             raise gate_sim.CheckError(f"unknown case in --saif: {', '.join(sorted(unknown))}")
         macros = clock_pins(netlist, work)
+        for gate in args.gate:
+            macros[gate] = ["GCLK"]
         pins = sum(len(names) for names in macros.values())
         period_ns = gate_sim.first_period_ns()
 
@@ -107,8 +112,9 @@ def main():
     totals = {name: sum(count for (case, _pin), count in counts.items() if case == name) for name in CASES}
     failed_runs = [name for name, (_saif, passed) in windows.items() if passed is False]
     toggling = [f"{name} {pin} {count}" for (name, pin), count in sorted(counts.items()) if count]
-    text = (f"macro_clock_idle: {', '.join(f'{name} {totals[name]}' for name in CASES)} toggles at the {pins} "
-            f"clock pins of {len(macros)} macros, in windows of "
+    gates = f" and the output of {', '.join(args.gate)}" if args.gate else ""
+    text = (f"macro_clock_idle: {', '.join(f'{name} {totals[name]}' for name in CASES)} toggles at the "
+            f"{pins - len(args.gate)} clock pins of {len(macros) - len(args.gate)} macros{gates}, in windows of "
             f"{', '.join(f'{cycles[name]:.0f}' for name in CASES)} core_clk cycles on {netlist.name}")
     if toggling:
         text += f"; toggling: {', '.join(toggling[:6])}{' and more' if len(toggling) > 6 else ''}"

@@ -49,6 +49,41 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# release 1.2's targets where sign-off gives the figure: release 1.1's setup and hold kept (r19: +6.463 and
+# +8.442 ps), the clock and supply figures of release 1.1's targets, the change's estimate from the patched
+# synthesis (216 cells) and 60 repair buffers, and no start cell moved
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0065
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.070
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.045
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 55
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.10
+
+[[goal]]
+figure = "cells_added"
+max = 276
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # the ECO database on release 1.1's, and the patched RTL's synthesis for equivalence
 [files]
 synth = "build/eco1/synth/1_2_yosys.v"
