@@ -504,12 +504,15 @@ The RTL patch follows E1 and E6: ``tx_tready`` and ``tx_tvalid`` are each sample
 no reset, and the event is formed after the two flops. The patched bench answers E1 to E5, E9 and
 E16 in its twelve runs (test=backpressure_rev2 and test=core_reset_rev2 are the new case files), and
 it passes in sign-off's bench check on the patched copy. The rows that need the ECO database (E7,
-E10 to E14) rest on the trials of run r20 and on the release run of revision 2, which has not been
-made. On r20's last trial (T8), sign-off's slack, clocks, electrical and equivalence checks passed
-with the samples on a leaf of the ungated tree and behind a buffer of their own on the port net
-(E10, E14), every new flop was in a core chain of 592 (E13), and equivalence with the patched RTL
-held for the read data registers (E11, E12). The edge count of E7 and the scan shift run on an ECO
-netlist have not been made.
+E10 to E14) rest on the trials of run r20 and on the release run of revision 2. On r20's trial T8,
+sign-off's slack, clocks, electrical and equivalence checks passed with the samples on a leaf of the
+ungated tree and behind a buffer of their own on the port net (E10, E14), every new flop was in a
+core chain of 592 and the scan shift simulation passed through all nine chains (E13), and
+equivalence with the patched RTL held for the read data registers (E11, E12). For E7, the own idle
+check counts the edges at the new gate's output in the three idle windows as it counts the macro
+clock pins (``make eco1-checks``); on T8 it counted 0 in each. For E13, the ECO stitches the flops
+that one chain takes from one clock net as a run, and never behind a synchronizer's first stage,
+after T8 put a new flop between the two stages of ``u_reg_file.u_request_sync``.
 
 Three points of the change as stated are settled by these rows. Sampling "the port condition" in
 a flop and giving ``tx_tready`` nothing but one flop input cannot both hold, so the sample flop

@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
 """DEF surgery for the ECO's detailed routing.
 
-hold: every routed net that the ECO does not route again becomes a special net with its wires as special
-wiring, so that the router in a scratch session takes them as fixed and works only on the ECO's nets; keep-outs
-from earlier rounds join their nets' wiring.
+hold: every routed net that the round does not route becomes a special net with its wires as special wiring,
+so that the router in a scratch session takes them as fixed and works only on the round's nets, whose wiring
+is taken out; keep-outs from earlier rounds join their nets' wiring.
 guides: the routing guides of the ECO's nets alone.
 splice: the ECO's nets, as routed in the scratch session, go back into the full DEF in place of their
 unrouted entries.
-mixed: keep-outs for the held nets named beside an ECO net in the router checker's markers on the spliced DEF."""
+mixed: from the router checker's markers on the spliced DEF, the nets to route again and keep-outs on the nets
+beside them.
+bbox: the boxes for the checker around the nets routed since the last check.
+
+Each round after the first starts from the last spliced DEF and routes only the nets that the markers name, so
+that the nets routed before keep their wires."""
 import argparse
 import re
 import sys
@@ -47,8 +52,11 @@ def rules(text):
 # for 15 um (1.1 fF more on the trunk, 1 ps later at every register below it). Below M4 the wider shapes would
 # cover cell pins.
 NDR_LAYERS = {"M4", "M5", "M6", "M7"}
-# Growth of a checker marker's box on each side, in database units, for a keep-out (the corner spacing is 20 nm)
-GROWTH = 10
+# Growth of a checker marker's box on each side, in database units, for a keep-out. The box lies between the
+# two shapes; 10 nm more on each side left the router no way past some pins on one trial.
+GROWTH = 2
+# The checker's tiles over the whole die, across and up
+TILES = (3, 2)
 
 
 def special(entry, widths, rule_widths, rule_spacings, extra=()):
@@ -116,6 +124,16 @@ def special(entry, widths, rule_widths, rule_spacings, extra=()):
     return "\n".join(lines) + " ;\n"
 
 
+def unrouted(entry):
+    """A net's entry without its wiring, for the router to route it again from its guides"""
+    start = entry.find("+ ROUTED")
+    if start < 0:
+        return entry
+    if re.search(r"\+ (?!ROUTED)[A-Z]", entry[start:]):
+        sys.exit(f"unhandled attribute after the wiring of {entry.split()[1]}")
+    return entry[:start].rstrip() + " ;\n"
+
+
 def keepout_wiring(layer, x0, y0, x1, y1):
     """A box as one special wire along its longer side, at least 2 nm each way and of even size"""
     if x1 - x0 < 2:
@@ -144,7 +162,9 @@ def hold(args):
     kept = []
     held = []
     for name, entry in nets:
-        if name in rerouted or "+ ROUTED" not in entry:
+        if name in rerouted:
+            kept.append(unrouted(entry))
+        elif "+ ROUTED" not in entry:
             kept.append(entry)
         else:
             held.append(special(entry, widths, rule_widths, rule_spacings, keepouts.pop(name, [])))
@@ -201,39 +221,120 @@ def guides(args):
 
 
 def mixed(args):
-    """Keep-outs from the router checker's markers on the spliced DEF between an ECO net and a held net. The
-    scratch session's router keeps the spacing to special wiring but not the corner spacing at its corners, and
-    its checker sees both only once the held nets are regular wiring again. Each such marker's box, grown by
-    GROWTH on each side, becomes a piece of the held net's special wiring in the next scratch session, so that
-    the ECO net keeps its distance there and the held net keeps its wires. Markers on held nets alone are not
-    the ECO's, and markers on ECO nets alone were cleared in the scratch session (the checker also reports
-    false ones at its tiles' edges); both are counted but give no keep-out. Prints lines of net, layer and box
-    in database units."""
-    rerouted = set(Path(args.rerouted).read_text().split())
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", Path(args.spliced).read_text(), re.M)
-    if not units:
-        sys.exit(f"no UNITS line in {args.spliced}")
-    text = Path(args.report).read_text()
-    entries = re.findall(r"^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) "
-                         r"on Layer (\S+)$", text, re.M)
-    if len(entries) != text.count("violation type:"):
-        sys.exit(f"{text.count('violation type:')} markers in {args.report}, {len(entries)} parsed")
-    counts = {"against held nets": 0, "ECO nets alone": 0, "held nets alone": 0}
-    for kind, sources, x0, y0, x1, y1, layer in entries:
-        nets = [source[4:] for source in sources.split() if source.startswith("net:")]
-        ours = [net for net in nets if net in rerouted]
-        others = [net for net in nets if net not in rerouted]
-        if ours and others:
-            counts["against held nets"] += 1
-            box = [round(float(value) * int(units.group(1))) for value in (x0, y0, x1, y1)]
-            box = [box[0] - GROWTH, box[1] - GROWTH, box[2] + GROWTH, box[3] + GROWTH]
-            for net in others:
-                print(net, layer, *box)
-        elif ours:
-            counts["ECO nets alone"] += 1
-        else:
-            counts["held nets alone"] += 1
-    print(", ".join(f"{count} {name}" for name, count in counts.items()), file=sys.stderr)
+    """What the router checker's markers on the spliced DEF ask of the next round. The scratch session's router
+    keeps the spacing to special wiring but not the corner spacing at its corners, and its checker sees both only
+    once every net is regular wiring again. The sessions file gives each net routed since the last check the
+    round that routed it; every other net counts as round 0. A marker between nets of different rounds sends
+    its nets into the next round ("reroute NET"), where they are routed together and the router sees it. A
+    clock net of an earlier round keeps its wires instead and gets a keep-out ("keepout NET LAYER X0 Y0 X1 Y1",
+    in database units): the marker's box, grown by GROWTH on each side, as a piece of its special wiring in the
+    next round, so that the rerouted net keeps its distance there. On trial T13 keep-outs on every held net left
+    the router stuck at 11 to 20 markers in a round, at pins that the keep-outs crowded. Markers within one
+    round were the router's to see and were cleared in its session. The report holds
+    one part for each box that the checker read, after a line "box X0 Y0 X1 Y1"; a marker counts only inside its
+    box less the margin, since the checker reports false markers at a box's edges."""
+    rounds = {}
+    for line in Path(args.sessions).read_text().splitlines():
+        net, number = line.split()
+        rounds[net] = int(number)
+    text = Path(args.spliced).read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = [int(value) for value in re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \) ;", text, re.M).groups()]
+    margin = round(args.margin * units)
+    clocks = {name for name, entry in sections(text, "NETS")[2] if "+ USE CLOCK" in entry}
+    report = Path(args.report).read_text()
+    parts = re.split(r"^box (\d+) (\d+) (\d+) (\d+)\n", report, flags=re.M)
+    if parts[0].strip():
+        sys.exit(f"{args.report} starts with something other than a box line")
+    counts = {"between rounds": 0, "within one round": 0, "at a box's edge": 0}
+    reroute = set()
+    total = 0
+    for index in range(1, len(parts), 5):
+        box = [int(value) for value in parts[index:index + 4]]
+        inner = [box[0] + margin if box[0] > die[0] else box[0], box[1] + margin if box[1] > die[1] else box[1],
+                 box[2] - margin if box[2] < die[2] else box[2], box[3] - margin if box[3] < die[3] else box[3]]
+        body = parts[index + 4]
+        entries = re.findall(r"^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \((\S+), (\S+)\) - \((\S+), "
+                             r"(\S+)\) on Layer (\S+)$", body, re.M)
+        if len(entries) != body.count("violation type:"):
+            sys.exit(f"{body.count('violation type:')} markers in a part of {args.report}, {len(entries)} parsed")
+        total += len(entries)
+        for kind, sources, x0, y0, x1, y1, layer in entries:
+            marker = [round(float(value) * units) for value in (x0, y0, x1, y1)]
+            if marker[0] < inner[0] or marker[1] < inner[1] or marker[2] > inner[2] or marker[3] > inner[3]:
+                counts["at a box's edge"] += 1
+                continue
+            nets = [source[4:] for source in sources.split() if source.startswith("net:")]
+            latest = max(rounds.get(net, 0) for net in nets)
+            if all(rounds.get(net, 0) == latest for net in nets):
+                counts["within one round"] += 1
+                continue
+            counts["between rounds"] += 1
+            grown = [marker[0] - GROWTH, marker[1] - GROWTH, marker[2] + GROWTH, marker[3] + GROWTH]
+            for net in nets:
+                if rounds.get(net, 0) == latest or net not in clocks:
+                    reroute.add(net)
+                else:
+                    print("keepout", net, layer, *grown)
+    for net in sorted(reroute):
+        print("reroute", net)
+    print(f"{total} markers: " + ", ".join(f"{count} {name}" for name, count in counts.items()), file=sys.stderr)
+
+
+def bbox(args):
+    """The boxes around the wires of the named nets in a routed DEF, each grown by a margin and merged where
+    they overlap, in database units: the regions that the checker reads. Prints one box a line, and tiles of the
+    whole die when the boxes cover over half of it."""
+    text = Path(args.routed).read_text()
+    nets = set(Path(args.nets).read_text().split())
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = [int(value) for value in re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \) ;", text, re.M).groups()]
+    margin = round(args.margin * units)
+    boxes = []
+    for name, entry in sections(text, "NETS")[2]:
+        if name not in nets:
+            continue
+        xs, ys = [], []
+        for statement in re.findall(r"(?:\+ ROUTED|NEW) (.*?)(?=\n\s*(?:NEW|\+|;)|\s*;)", entry, re.S):
+            x = y = None
+            for px, py, _ in POINT.findall(statement):
+                x = x if px == "*" else int(px)
+                y = y if py == "*" else int(py)
+                xs.append(x)
+                ys.append(y)
+        if xs:
+            boxes.append([max(die[0], min(xs) - margin), max(die[1], min(ys) - margin),
+                          min(die[2], max(xs) + margin), min(die[3], max(ys) + margin)])
+    if not boxes:
+        sys.exit("none of the nets has a wire")
+    merged = True
+    while merged:
+        merged = False
+        for i in range(len(boxes)):
+            for j in range(i + 1, len(boxes)):
+                a, b = boxes[i], boxes[j]
+                if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                    boxes[i] = [min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3])]
+                    del boxes[j]
+                    merged = True
+                    break
+            if merged:
+                break
+    area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+    if area > (die[2] - die[0]) * (die[3] - die[1]) / 2:
+        # the whole die, in tiles that overlap by twice the margin: on the whole die at once the checker took
+        # 32 to 37 GB
+        boxes = []
+        for column in range(TILES[0]):
+            for row in range(TILES[1]):
+                x0 = die[0] + (die[2] - die[0]) * column // TILES[0]
+                x1 = die[0] + (die[2] - die[0]) * (column + 1) // TILES[0]
+                y0 = die[1] + (die[3] - die[1]) * row // TILES[1]
+                y1 = die[1] + (die[3] - die[1]) * (row + 1) // TILES[1]
+                boxes.append([max(die[0], x0 - margin), max(die[1], y0 - margin), min(die[2], x1 + margin),
+                              min(die[3], y1 + margin)])
+    for box in boxes:
+        print(*box)
 
 
 parser = argparse.ArgumentParser(description=__doc__)
@@ -258,8 +359,14 @@ command.add_argument("out")
 command.set_defaults(run=splice)
 command = commands.add_parser("mixed")
 command.add_argument("report")
-command.add_argument("rerouted")
-command.add_argument("spliced", help="the spliced DEF, for its database units")
+command.add_argument("sessions", help="lines of net and round for the nets routed since the last check")
+command.add_argument("spliced", help="the spliced DEF, for its database units and die")
+command.add_argument("--margin", type=float, default=1.0, help="microns inside each box's edges")
 command.set_defaults(run=mixed)
+command = commands.add_parser("bbox")
+command.add_argument("routed")
+command.add_argument("nets")
+command.add_argument("--margin", type=float, default=2.0, help="microns on each side")
+command.set_defaults(run=bbox)
 arguments = parser.parse_args()
 arguments.run(arguments)

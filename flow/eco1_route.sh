@@ -1,51 +1,75 @@
 #!/usr/bin/env bash
-# Detailed routing of the revision 2 ECO (flow/eco1_route.tcl) in up to six rounds of a scratch session and a
-# check of the spliced result, then the final session.
-# - A marker that the scratch session's router leaves against a held net's wire is not the ECO's to clear
-#   alone: that net joins the ECO's nets, and the next round routes them all again.
-# - A marker that the checker finds between an ECO net and a held net once the held wires are regular again
-#   (the router does not keep corner spacing to special wiring) becomes a keep-out on the held net, and the
-#   next round routes the ECO's nets around it.
+# Detailed routing of the revision 2 ECO (flow/eco1_route.tcl) in rounds of a scratch session and a check of the
+# spliced result, then the final session.
+# - The first round routes every net that flow/eco1.tcl listed in rerouted_nets.txt, with all others held as
+#   special wiring. Each later round starts from the spliced DEF of the one before, so that every net that it
+#   does not route keeps the wires that it has.
+# - A marker that the scratch session's router leaves is not the round's to clear alone: the nets that it
+#   names, the round's and held ones, make the next round.
+# - Once a round's router leaves no marker, the checker reads the spliced DEF around every net routed since
+#   the last check, with every net regular wiring again. A marker between nets of different rounds (the router
+#   does not keep corner spacing to special wiring) sends its nets into the next round, but for clock nets of
+#   an earlier round, which keep their wires and get a keep-out (flow/eco1_def.py mixed).
+# rerouted_nets.txt grows by every net that a round routes.
 set -o pipefail
 threads=$1
+rounds=16
 dir=build/flow/eco1
 clean=
-rm -f $dir/keepouts.txt
-touch $dir/keepouts.txt
-for attempt in 1 2 3 4 5 6; do
-  python3 flow/eco1_def.py hold $dir/full.def $dir/rerouted_nets.txt $dir/layer_widths.txt $dir/scratch.def \
+cp $dir/full.def $dir/base.def
+cp $dir/rerouted_nets.txt $dir/round_nets.txt
+: > $dir/keepouts.txt
+: > $dir/sessions.txt
+for attempt in $(seq 1 $rounds); do
+  # a net that the round routes takes no keep-out
+  awk 'NR == FNR { routed[$1]; next } !($1 in routed)' $dir/round_nets.txt $dir/keepouts.txt > $dir/keepouts.kept \
+    || exit 1
+  mv $dir/keepouts.kept $dir/keepouts.txt
+  python3 flow/eco1_def.py hold $dir/base.def $dir/round_nets.txt $dir/layer_widths.txt $dir/scratch.def \
     --keepouts $dir/keepouts.txt || exit 1
-  python3 flow/eco1_def.py guides $dir/eco1.guide $dir/rerouted_nets.txt $dir/eco1_scratch.guide || exit 1
-  if FLOW_ECO1_STEP=scratch flow/run_stage.sh "$threads" eco1/scratch_$attempt flow/eco1_route.tcl > /dev/null; then
-    python3 flow/eco1_def.py splice $dir/full.def $dir/scratch_$attempt/routed.def $dir/rerouted_nets.txt \
-      $dir/spliced.def || exit 1
-    FLOW_ECO1_STEP=check flow/run_stage.sh "$threads" eco1/check_$attempt flow/eco1_route.tcl > /dev/null || exit 1
-    [ -f $dir/check_$attempt/drc.rpt ] || { echo "eco1: the check of round $attempt wrote no report" >&2; exit 1; }
-    python3 flow/eco1_def.py mixed $dir/check_$attempt/drc.rpt $dir/rerouted_nets.txt $dir/spliced.def \
-      > $dir/check_$attempt/keepouts.txt || exit 1
-    if [ ! -s $dir/check_$attempt/keepouts.txt ]; then
-      clean=$attempt
-      break
-    fi
-    echo "eco1: the check of round $attempt found $(wc -l < $dir/check_$attempt/keepouts.txt) markers against held nets" >&2
-    cat $dir/check_$attempt/keepouts.txt >> $dir/keepouts.txt
-    echo "keepouts_$attempt $(wc -l < $dir/check_$attempt/keepouts.txt)" >> $dir/metrics.txt
+  python3 flow/eco1_def.py guides $dir/eco1.guide $dir/round_nets.txt $dir/eco1_scratch.guide || exit 1
+  echo "round_${attempt}_nets $(wc -l < $dir/round_nets.txt)" >> $dir/metrics.txt
+  FLOW_ECO1_STEP=scratch flow/run_stage.sh "$threads" eco1/scratch_$attempt flow/eco1_route.tcl > /dev/null
+  routed=$?
+  [ -f $dir/scratch_$attempt/routed.def ] && [ -f $dir/scratch_$attempt/drc.rpt ] \
+    || { echo "eco1: routing round $attempt wrote no routes or no marker report" >&2; exit 1; }
+  python3 flow/eco1_def.py splice $dir/base.def $dir/scratch_$attempt/routed.def $dir/round_nets.txt \
+    $dir/spliced.def || exit 1
+  cp $dir/spliced.def $dir/base.def
+  cat $dir/round_nets.txt >> $dir/rerouted_nets.txt
+  # the round that routed each net since the last check
+  awk -v round=$attempt 'NR == FNR { now[$1]; next } !($1 in now) { print } END { for (net in now) print net, round }' \
+    $dir/round_nets.txt $dir/sessions.txt > $dir/sessions.new || exit 1
+  mv $dir/sessions.new $dir/sessions.txt
+  if [ $routed -ne 0 ]; then
+    sed -n 's/^\s*srcs: //p' $dir/scratch_$attempt/drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' | sort -u \
+      > $dir/round_nets.txt
+    [ -s $dir/round_nets.txt ] || { echo "eco1: routing round $attempt failed with no marker" >&2; exit 1; }
+    echo "eco1: routing round $attempt left markers on" $(cat $dir/round_nets.txt) >&2
+    echo "round_${attempt}_router_marker_nets $(wc -l < $dir/round_nets.txt)" >> $dir/metrics.txt
     continue
   fi
-  [ -f $dir/scratch_$attempt/drc.rpt ] || { echo "eco1: routing round $attempt wrote no marker report" >&2; exit 1; }
-  held=$(sed -n 's/^\s*srcs: //p' $dir/scratch_$attempt/drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' | sort -u \
-    | grep -vxF -f $dir/rerouted_nets.txt)
-  if [ -z "$held" ]; then
-    echo "eco1: routing round $attempt left markers on the ECO's nets alone" >&2
-    exit 1
+  cut -d' ' -f1 $dir/sessions.txt > $dir/unchecked.txt
+  boxes=$(python3 flow/eco1_def.py bbox $dir/spliced.def $dir/unchecked.txt) || exit 1
+  echo "round_${attempt}_check_boxes $(echo "$boxes" | wc -l)" >> $dir/metrics.txt
+  FLOW_ECO1_CHECK_BOXES="$boxes" FLOW_ECO1_STEP=check flow/run_stage.sh 4 eco1/check_$attempt \
+    flow/eco1_route.tcl > /dev/null || exit 1
+  [ -f $dir/check_$attempt/drc.rpt ] || { echo "eco1: the check of round $attempt wrote no report" >&2; exit 1; }
+  python3 flow/eco1_def.py mixed $dir/check_$attempt/drc.rpt $dir/sessions.txt $dir/spliced.def \
+    > $dir/check_$attempt/asks.txt || exit 1
+  : > $dir/sessions.txt
+  if [ ! -s $dir/check_$attempt/asks.txt ]; then
+    clean=$attempt
+    break
   fi
-  echo "eco1: routing round $attempt left markers against held nets:" $held >&2
-  echo "$held" >> $dir/rerouted_nets.txt
-  echo "held_nets_rerouted_$attempt $(echo "$held" | wc -l)" >> $dir/metrics.txt
-  # a held net that now joins the ECO's nets takes its keep-outs with it
-  awk 'NR == FNR { held[$1]; next } !($1 in held)' <(echo "$held") $dir/keepouts.txt > $dir/keepouts.kept || exit 1
-  mv $dir/keepouts.kept $dir/keepouts.txt
+  echo "eco1: the check of round $attempt asks for $(grep -c '^reroute ' $dir/check_$attempt/asks.txt) nets" \
+    "again and $(grep -c '^keepout ' $dir/check_$attempt/asks.txt) keep-outs" >&2
+  echo "round_${attempt}_keepouts $(grep -c '^keepout ' $dir/check_$attempt/asks.txt)" >> $dir/metrics.txt
+  sed -n 's/^keepout //p' $dir/check_$attempt/asks.txt >> $dir/keepouts.txt
+  sed -n 's/^reroute //p' $dir/check_$attempt/asks.txt > $dir/round_nets.txt
 done
-[ -n "$clean" ] || { echo "eco1: six routing rounds left markers against held nets" >&2; exit 1; }
+[ -n "$clean" ] || { echo "eco1: $rounds routing rounds did not end clean" >&2; exit 1; }
+sort -u -o $dir/rerouted_nets.txt $dir/rerouted_nets.txt
 echo "routing_rounds $clean" >> $dir/metrics.txt
+echo "rerouted_nets_after_routing $(wc -l < $dir/rerouted_nets.txt)" >> $dir/metrics.txt
 FLOW_ECO1_STEP=final flow/run_stage.sh "$threads" eco1/final flow/eco1_route.tcl > /dev/null

@@ -17,9 +17,9 @@ if {$::env(FLOW_ECO1_STEP) eq "scratch"} {
   read_guides $stage_dir/eco1_scratch.guide
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
   # The ECO's nets settle within a few iterations. A marker that stays is against a held wire, which no further
-  # iteration moves (on the first full trial two stayed from the 6th of 24), so the passes stop at 12 and
-  # flow/eco1_route.sh takes it up.
-  detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 12 -verbose 1
+  # iteration moves (on the first full trial two stayed from the 6th of 24, and on trial T13 no marker went
+  # after the 7th of 12), so the passes stop at 8 and flow/eco1_route.sh takes it up.
+  detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 8 -verbose 1
   set file [open $out_dir/drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
@@ -29,10 +29,24 @@ if {$::env(FLOW_ECO1_STEP) eq "scratch"} {
   exit
 }
 
-# The router's checker on the spliced DEF, where the held nets are regular wiring again
+# The router's checker on the spliced DEF, where the held nets are regular wiring again, on the boxes in
+# FLOW_ECO1_CHECK_BOXES (database units, four numbers each), each box's report after a line naming it
 if {$::env(FLOW_ECO1_STEP) eq "check"} {
   read_def $stage_dir/spliced.def
-  drt::check_drc -output_file $out_dir/drc.rpt
+  set boxes $::env(FLOW_ECO1_CHECK_BOXES)
+  if {![llength $boxes] || [llength $boxes] % 4} { error "no boxes to check: '$boxes'" }
+  set out [open $out_dir/drc.rpt w]
+  set index 0
+  foreach {x0 y0 x1 y1} $boxes {
+    file delete $out_dir/drc_$index.rpt
+    drt::check_drc -output_file $out_dir/drc_$index.rpt -box [list $x0 $y0 $x1 $y1]
+    set file [open $out_dir/drc_$index.rpt]
+    puts $out "box $x0 $y0 $x1 $y1"
+    puts -nonewline $out [read $file]
+    close $file
+    incr index
+  }
+  close $out
   exit
 }
 

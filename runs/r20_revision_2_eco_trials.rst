@@ -23,8 +23,9 @@ How the ECO is built
   of the ECO's nets and of the nets whose M1 or M2 wires lie on the new cells.
 - flow/eco1_route.sh routes those nets in a scratch session from DEF, with every other net held as
   special wiring (flow/eco1_def.py), splices the routes back into the full DEF, and writes the
-  database from it. A marker that the router leaves against a held net takes that net into the next
-  session, up to three.
+  database from it. Up to T8, a marker that the router left against a held net took that net into
+  the next session, up to three. From T9 on, the router's checker runs on the spliced DEF too, and
+  from T12 on each later round routes only the nets that the markers name (T12 below).
 
 Trials
 ------
@@ -99,6 +100,44 @@ Trials
        between the ECO's wires and held ones. The record check has no rows for this
        configuration yet.
 
+   * - T9
+     - ``make eco1`` with the scan flops stitched in runs (the flops that one chain takes from one clock
+       net, one after the other, behind a chain flop that feeds no synchronizer stage), the held
+       clock trunks widened by their nondefault spacing on M4 to M7 in the scratch session, and the
+       router's checker on the spliced DEF, whose markers between an ECO net and a held net took the
+       held net into the next session
+     - 268 cells added (48 hold buffers, against T8's 61), 551 nets. The checker found 60 such
+       markers after the second session (checker 93 s on 8 threads, router sessions 6 to 7.5
+       minutes), and 30 after the fourth, each against nets that the session before had taken in.
+       Stopped in the fifth session: too slow to converge.
+   * - T10
+     - T9 with the count's clock aimed 14 to 26 ps after the mean
+     - The prediction missed: the first net chosen, 107 um away, put the count 77 ps after the
+       mean, and the corrected choice 39 ps before it. 78 hold buffers, 298 cells. Stopped; the
+       window went back to 5 to 25 ps.
+   * - T11
+     - T9 with keep-outs: each checker marker became a piece of the held net's special wiring in
+       the next session, and all of the ECO's nets were routed again
+     - 268 cells. 67 markers after the second session; the third and fourth sessions then left
+       router markers at keep-outs (10 and 1 held nets), and the checker of the fifth was killed
+       when the machine ran out of memory (it took 37 GB on 8 threads while a routing experiment
+       held 14 GB). An experiment with every held net as fixed regular wiring in place of special
+       wiring reached 30% of the router's first pass in 7.5 minutes on 4 threads and was stopped.
+   * - T12
+     - Routing rounds that start from the last spliced DEF: the first routes the ECO's nets, and each
+       later one only the nets that the router's or the checker's markers name, with keep-outs of
+       2 nm around the checker's boxes on the held nets beside them (on T11's ECO script output)
+     - The first round's router left 4 markers (7 minutes); the second round routed those 4 nets in
+       106 s. Its checker on the whole die was killed for memory at 32 GB on 4 threads while the
+       release run's routing held 18 GB; on boxes around the round's nets it found 6 markers. But
+       the check read only the last round's nets, so the first round's were never checked. Stopped.
+   * - T13
+     - T12 with the checker reading, after each round whose router ends clean, the boxes around
+       every net routed since the last check (the whole die in six overlapping tiles when those
+       cover over half of it), markers within 1 um of a box's edge left out, and a marker counted
+       only between nets of different rounds
+     - see below
+
 .. list-table:: T8 against release 1.1 (r19) and the release 1.2 targets
    :header-rows: 1
 
@@ -166,8 +205,21 @@ What failed or went unchecked
   mode (worst sink 31.0 ps at TT, a new count flop). The floorplan check failed on two items.
   Chain 7 has a new flop between a reset synchronizer's two stages, which the stitching must skip
   (the ECO inserts after the nearest chain flop, and that was a first stage). Its utilization item
-  read 0.0% at the floorplan, because this working build folder has no floorplan stage of its
-  own; it gives 53.7% now against the 52% target.
-- Power at three loads and the clock report have not run on a trial database, and
-  ``make eco1-signoff`` has not run.
+  read 0.0% at the floorplan: the final session builds the database from DEF, which drops the
+  block's record of the cell area that the floorplan sized the core from (53.7% now against the
+  52% target). The final session now copies that record from the start database. The same
+  rebuild gave the macros' clock pins the LEF's signal type, so that ``make eco1-power`` on T8
+  lost the macros' clock gates from the clock tree and failed its own sum check (sequential cells
+  0.5% over the tool's group); the final session now copies the start database's pin types.
+- ``make eco1-views`` and ``make eco1-check-views`` on T8 passed (0 failures). Against release
+  1.1's views, built from r19's database in the same folder, the SS view's mean register arrival
+  moved from 451.6 to 453.1 ps and ``tx_tready``'s setup figure from -36.2 to -34.9 ps.
+  ``make eco1-power`` on T8 failed on the macros' clock pin types (above). The clock report has not
+  run on a trial database.
+- The idle check with the counter gate's output (``macro_clock_idle --gate``) passed on T8: 0
+  edges at the gate's output in the three idle windows. Fed the first window with two edges
+  written in at that output (``make eco1-idle-gate-fault``), it failed as it should.
+- ``flow/eco1_new_paths.tcl`` on T8: the worst setup at SS of any path through the ECO's 278 data
+  cells is +262.1 ps (``u_reg_file.command_word[3]`` into ``u_reg_file.core_rdata[2]``). With a
+  bar of 300 ps in place of 50 it failed, as it should.
 
