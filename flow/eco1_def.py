@@ -225,12 +225,12 @@ def mixed(args):
     keeps the spacing to special wiring but not the corner spacing at its corners, and its checker sees both only
     once every net is regular wiring again. The sessions file gives each net routed since the last check the
     round that routed it; every other net counts as round 0. A marker between nets of different rounds sends
-    its nets into the next round ("reroute NET"), where they are routed together and the router sees it. A
-    clock net of an earlier round keeps its wires instead and gets a keep-out ("keepout NET LAYER X0 Y0 X1 Y1",
-    in database units): the marker's box, grown by GROWTH on each side, as a piece of its special wiring in the
-    next round, so that the rerouted net keeps its distance there. On trial T13 keep-outs on every held net left
-    the router stuck at 11 to 20 markers in a round, at pins that the keep-outs crowded. Markers within one
-    round were the router's to see and were cleared in its session. The report holds
+    the nets of the latest round into the next one ("reroute NET"), and puts a keep-out on each other net
+    ("keepout NET LAYER X0 Y0 X1 Y1", in database units): the marker's box, grown by GROWTH on each side, as a
+    piece of its special wiring in the next round, so that the rerouted net keeps its distance there and the
+    other keeps its wires. Where a keep-out leaves the router no way past a pin, its markers send the held net
+    into the round after. Sending both nets of each marker into the next round (trial T14) made as many new
+    markers as it cleared. Markers within one round were the router's to see and were cleared in its session. The report holds
     one part for each box that the checker read, after a line "box X0 Y0 X1 Y1"; a marker counts only inside its
     box less the margin, since the checker reports false markers at a box's edges."""
     rounds = {}
@@ -241,7 +241,6 @@ def mixed(args):
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     die = [int(value) for value in re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \) ;", text, re.M).groups()]
     margin = round(args.margin * units)
-    clocks = {name for name, entry in sections(text, "NETS")[2] if "+ USE CLOCK" in entry}
     report = Path(args.report).read_text()
     parts = re.split(r"^box (\d+) (\d+) (\d+) (\d+)\n", report, flags=re.M)
     if parts[0].strip():
@@ -272,7 +271,7 @@ def mixed(args):
             counts["between rounds"] += 1
             grown = [marker[0] - GROWTH, marker[1] - GROWTH, marker[2] + GROWTH, marker[3] + GROWTH]
             for net in nets:
-                if rounds.get(net, 0) == latest or net not in clocks:
+                if rounds.get(net, 0) == latest:
                     reroute.add(net)
                 else:
                     print("keepout", net, layer, *grown)

@@ -8,19 +8,27 @@
 #   names, the round's and held ones, make the next round.
 # - Once a round's router leaves no marker, the checker reads the spliced DEF around every net routed since
 #   the last check, with every net regular wiring again. A marker between nets of different rounds (the router
-#   does not keep corner spacing to special wiring) sends its nets into the next round, but for clock nets of
-#   an earlier round, which keep their wires and get a keep-out (flow/eco1_def.py mixed).
+#   does not keep corner spacing to special wiring) sends the later round's nets into the next round and puts
+#   a keep-out on the others (flow/eco1_def.py mixed).
+# - No round starts after ECO1_ROUTE_MINUTES (default 30) of routing. If the rounds end with markers left, the
+#   final session still writes the database, which then fails sign-off's routing check with those markers.
 # rerouted_nets.txt grows by every net that a round routes.
 set -o pipefail
 threads=$1
 rounds=16
 dir=build/flow/eco1
 clean=
+budget=$(( ${ECO1_ROUTE_MINUTES:-30} * 60 ))
+start=$(date +%s)
 cp $dir/full.def $dir/base.def
 cp $dir/rerouted_nets.txt $dir/round_nets.txt
 : > $dir/keepouts.txt
 : > $dir/sessions.txt
 for attempt in $(seq 1 $rounds); do
+  if [ $(( $(date +%s) - start )) -gt $budget ]; then
+    echo "eco1: no routing round starts after $(( budget / 60 )) minutes" >&2
+    break
+  fi
   # a net that the round routes takes no keep-out
   awk 'NR == FNR { routed[$1]; next } !($1 in routed)' $dir/round_nets.txt $dir/keepouts.txt > $dir/keepouts.kept \
     || exit 1
@@ -68,8 +76,15 @@ for attempt in $(seq 1 $rounds); do
   sed -n 's/^keepout //p' $dir/check_$attempt/asks.txt >> $dir/keepouts.txt
   sed -n 's/^reroute //p' $dir/check_$attempt/asks.txt > $dir/round_nets.txt
 done
-[ -n "$clean" ] || { echo "eco1: $rounds routing rounds did not end clean" >&2; exit 1; }
 sort -u -o $dir/rerouted_nets.txt $dir/rerouted_nets.txt
-echo "routing_rounds $clean" >> $dir/metrics.txt
+if [ -n "$clean" ]; then
+  echo "routing_rounds $clean" >> $dir/metrics.txt
+else
+  # the last round's routes stand, with the markers that its router or checker found
+  echo "eco1: the routing rounds ended with markers left (round $attempt); sign-off's routing check will see them" >&2
+  echo "routing_rounds_unfinished $attempt" >> $dir/metrics.txt
+  [ -f $dir/spliced.def ] || exit 1
+fi
+echo "routing_seconds $(( $(date +%s) - start ))" >> $dir/metrics.txt
 echo "rerouted_nets_after_routing $(wc -l < $dir/rerouted_nets.txt)" >> $dir/metrics.txt
 FLOW_ECO1_STEP=final flow/run_stage.sh "$threads" eco1/final flow/eco1_route.tcl > /dev/null
