@@ -136,7 +136,22 @@ Trials
        every net routed since the last check (the whole die in six overlapping tiles when those
        cover over half of it), markers within 1 um of a box's edge left out, and a marker counted
        only between nets of different rounds
-     - see below
+     - Rounds of 551, 4, 45, 15, 4, 2 and 23 nets. The first round's router left 4 markers; the
+       check after the second read the whole die in six tiles (198 s on 4 threads) and found 68
+       markers between rounds, which sent 45 nets into the third round with 68 keep-outs. The router
+       then stopped at 11, 2 and 2 markers in rounds 3 to 5, at pins crowded by keep-outs, and took
+       9 minutes in round 3. The check after round 6 found 35 markers between rounds, and round 7
+       stuck at 20. Stopped after 40 minutes of routing: keep-outs on every held net converge too
+       slowly.
+   * - T14
+     - T13 with the nets of a marker between rounds all routed again in the next round, keep-outs
+       only on clock nets of earlier rounds, and at most 8 router passes a round
+     - The first round took 10 minutes beside the release run's routing. The check after round 2
+       found 68 markers between rounds (as on T13) and sent 100 nets into round 3; the check after
+       round 4 found 65. Rerouting both nets made as many new markers as it cleared; stopped after
+       23 minutes. A last experiment kept the 23,509 held nets with a wire within 1 um of round 5's
+       nets as fixed regular wiring, so that the router would see their corners: its first pass
+       reached 20% in 2.7 minutes on 6 threads and was stopped, too slow.
 
 .. list-table:: T8 against release 1.1 (r19) and the release 1.2 targets
    :header-rows: 1
