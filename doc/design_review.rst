@@ -504,7 +504,14 @@ The RTL patch follows E1 and E6: ``tx_tready`` and ``tx_tvalid`` are each sample
 no reset, and the event is formed after the two flops. The patched bench answers E1 to E5, E9 and
 E16 in its twelve runs (test=backpressure_rev2 and test=core_reset_rev2 are the new case files), and
 it passes in sign-off's bench check on the patched copy. The rows that need the ECO database (E7,
-E10 to E14) rest on the trials of run r20 and on the release run of revision 2. On r20's trial T8,
+E10 to E14) rest on the trials of run r20 and on the release run r21. On r21's ECO database,
+sign-off's slack, clocks, electrical, equivalence, rtl, gatesim and frozen checks passed; the new
+path from ``tx_tready`` into its sample has +7.8 ps of hold at SS and +8.2 ps at FF, the worst
+setup through any new cell is +263.6 ps at SS, and the port registers stay 37.9 ps from the mean
+(E10, E11, E14); the scan shift simulation passed through all nine chains of 592 and 57 flops and
+the floorplan check found each synchronizer pair together (E13); and the idle check counted 0
+edges at the new gate's output in each idle window (E7). Sign-off failed that database on routing
+and setup at SS (run r21). On r20's trial T8,
 sign-off's slack, clocks, electrical and equivalence checks passed with the samples on a leaf of the
 ungated tree and behind a buffer of their own on the port net (E10, E14), every new flop was in a
 core chain of 592 and the scan shift simulation passed through all nine chains (E13), and

@@ -78,8 +78,50 @@ reads 0x494E_5202 at ID, whose low byte is the revision. Software tells the revi
 byte: revision 1 reads 0x494E_5201 at ID and 0 at 0x024, and ignores a write there. TX_STALLS
 counts the cycles with ``tx_tvalid`` high and ``tx_tready`` low, and any write sets it to 0. The
 interface specification gives its timing rules. The ports, pins, outline, supply grid and the other
-registers are unchanged, and ``tx_tready`` gains one flop input behind its existing port buffer.
-Revision 2's port timing is not yet signed off, so the tables below remain release 1.1's and 1.0's.
+registers are unchanged, and ``tx_tready`` gains one flop input, behind a buffer of its own at its
+existing port buffer.
+
+Revision 2 is not signed off (run r21 failed sign-off on routing, DRC and setup at SS; see the
+README), so the tables below remain release 1.1's and 1.0's. The views of revision 2 move the port
+timing by a few picoseconds. Each column below is the Liberty figure of the SS view that ``make
+check-views`` compares with the block's own timing (ps); r20's trial T8 is the ECO on release 1.1's
+own database, and r21's ECO started from a rebuild of it that is not r19's.
+
+.. list-table:: Port timing of the SS views (make check-views)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - release 1.1 (r19)
+     - revision 2, T8
+     - revision 2, r21
+   * - mean register arrival, ``core_clk``
+     - 451.6
+     - 453.1
+     - 451.5
+   * - ``tx_tready`` setup, hold
+     - -36.2, 331.5
+     - -34.9, 332.1
+     - -34.1, 334.5
+   * - ``rx_tdata[5]`` setup, hold
+     - -247.3, 359.8
+     - -248.7, 361.3
+     - -245.3, 357.6
+   * - ``tx_tdata[5]`` clock to output, max and min
+     - 796.8, 694.5
+     - 798.0, 695.6
+     - 795.5, 693.3
+   * - ``rx_tready`` clock to output, max and min
+     - 798.6, 688.7
+     - 799.5, 689.5
+     - 795.9, 686.2
+   * - ``reg_rdata[0]`` clock to output, max and min
+     - 356.5, 310.5
+     - 356.5, 310.5
+     - 355.6, 309.5
+
+The figures move by at most 1.5 ps on T8 and 3.0 ps on r21 against release 1.1's. A parent that
+closes against release 1.1's views should keep that much margin at these ports; no budget changes.
 
 Outline and layers
 ==================

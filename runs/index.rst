@@ -208,3 +208,14 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - T8: 0 router markers, 59 corner-spacing markers in sign-off's routing check (open)
      - T8: 280 cells added, 0 moved, removed or resized
+   * - `r21 <r21_release_1_2_run.rst>`_
+     - release 1.2 run: ``make eco1-signoff`` in a fresh clone (598d1c4, ECO routing of b3902ab);
+       SIGNOFF FAIL on routing, drc and the setup goal, 26 checks passed; the rebuilt release 1.1
+       database is not r19's
+     - revision 2 patch set (eco/eco1)
+     - +3.6 in sign-off (start database +3.4)
+     - 0.0
+     - +8.2 at FF, +7.8 at SS in sign-off
+     - 0
+     - 9 corner-spacing markers in sign-off's routing check, 1 in the DRC deck (open)
+     - 268 cells added, 0 moved, removed or resized; 547 nets routed again

@@ -197,9 +197,10 @@ Figures that hold across the trials
   went into a core chain: the eight chains end at 592 flops each (587 and 588 before).
 - No start cell was moved, removed or resized in any trial (sign-off's frozen figures on T3: 0, 0
   and 0).
-- The ECO's stages took 10 to 15 minutes on 8 threads from release 1.1's database to the GDS,
-  against the 45-minute target, with the routing from DEF. Routing the whole block (T1) was not
-  finished after 50 minutes.
+- Up to T8 the ECO's stages took 10 to 15 minutes on 8 threads from release 1.1's database to the
+  GDS, against the 45-minute target, with the routing from DEF. Routing the whole block (T1) was
+  not finished after 50 minutes. The routing rounds of T12 to T14, which add the checker, ran 23 to
+  40 minutes before they were stopped, and the release run r21 bounds them at 30 minutes.
 - Mutants on the patched RTL: 29 of 30 and 18 of 20 in control, with two mutants of the new sample
   logic among them (both caught). Coverage 100% of lines and 99.6% of branches.
 
@@ -237,4 +238,4 @@ What failed or went unchecked
 - ``flow/eco1_new_paths.tcl`` on T8: the worst setup at SS of any path through the ECO's 278 data
   cells is +262.1 ps (``u_reg_file.command_word[3]`` into ``u_reg_file.core_rdata[2]``). With a
   bar of 300 ps in place of 50 it failed, as it should.
-
+- The release run that followed these trials is r21 (runs/r21_release_1_2_run.rst).

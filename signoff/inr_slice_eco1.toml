@@ -49,15 +49,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# release 1.2's targets where sign-off gives the figure: release 1.1's setup and hold kept (r19: +6.463 and
-# +8.442 ps), the clock and supply figures of release 1.1's targets, the change's estimate from the patched
-# synthesis (216 cells) and 60 repair buffers, and no start cell moved
+# release 1.2's targets where sign-off gives the figure: release 1.1's setup at SS and hold at FF kept (r19:
+# +6.463 and +8.442 ps), the clock and supply figures of release 1.1's targets, the change's estimate from the
+# patched synthesis (216 cells) and 60 repair buffers, and no start cell moved
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0065
 
 [[goal]]
-figure = "hold_slack_ns"
+figure = "hold_slack_func_FF_ns"
+min = 0.008
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
 min = 0.008
 
 [[goal]]
