@@ -7,7 +7,10 @@ release 1.1's stages ran, before the ECO stage started at 05:18: 94d893e at 04:1
 04:42. They change only the ECO's routing (flow/eco1_def.py, flow/eco1_route.sh,
 flow/eco1_route.tcl) and documents, none of which release 1.1's stages read, so b3902ab's files are
 the ones that every stage of this run read. The trials T9 to T14 of run r20 and two routing
-experiments shared the machine with this run until 04:42.
+experiments shared the machine with this run until 04:47. Beside the ECO stage ran a sign-off timing
+run of its start database (05:24 to 05:31, with its own output folder), and beside the sign-off runs
+``make eco1-power``, ``make eco1-views`` and ``make eco1-check-views`` on the finished ECO database
+(from 05:53) and a routing trial in another build folder (from 06:04).
 
 The run ended at 06:12 after 3 h 26 min, with status 2. ``signoff run --release`` gave **SIGNOFF
 FAIL** with 26 checks passed, frozen among them, and routing, drc, goals and record failed; the
@@ -63,7 +66,7 @@ The ECO stage took 2,003 s (33.4 minutes) from release 1.1's database to the GDS
   chains in runs, four or five to a chain, each run behind a chain flop that feeds no synchronizer
   stage. 546 nets lost their wires: the 336 nets of the ECO and 210 whose M1 or M2 wires lay on the
   new cells.
-- flow/eco1_route.sh: eight rounds in 1,833 s.
+- flow/eco1_route.sh: seven rounds in 1,833 s.
 
 .. list-table:: Routing rounds (flow/eco1_route.sh, metrics.txt)
    :header-rows: 1
@@ -161,7 +164,7 @@ both.
      - 29 of 30, 18 of 20; 100% and 99.6%
 
 The ``--record`` run repeated the whole sign-off on the same database: SIGNOFF FAIL with 26
-checks passed and routing, drc and goals failed, the same figures, and it wrote this
+checks passed and routing, drc and goals failed, with the same setup, hold and power, and it wrote this
 configuration's 16 rows into runs/signoff.csv (committed with this record).
 
 Own checks
@@ -174,7 +177,7 @@ Own checks
   chain, 57 in the cfg_clk chain), four-state reset, the CRC buffer, and 0 toggles in the three idle
   windows at the 18 macro clock pins and at the output of the counter's gate.
 - The clock slew check at every corner and mode: worst sink 41.7 ps at SS and 31.0 ps at TT, both at
-  a new count flop.
+  the new flop ``u_reg_file.u_tx_stalls.count[7]``.
 - The floorplan check, 0 failures: utilization 52.0% at the floorplan and 53.7% now, every chain
   ending at its scan_out with no inverting link, and the four synchronizers' first stages each
   followed by their second stage.
@@ -183,8 +186,8 @@ Own checks
 - flow/eco1_new_paths.tcl: the worst setup at SS of any path through the ECO's 266 data cells is
   +263.6 ps.
 
-``make eco1-signoff`` ended with status 2, from the two sign-off runs alone. After it, in the same
-clone, ``make eco1-power`` (started beside the sign-off runs, on the finished database) passed:
+``make eco1-signoff`` ended with status 2, from the two sign-off runs alone. In the same clone,
+beside the sign-off runs and on the finished database, ``make eco1-power`` passed:
 full load 16.061 mW of standard cells, partial 42.0%, 42.1% and 42.0%, idle 2.9% on each seed.
 ``make eco1-views`` and ``make eco1-check-views`` passed (0 failures); the port figures are in the
 integration note's revision 2 section. ``make eco1-clock-report`` was not run.
