@@ -152,6 +152,14 @@ Trials
        23 minutes. A last experiment kept the 23,509 held nets with a wire within 1 um of round 5's
        nets as fixed regular wiring, so that the router would see their corners: its first pass
        reached 20% in 2.7 minutes on 6 threads and was stopped, too slow.
+   * - T15
+     - After the release run r21: b3902ab's routing on T11's ECO script output (r19's database),
+       with a routing budget of 45 minutes in place of 30
+     - As on T13, the check after round 2 found 68 markers between rounds, and rounds 3 and 4
+       routed 45 and 15 nets. From round 5 on, each round routed the same two nets (``_32525_`` and
+       ``_32535_``), whose wires shorted on M2 each time: the router's markers named only the
+       round's own nets, so the next round was the same. flow/eco1_route.sh does not widen such a
+       round with the held nets beside the marker. Stopped at round 11 after 30 minutes.
 
 .. list-table:: T8 against release 1.1 (r19) and the release 1.2 targets
    :header-rows: 1
@@ -238,4 +246,7 @@ What failed or went unchecked
 - ``flow/eco1_new_paths.tcl`` on T8: the worst setup at SS of any path through the ECO's 278 data
   cells is +262.1 ps (``u_reg_file.command_word[3]`` into ``u_reg_file.core_rdata[2]``). With a
   bar of 300 ps in place of 50 it failed, as it should.
-- The release run that followed these trials is r21 (runs/r21_release_1_2_run.rst).
+- The release run that followed T14 is r21 (runs/r21_release_1_2_run.rst); T15 ran after it.
+- flow/eco1_route.sh repeats a round unchanged when its router's markers name only the round's own
+  nets (T15, rounds 5 to 11). r21 did not meet this case, but the script has no way out of it but
+  its budget.
