@@ -10,6 +10,7 @@ unrouted entries.
 mixed: from the router checker's markers on the spliced DEF, the nets to route again and keep-outs on the nets
 beside them.
 bbox: the boxes for the checker around the nets routed since the last check.
+beside: the held nets beside the router's markers, for a round whose markers name only its own nets.
 
 Each round after the first starts from the last spliced DEF and routes only the nets that the markers name, so
 that the nets routed before keep their wires."""
@@ -280,6 +281,40 @@ def mixed(args):
     print(f"{total} markers: " + ", ".join(f"{count} {name}" for name, count in counts.items()), file=sys.stderr)
 
 
+def beside(args):
+    """The held nets with a wire within a margin of a marker in the router's report: a round whose markers name
+    only its own nets takes these in, or it would run again unchanged (trial T15 routed the same two shorted
+    nets seven times)."""
+    text = Path(args.spliced).read_text()
+    routed = set(Path(args.routed).read_text().split())
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    margin = round(args.margin * units)
+    report = Path(args.report).read_text()
+    boxes = [[round(float(value) * units) for value in box] for box in
+             re.findall(r"bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\)", report)]
+    if len(boxes) != report.count("violation type:"):
+        sys.exit(f"{report.count('violation type:')} markers in {args.report}, {len(boxes)} boxes parsed")
+    boxes = [[box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin] for box in boxes]
+    found = set()
+    for name, entry in sections(text, "NETS")[2]:
+        if name in routed or "+ ROUTED" not in entry:
+            continue
+        for statement in re.findall(r"(?:\+ ROUTED|NEW) (.*?)(?=\n\s*(?:NEW|\+|;)|\s*;)", entry, re.S):
+            points = []
+            x = y = None
+            for px, py, _ in POINT.findall(statement):
+                x = x if px == "*" else int(px)
+                y = y if py == "*" else int(py)
+                points.append((x, y))
+            segments = list(zip(points, points[1:])) or [(points[0], points[0])] if points else []
+            if any(min(a[0], b[0]) <= box[2] and max(a[0], b[0]) >= box[0] and min(a[1], b[1]) <= box[3]
+                   and max(a[1], b[1]) >= box[1] for a, b in segments for box in boxes):
+                found.add(name)
+                break
+    for name in sorted(found):
+        print(name)
+
+
 def bbox(args):
     """The boxes around the wires of the named nets in a routed DEF, each grown by a margin and merged where
     they overlap, in database units: the regions that the checker reads. Prints one box a line, and tiles of the
@@ -362,6 +397,12 @@ command.add_argument("sessions", help="lines of net and round for the nets route
 command.add_argument("spliced", help="the spliced DEF, for its database units and die")
 command.add_argument("--margin", type=float, default=1.0, help="microns inside each box's edges")
 command.set_defaults(run=mixed)
+command = commands.add_parser("beside")
+command.add_argument("report")
+command.add_argument("spliced")
+command.add_argument("routed", help="the nets that the round routed")
+command.add_argument("--margin", type=float, default=0.5, help="microns around each marker")
+command.set_defaults(run=beside)
 command = commands.add_parser("bbox")
 command.add_argument("routed")
 command.add_argument("nets")

@@ -50,9 +50,16 @@ for attempt in $(seq 1 $rounds); do
     $dir/round_nets.txt $dir/sessions.txt > $dir/sessions.new || exit 1
   mv $dir/sessions.new $dir/sessions.txt
   if [ $routed -ne 0 ]; then
+    cp $dir/round_nets.txt $dir/round_nets.last
     sed -n 's/^\s*srcs: //p' $dir/scratch_$attempt/drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' | sort -u \
       > $dir/round_nets.txt
     [ -s $dir/round_nets.txt ] || { echo "eco1: routing round $attempt failed with no marker" >&2; exit 1; }
+    # markers on the round's own nets alone would give the same round again: the held nets beside them join
+    if ! grep -qvxF -f $dir/round_nets.last $dir/round_nets.txt; then
+      python3 flow/eco1_def.py beside $dir/scratch_$attempt/drc.rpt $dir/spliced.def $dir/round_nets.last \
+        >> $dir/round_nets.txt || exit 1
+      sort -u -o $dir/round_nets.txt $dir/round_nets.txt
+    fi
     echo "eco1: routing round $attempt left markers on" $(cat $dir/round_nets.txt) >&2
     echo "round_${attempt}_router_marker_nets $(wc -l < $dir/round_nets.txt)" >> $dir/metrics.txt
     continue

@@ -160,6 +160,15 @@ Trials
        ``_32535_``), whose wires shorted on M2 each time: the router's markers named only the
        round's own nets, so the next round was the same. flow/eco1_route.sh does not widen such a
        round with the held nets beside the marker. Stopped at round 11 after 30 minutes.
+   * - T16
+     - T15's start, with the routing budget of 30 minutes, and a round whose router markers name
+       only its own nets taking in the held nets with a wire within 0.5 um of a marker
+       (``flow/eco1_def.py beside``). A single round on T15's state with the two shorted nets and
+       their 30 neighbours had cleared that short (168 s), leaving markers against held nets.
+     - Rounds of 551, 4, 45, 15, 31, 4 and 26 nets. Round 4's markers named only its own nets,
+       and round 5 took in their neighbours (31 nets); round 6 routed clean, and its check found
+       40 markers between rounds. Stopped in round 7 at the end of the session: the loop of T15 is
+       gone, but the rounds still converge slowly.
 
 .. list-table:: T8 against release 1.1 (r19) and the release 1.2 targets
    :header-rows: 1
@@ -247,6 +256,6 @@ What failed or went unchecked
   cells is +262.1 ps (``u_reg_file.command_word[3]`` into ``u_reg_file.core_rdata[2]``). With a
   bar of 300 ps in place of 50 it failed, as it should.
 - The release run that followed T14 is r21 (runs/r21_release_1_2_run.rst); T15 ran after it.
-- flow/eco1_route.sh repeats a round unchanged when its router's markers name only the round's own
-  nets (T15, rounds 5 to 11). r21 did not meet this case, but the script has no way out of it but
-  its budget.
+- flow/eco1_route.sh of r21 repeats a round unchanged when its router's markers name only the
+  round's own nets (T15, rounds 5 to 11); r21 did not meet this case. Since T16 such a round takes
+  in the held nets beside the markers, which broke the loop on T16.

@@ -248,8 +248,9 @@ doc/integration.rst is the note for the engineer who places four slices.
   written by its run's `--record`.
 - Release 1.2 is not signed off (see above). Its ECO routing leaves corner-spacing markers between
   new and held wires when its 30-minute budget ends, and its setup target needs a start database
-  with release 1.1's own setup. The routing rounds also repeat a round unchanged when its router's
-  markers name only its own nets (r20's trial T15), which only the budget ends.
+  with release 1.1's own setup. r21's routing rounds also repeat a round unchanged when its
+  router's markers name only its own nets (r20's trial T15); such a round now takes in the held
+  nets beside the markers (T16), but the rounds still converge slowly.
 - r21's rebuild of release 1.1 gave another database than r19's (setup at SS +3.4 ps against
   +6.5 ps), although r20's rehearsal gave r19's checksum. The cause is not found.
 - The ECO's detailed routing still passes over the whole block, so a round with 950 nets took
