@@ -33,7 +33,9 @@ module reg_bridge (
   logic take;
   logic finish;
 
-  assign take = reg_req & !bridge_req & !acknowledge & !reset;
+  // A core reset clears core_ack, so the synchronized acknowledge can be low again in the
+  // reg_ack cycle. The host still presents the finished access at that edge, so reg_ack blocks it.
+  assign take = reg_req & !bridge_req & !acknowledge & !reg_ack & !reset;
   assign finish = bridge_req & acknowledge & !reset;
 
   always_ff @(posedge clk) begin
