@@ -10,8 +10,6 @@ include scripts/checks.mk
 include scripts/clock.mk
 include scripts/power.mk
 include flow/views.mk
-include flow/eco1.mk
-include scripts/eco1.mk
 
 .PHONY: help
 help:

@@ -154,7 +154,8 @@ Findings
      - high
      - The minimum core reset is 40 ns (8 ``cfg_clk`` cycles), which outlasts acknowledge
        synchronization, data capture and the request's fall at the core. The core-side read data
-       register is not reset and is loaded only when an access is performed.
+       register is not reset and is loaded only when an access is performed. Row A1 covers an
+       acknowledge that the reset clears.
      - test=reset_min (core reset in each cycle of a register transfer) and test=core_reset
        pass
    * - S5
@@ -312,6 +313,35 @@ keeps the counterexample with the test cases.
        on the two edges after its write.
      - mutant pipeline_history_on_write, test=contexts (the next reduction on a drained row) and
        test=crc_rollback (good packets right behind failures) pass
+
+Found after release 1.1
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A core reset takes hold in the ``cfg_clk`` cycle after the bridge's acknowledge
+       synchronizer has sampled ``core_ack`` high, and clears ``core_ack``. The synchronized
+       acknowledge is high for one cycle, which is enough for ``reg_ack`` and the fall of
+       ``bridge_req``, but it is low again in the ``reg_ack`` cycle. The host still presents the
+       finished access at the edge that ends that cycle, so the bridge takes it again and the
+       core performs and acknowledges it a second time after the reset. A host that goes straight
+       on takes that acknowledge as its next access's, which is never performed. S4's fix assumed
+       that the acknowledge survives the reset. Releases 1.0 and 1.1 have the fault.
+     - high
+     - The bridge takes no request while ``reg_ack`` is high (release 1.1.1). In normal operation
+       the synchronized acknowledge is still high in that cycle, so nothing else changes.
+     - ``make reset-access``: the bench ``tb_core_reset_access``, +host=hold and +host=next, with
+       a minimum core reset at 241 offsets 0.3 ns apart over the handshake, for a read and a
+       write at each, passes. On the unmended bridge (``make reset-access-fault``) it fails 38 and
+       68 of 482 trials, with a second acknowledge or a wrong ID.
 
 Revision 2: TX_STALLS and ID
 ============================

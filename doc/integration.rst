@@ -537,6 +537,16 @@ derivation of the lengths. The table only summarizes it.
      - Clears only the register bridge. Traffic, buffer, contexts and registers are kept. An access
        that meets it is never acknowledged, and the host must issue it again.
 
+Releases 1.0 and 1.1, and revision 2 as far as it was built, break the rule that an access met by
+a core reset is acknowledged once. When the reset takes hold in the ``cfg_clk`` cycle after the
+bridge's acknowledge synchronizer has sampled the core's acknowledge, the bridge takes the
+finished access a second time and acknowledges it again, about 10 ``cfg_clk`` cycles after the
+first ``reg_ack``. A host that presents its next access from the cycle after ``reg_ack`` takes that
+second acknowledge as the end of its next access, which is then never performed, and a read
+returns the old access's data. Release 1.1.1 mends the bridge. With an earlier release the parent
+should lower ``core_rst_n`` only after the ``reg_ack`` of any pending access, and issue no access
+until the reset has ended.
+
 After a core reset ``rx_tready`` rises no earlier than 128 and no later than 140 ``core_clk`` cycles
 after ``core_rst_n`` rises (the inr_slice interface specification, section Receive flow control),
 and each CTX_TARGET is 0 until software writes it. In both SDCs the path from each reset pin to

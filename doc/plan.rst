@@ -327,13 +327,19 @@ edge that applies it.
      - Why
    * - ``core_rst_n``
      - 40 ns
-     - Take hold within 4 core cycles (4.7 ns) and give one gated edge. Then let a register read
-       that the core acknowledged as the reset took hold finish on the ``cfg_clk`` side, so that
-       the core does not perform it again after the reset. The acknowledge needs 2 ``cfg_clk``
-       edges to pass the synchronizer and one more to capture the data and drop the request
-       (15 ns), and the fall of the request needs 3 core cycles (3.5 ns) to reach the core. That
-       is about 23 ns. 40 ns, or 8 ``cfg_clk`` cycles, leaves more than one ``cfg_clk`` cycle of
-       margin for each of the two pin edges being sampled late.
+     - Take hold within 4 core cycles (4.7 ns) and give one gated edge. Then let an access that
+       the core acknowledged as the reset took hold finish on the ``cfg_clk`` side, so that the
+       core does not perform it again after the reset. The reset clears ``core_ack``, so the
+       bridge may see that acknowledge for a single ``cfg_clk`` cycle. That is enough, because
+       the bridge captures the data and drops the request on it, and it takes no request in the
+       ``reg_ack`` cycle, in which the host may still present the finished access. The
+       acknowledge needs 2 ``cfg_clk`` edges to pass the synchronizer and one more to capture the
+       data and drop the request (15 ns), and the fall of the request needs 3 core cycles
+       (3.5 ns) to reach the core. That is about 23 ns. 40 ns, or 8 ``cfg_clk`` cycles, leaves
+       more than one ``cfg_clk`` cycle of margin for each of the two pin edges being sampled
+       late. If the reset clears ``core_ack`` before the synchronizer samples it, the request
+       stays high and the core performs the access again after the reset, which gives one
+       acknowledge with data from after the reset.
    * - ``cfg_rst_n``
      - 20 ns
      - Take hold within 3 ``cfg_clk`` edges and keep ``bridge_req`` low for at least one more

@@ -90,3 +90,9 @@ names = [
   "reg_wdata[30]", "reg_wdata[31]"
 ]
 reason = "reg_addr[1:0] select no register, and no writable register field reaches above bit 7 of reg_wdata"
+
+# register accesses met by a core reset, with the host lowering reg_req after reg_ack or going straight on
+[[extra_bench]]
+top = "tb_core_reset_access"
+files = ["tb/tb_core_reset_access.sv"]
+plusargs = ["+host=hold", "+host=next"]
