@@ -535,7 +535,8 @@ derivation of the lengths. The table only summarizes it.
    * - ``cfg_rst_n``
      - 20 ns
      - Clears only the register bridge. Traffic, buffer, contexts and registers are kept. An access
-       that meets it is never acknowledged, and the host must issue it again.
+       still pending when it takes hold is never acknowledged, and the host must issue it again. A
+       request still high when the reset ends is taken as a new access.
 
 Releases 1.0 and 1.1, and revision 2 as far as it was built, break the rule that an access met by
 a core reset is acknowledged once. When the reset takes hold in the ``cfg_clk`` cycle after the

@@ -109,7 +109,7 @@ small amount of logic that decides ``rx_tready`` (see `Receive flow control`_).
      - 12
      - cfg_clk
      - south
-     - byte address, bits [1:0] not used by any register
+     - byte address
    * - ``reg_wdata``
      - in
      - 32
@@ -176,8 +176,8 @@ Both streams follow the AXI4-Stream rules. Once ``tx_tvalid`` is high it stays h
 reset, which drops ``tx_tvalid`` at once. The block has no ``tx_tkeep``, and every byte of a
 transmit beat is valid.
 
-The parameter ``LANES`` (8 in the build, 4 also legal) sets the number of FP32 adders. It changes
-only the receive rate of BF16 packets and the value of the PARAM register.
+The parameter ``LANES`` sets the number of FP32 adders and can be read in the PARAM register. It is
+8, and the RTL builds no other value.
 
 Receive packets
 ===============
@@ -418,9 +418,8 @@ The transitions are these.
   It becomes QUEUED and joins the drain queue. With CTX_TARGET = 1, a context goes from IDLE to
   QUEUED at its first good packet.
 * A QUEUED context becomes DRAINING when the drain takes it, in completion order.
-* A DRAINING context becomes IDLE when its last row has been cleared. This can happen before its
-  ``tx_tlast`` beat has been taken, because the last beats may still wait in the transmit
-  registers.
+* A DRAINING context becomes IDLE when its last row has been cleared, which can come before or
+  after its ``tx_tlast`` beat is taken (see `Drain`_).
 * A core reset returns every context to IDLE.
 
 Contributions are 8 bits, and CTX_TARGET is at most 255, so they never wrap.
@@ -451,8 +450,7 @@ Receive flow control
 
 ``rx_tready`` comes from a flop and is decided one beat ahead. Without row conflicts, waits for a
 drain and failed packets, the port accepts one 128-bit beat in every cycle, headers included. At
-850 MHz that is 128 bits x 850 MHz = 108.8 Gb/s. With ``LANES`` = 4 a BF16 payload beat takes two
-cycles.
+850 MHz that is 128 bits x 850 MHz = 108.8 Gb/s.
 
 A *row conflict* is the case of two back-to-back packets in which the first payload beat of the
 second touches a half-row that the last payload beat of the first touched, with only the header
@@ -475,16 +473,17 @@ other effect of forwarding.
 
 * The one-cycle hold for a row conflict.
 * A packet that waits for a drain (see `Rules for waiting`_).
-* A restore, from the cycle after the failed packet's last beat until the roll-back is done. It
-  ends at most count + 24 cycles after that beat.
+* A restore, from the second cycle after the failed packet's last beat (the third when that beat
+  was held for a row conflict) until the roll-back is done. It ends at most count + 24 cycles
+  after that beat.
 * A core reset, from the edge at which it takes hold until the initialisation sweep has written
   zero into every row. ``rx_tready`` rises at least 128 and at most 140 cycles after
   ``core_rst_n`` rises.
-* Every other cycle of a BF16 payload with ``LANES`` = 4.
 
-The header after a failed packet can be accepted in the cycle after the failed last beat. It then
-waits in the input register until the restore is done. Apart from this header and the row
-conflict hold, no beat is ever held after its acceptance.
+The header after a failed packet can be accepted in the cycle after the failed last beat, or two
+cycles after it when that beat was held for a row conflict. It then waits in the input register
+until the restore is done. Apart from this header and the row conflict hold, no beat is ever held
+after its acceptance.
 
 Every accepted payload beat is written into the buffer at most 8 cycles after its acceptance.
 This bound cannot be seen at the ports. The RTL assertions ``a_payload_hold_short``,
@@ -586,13 +585,18 @@ three beats.
      - row 10, half 1
 
 The drain shares the buffer's ports with the receive path, which comes first, and takes only the
-ports that receive leaves free. It still keeps pace with the transmit port. With ``tx_tready``
-always high, sustained FP32 traffic of other contexts on the receive port and no failed packet, a
-drain of n FP32 rows takes at most 2n + 16 cycles from the cycle in which its header beat is first
-presented to the cycle in which its ``tx_tlast`` beat is taken. The header beat is presented at
-most 24 cycles after the acceptance of the last beat of the completing packet, when no other drain
-is active or queued and no restore runs. A restore pauses the drain. Back-pressure on the transmit
-port stops the drain where it is, and the context stays DRAINING.
+ports that receive leaves free. With ``tx_tready`` always high, sustained FP32 traffic of other
+contexts on the receive port and no failed packet, a drain of n rows, FP32 or BF16, takes at most
+2n + 16 cycles from the cycle in which its header beat is first presented to the cycle in which its
+``tx_tlast`` beat is taken. The header beat is presented at most 24 cycles after the acceptance of
+the last beat of the completing packet, when no other drain is active or queued and no restore
+runs. A restore pauses the drain. Back-pressure on the transmit port stops the drain where it is,
+and the context stays DRAINING.
+
+The drain ends when its last row is cleared, and the transmit port does not hold that up. Up to
+four beats of the drain, the ``tx_tlast`` beat among them, can still wait in the transmit registers
+then. The last clear can also come after the ``tx_tlast`` beat is taken, but at most 2 cycles
+after it, unless a restore runs in between and pauses the clears for its length.
 
 The drain reads the beats in order, up to two in a cycle, and clears them in the same order, up
 to two in a cycle and never in the cycle of their read. A second read or clear is made only
@@ -607,9 +611,9 @@ left the input register, and that beat is written 6 cycles after it left. The mo
 Registers
 =========
 
-The registers are 32 bits wide at byte addresses. Reads of unmapped addresses return 0, and writes
-to them or to read-only registers are ignored. Bits not listed read as 0. Reads have no side
-effects.
+The registers are 32 bits wide at byte addresses. Address bits [1:0] are ignored, so 0x011 to 0x013
+access GOOD_PKTS. Reads of unmapped addresses return 0, and writes to them or to read-only
+registers are ignored. Bits not listed read as 0. Reads have no side effects.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -633,7 +637,7 @@ effects.
    * - 0x008
      - PARAM
      - RO
-     - LANES
+     - 0x0000_0008
      - [3:0] LANES
    * - 0x010
      - GOOD_PKTS
@@ -701,6 +705,58 @@ wins over the increment for the stall of cycle c - 1, so that stall is in neithe
 before the write nor the new count. The two sample flops are not reset: a core reset clears the
 count on every edge that it holds, and ``tx_tvalid`` is low when it ends.
 
+The other counters, STATUS and CTX_STATUS follow their events after the fixed delays in the table,
+which gives the first cycle in which a read performed in the core sees each change. For example, a
+good packet whose ``rx_tlast`` beat is accepted in cycle t, and not held, shows in CTX_STATUS to a
+read performed in cycle t + 2 and in GOOD_PKTS from cycle t + 3. The last clear of a drain cannot be
+seen at a port, but CTX_STATUS shows it from the next cycle.
+
+.. list-table:: Register timing
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Register
+     - Change
+     - Timing
+   * - GOOD_PKTS, CRC_ERRS, RULE_ERRS
+     - a packet counted
+     - the third cycle after its ``rx_tlast`` beat is accepted, the fourth after a row-conflict hold
+       of that beat. A header with ``rx_tlast`` accepted right behind a failed packet is counted
+       only after the roll-back, from the second cycle after ``rx_tready`` rises at its end.
+   * - CTX_STATUS
+     - a good packet (state, contributions, range)
+     - the second cycle after its ``rx_tlast`` beat is accepted, the third after a row-conflict hold
+       of that beat
+   * - CTX_STATUS
+     - QUEUED to DRAINING
+     - the cycle after it becomes QUEUED, when no other context is QUEUED or DRAINING then.
+       Otherwise the second cycle after the last clear of the drain before it, or, when a restore
+       runs in the cycle after that clear, the cycle after STATUS[1] clears.
+   * - CTX_STATUS
+     - DRAINING to IDLE
+     - the cycle after the drain's last clear
+   * - DRAINS
+     - a drain counted
+     - the second cycle after its last clear
+   * - STATUS[0]
+     - sweep ended
+     - clear from the cycle in which ``rx_tready`` rises after the core reset
+   * - STATUS[1]
+     - restore
+     - set from the second cycle after the failed packet's last beat (the third after a row-conflict
+       hold of that beat) until the roll-back is done, in the cycles in which ``rx_tready`` is low
+       for the restore
+   * - STATUS[2], STATUS[8:4]
+     - drain and queue
+     - the same cycles as the CTX_STATUS states that they count
+   * - STATUS[3]
+     - hold or wait
+     - set in exactly the cycles in which ``rx_tready`` is low for a row-conflict hold or a drain
+       wait
+   * - WAIT_CYCLES
+     - a cycle with STATUS[3] set
+     - the next cycle
+
 .. list-table:: STATUS (0x004)
    :header-rows: 1
    :widths: 15 85
@@ -760,7 +816,8 @@ request at a time, and it takes the next one only after the core has seen the pr
 An access is performed in the core at a single ``core_clk`` cycle, and reads return the value at
 that cycle. When neither side is in reset, ``reg_ack`` comes at most 16 ``cfg_clk`` cycles after
 ``reg_req`` rises or after the previous ``reg_ack``, whichever is later. A window read can take
-longer, as described above.
+longer. It waits as described under `Registers`_, and has no bound while receive and the drain keep
+the read port of its macros busy.
 
 .. list-table:: Example read of STATUS
    :header-rows: 1
@@ -825,10 +882,11 @@ Register accesses that meet a reset end as follows.
   it, or performed after the reset ends, with data from after it. It is acknowledged once. An
   access issued while the core is in reset is performed after the reset ends. A window read then
   also waits for the sweep, and returns zero unless traffic has written the element by then.
-* An access that a cfg reset meets is never acknowledged. It is performed once or not at all, and
-  the host must issue it again. Every write has the same effect when repeated, so repeating is
-  safe. A request raised in the first cycle after a cfg reset ends is taken as soon as the core's
-  acknowledge of any earlier access has fallen.
+* An access acknowledged before a cfg reset takes hold is complete. An access still pending at
+  that edge is never acknowledged. It is performed once or not at all, and the host must issue it
+  again. A request still high when a cfg reset ends is taken as a new access. Every write has the
+  same effect when repeated, so repeating is safe. A request raised in the first cycle after a cfg
+  reset ends is taken as soon as the core's acknowledge of any earlier access has fallen.
 * When both resets meet an access, the cfg reset rule applies.
 
 The minimum lengths cover the synchronizer, one edge of every gated clock, and the register
@@ -901,7 +959,8 @@ port. Where it says that the order is free, the testbench must accept either ord
    * - Core reset and a register access
      - Completed before it or performed after it, acknowledged once (see `Resets`_).
    * - cfg reset and a register access
-     - Never acknowledged, performed once or not at all (see `Resets`_).
+     - An access still pending when the reset takes hold is never acknowledged, and performed once
+       or not at all (see `Resets`_).
    * - Core reset and a receive beat or transmit beat
      - No transfer from the reset taking hold until the sweep ends (receive) or the next drain
        (transmit). Earlier beats of the cut packet or drain are lost.

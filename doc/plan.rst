@@ -256,7 +256,8 @@ read and not yet cleared form a window of at most four beats. In each cycle the 
 cleared if receive leaves its half-bank's write port free, and the next one too if that port is
 also free. The drain reads no beat while the window is full, and a pair only while the window
 holds two beats or fewer. The context becomes IDLE on the edge at which its last clear is
-written, which can come before its ``tx_tlast`` beat is taken. A restore pauses the pop, the
+written, which can come before its ``tx_tlast`` beat is taken, or at most 2 cycles after it when
+no restore runs in between. A restore pauses the pop, the
 header, the reads and the clears.
 
 Undo log and restore
@@ -848,7 +849,8 @@ read enable, write address, write enable, write data, write mask) and a ``fakera
 8 + 1 + 1 + 128 = 138 (address, chip enable, write enable, write data), clocks not counted. The
 block has 8 x 144 + 2 x 138 = 1,428 macro inputs, and at about five hold buffers each the
 placement adds about 7,100 cells. LANES is therefore set from the synthesized cell count plus
-7,100, to the legal value (4 or 8) that comes nearest 50,000 placed cells, and it is checked at
+7,100, choosing between 4 and 8 the value that comes nearest 50,000 placed cells, and it is checked at
 the first placement with hold repair. The counts go into the table of measured figures above.
 The first synthesis (run r01) counted 35,292 cells, about 42,400 placed with the hold buffers.
-LANES = 8 is the largest legal value, so it stays, and the block is smaller than the target.
+LANES = 8 is the larger, so it stays, the RTL builds no other value, and the block is smaller than
+the target.
