@@ -11,12 +11,61 @@ its east edge. Software reaches its registers through a request and acknowledge 
 flat ASAP7 block at 850 MHz with ten SRAM macros, and it routes on M1 to M7 only, leaving one M7
 track in three and all of M8 and M9 to the parent.
 
-The layout handed off is release 1.0, the routed database of run r12 that ``make signoff`` builds
-(build/flow/eco2/eco2.odb, with eco2.def, eco2.gds and the extracted SPEF of each corner), which
-ended with SIGNOFF PASS under the release bars. Every table below
-that holds a measured figure names its run, so that a later run replaces whole tables. What is
+The layout handed off is release 1.1.1, the routed database of run r23 that ``make signoff``
+builds (build/flow/eco2/eco2.odb, with eco2.def, eco2.gds and the extracted SPEF of each corner),
+which ended with SIGNOFF PASS under the release bars. Releases 1.0 (run r12) and 1.1 (run r19)
+also ended with SIGNOFF PASS, and the README names the commit of each. Every table below that
+holds a measured figure names its run, so that a later run replaces whole tables. What is
 seen at the ports and registers is specified in the inr_slice interface specification, and the
 derivation of the outline, pins, grid and budgets is in the inr_slice plan.
+
+Release 1.1.1
+=============
+
+Release 1.1.1 (commit 4a83df0, run r23) is release 1.1 with the register bridge mended (see
+`Resets`_): the bridge takes no request in the ``reg_ack`` cycle. ID still reads 0x494E_5201,
+and the register map, ports, pins, outline, supply pins, layers, port budgets and constraints are
+release 1.1's. The change alters the synthesised netlist, so the whole flow laid the block out
+again: cell placement, clock tree, routing and every figure below differ from release 1.1's,
+and ``make views`` writes them into the views' Liberty from r23's database. A parent that closed
+against release 1.1's views should read them again.
+
+.. list-table:: Release 1.1.1 figures (run r23)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` register mean arrival and skew (make clock-report)
+     - 518.6 ps, 97.7 ps
+     - 367.8 ps, 75.3 ps
+     - 282.8 ps, 60.8 ps
+   * - ``core_clk`` macro clock pins
+     - 475.2 to 537.5 ps
+     - 337.9 to 382.7 ps
+     - 259.7 to 294.6 ps
+   * - ``cfg_clk`` register mean arrival and skew
+     - 173.6 ps, 7.8 ps
+     - 122.2 ps, 6.4 ps
+     - 93.9 ps, 5.2 ps
+   * - ``core_clk`` port registers from the mean (sign-off clocks, limit 58.8 ps)
+     - 40.3 ps (``u_tx_egress.tx_tdata[4]``)
+     - 31.3 ps
+     - 25.0 ps
+   * - setup and hold slack, functional mode (sign-off slack)
+     - +29.8 ps, +33.7 ps
+     - +197.7 ps, +22.0 ps
+     - +249.6 ps, +12.4 ps
+   * - worst port slack of one slice read into a parent through its views (make check-views)
+     - setup +35.7 ps, hold +52.9 ps
+     - setup +204.5 ps, hold +30.6 ps
+     - setup +252.3 ps, hold +17.0 ps
+
+Static IR drop is 0.71% on VDD and 0.86% on VSS, and sign-off's workload run draws 54.7 mW at TT,
+of which 38.2 mW is in the macros (estimate). The ``core_clk`` skew over the flops misses release
+1.1's 70 ps target; it bounds no port budget.
 
 Release 1.1
 ===========
@@ -82,7 +131,7 @@ registers are unchanged, and ``tx_tready`` gains one flop input, behind a buffer
 existing port buffer.
 
 Revision 2 is not signed off (run r21 failed sign-off on routing, DRC and setup at SS; see the
-README), so the tables below remain release 1.1's and 1.0's. The views of revision 2 move the port
+README), so the tables below remain those of the releases. The views of revision 2 move the port
 timing by a few picoseconds. Each column below is the Liberty figure of the SS view that ``make
 check-views`` compares with the block's own timing (ps); r20's trial T8 is the ECO on release 1.1's
 own database, and r21's ECO started from a rebuild of it that is not r19's.

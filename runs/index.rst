@@ -219,3 +219,14 @@ Each row is a run that decided something. Setup figures are at the slow corner (
      - 0
      - 9 corner-spacing markers in sign-off's routing check, 1 in the DRC deck (open)
      - 268 cells added, 0 moved, removed or resized; 547 nets routed again
+   * - `r23 <r23_release_1_1_1_run.rst>`_
+     - release 1.1.1 run: ``make signoff`` in a fresh clone of 4a83df0, uninterrupted, 3 h 47 min:
+       SIGNOFF PASS with the release bars; core_clk skew 97.7 ps misses release 1.1's 70 ps
+       (listed)
+     - 4a83df0 (register bridge mended)
+     - +33.4 at final, +29.8 signed off
+     - 0.0
+     - -1.3 at final, +12.4 in sign-off
+     - 0
+     - 0 router markers, 0 DRC
+     - 40,464 cells, 5,440.7 um2 (sign-off)
